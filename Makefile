@@ -103,11 +103,11 @@ $(call stage,$(1),$(2),8_cts,cts,7_detail_place,$(wildcard flow/$(1)/cts.tcl))
 $(call stage,$(1),$(2),9_cts_repair,cts_repair,8_cts,flow/common/timing.tcl)
 $(call stage,$(1),$(2),10_global_route,global_route,9_cts_repair,flow/common/timing.tcl)
 $(call stage,$(1),$(2),11_detail_route,detail_route,10_global_route,flow/common/timing.tcl)
-$(call stage,$(1),$(2),12_eco,eco,11_detail_route,flow/common/timing.tcl flow/common/extract.tcl)
-$(call stage,$(1),$(2),final,final,12_eco,flow/common/timing.tcl)
+$(call stage,$(1),$(2),12_eco,eco,11_detail_route,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_pass.tcl flow/common/rc.tcl)
+$(call stage,$(1),$(2),final,final,12_eco,flow/common/timing.tcl flow/common/rc.tcl)
 
-# DEF, netlist and SPEF come with the final database.
-$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
+# DEF, netlist and SPEF (typical, slow and fast) come with the final database.
+$(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final_ss.spef $(2)/final_ff.spef: $(2)/final.odb
 	test -f $$@
 
 # GDS: the final DEF streamed by KLayout with the cells' and the macros' GDS.
@@ -133,7 +133,8 @@ $(2)/$(1).png: $(2)/final.gds scripts/layout_picture.py
 
 # Clock insertion and skew of the final layout, on its extracted parasitics
 $(1)-clock: $(2)/final.odb
-	DATABASE=$(2)/final.odb SPEF=$(2)/final.spef LEVEL=$(1) $(OPENROAD) scripts/clock_report.tcl \
+	DATABASE=$(2)/final.odb SPEF="ss=$(2)/final_ss.spef ff=$(2)/final_ff.spef tt=$(2)/final.spef" LEVEL=$(1) \
+	  $(OPENROAD) scripts/clock_report.tcl \
 	  2>&1 | tee $(2)/logs/clock_report.log | grep -E '^(PASS|FAIL|ss|ff|clock report)'
 	grep -q 'clock report: all passed' $(2)/logs/clock_report.log
 
@@ -159,7 +160,8 @@ $$($(1)_abstract_final) &: $(2)/stamps/abstract_final
 	    > $(2)/logs/abstract_final_$$$$corner.log 2>&1 || { tail -20 $(2)/logs/abstract_final_$$$$corner.log; exit 1; }; \
 	done
 
-$(2)/stamps/abstract_final: $(2)/final.odb flow/common/abstract.tcl flow/common/util.tcl \
+$(2)/stamps/abstract_final: $(2)/final.odb $(2)/final.spef $(2)/final_ss.spef $(2)/final_ff.spef \
+  flow/common/abstract.tcl flow/common/util.tcl \
   flow/$(1)/settings.tcl constraints/$(1)_func.sdc FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 

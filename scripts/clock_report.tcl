@@ -54,7 +54,15 @@ foreach net [$block getNets] {
   }
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  # SPEF is one file for every corner, or CORNER=FILE pairs, one a corner
+  if {[string match *=* $::env(SPEF)]} {
+    foreach pair $::env(SPEF) {
+      lassign [split $pair =] corner file
+      read_spef -corner $corner $file
+    }
+  } else {
+    read_spef $::env(SPEF)
+  }
   set parasitics "from $::env(SPEF)"
 } elseif {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

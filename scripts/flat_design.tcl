@@ -3,14 +3,15 @@ source scripts/check_util.tcl
 
 # inputs, each overridable from the environment
 set top_netlist [input TOP_NETLIST build/gubbio_mbf/final.v]
-set top_spef [input TOP_SPEF build/gubbio_mbf/final.spef]
+# Each corner on its own extraction: final_ss.spef and final_ff.spef of each level
+set top_spef [dict create ss [input TOP_SPEF_SS build/gubbio_mbf/final_ss.spef] ff [input TOP_SPEF_FF build/gubbio_mbf/final_ff.spef]]
 set slice_netlist [input SLICE_NETLIST build/mbf_slice/final.v]
-set slice_spef [input SLICE_SPEF build/mbf_slice/final.spef]
+set slice_spef [dict create ss [input SLICE_SPEF_SS build/mbf_slice/final_ss.spef] ff [input SLICE_SPEF_FF build/mbf_slice/final_ff.spef]]
 set top_macros [input TOP_MACROS build/gubbio_mbf/macros]
 set slice_macros [input SLICE_MACROS build/mbf_slice/macros]
 set out_dir [input OUT_DIR build/flat_checks]
 set threads [input THREADS 4]
-set flat_spef $out_dir/flat.spef
+set flat_spef [dict create ss $out_dir/flat_ss.spef ff $out_dir/flat_ff.spef]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -26,7 +27,7 @@ set max_unannotated [input MAX_UNANNOTATED 10]
 
 proc flat_inputs {} {
   global top_netlist top_spef slice_netlist slice_spef sram_views platform
-  set files [list $top_netlist $top_spef $slice_netlist $slice_spef views/gubbio_pll/gubbio_pll.lef \
+  set files [list $top_netlist {*}[dict values $top_spef] $slice_netlist {*}[dict values $slice_spef] views/gubbio_pll/gubbio_pll.lef \
     views/gubbio_pll/gubbio_pll__ss_100C_1v60.lib views/gubbio_pll/gubbio_pll__ff_n40C_1v95.lib \
     $platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef]
   foreach view $sram_views {
@@ -39,15 +40,21 @@ proc flat_inputs {} {
 proc stitch_parasitics {} {
   global top_spef slice_spef flat_spef slices
   set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-  set blocks [lmap slice $slices { expr {"$slice=$slice_spef"} }]
-  if {[catch {exec $python scripts/stitch_spef.py $top_spef $flat_spef {*}$blocks 2>@1} message]} {
-    result 0 "parasitics stitched: $message"
-    return 0
+  foreach corner {ss ff} {
+    set blocks [lmap slice $slices { expr {"$slice=[dict get $slice_spef $corner]"} }]
+    set out [dict get $flat_spef $corner]
+    if {[catch {exec $python scripts/stitch_spef.py [dict get $top_spef $corner] $out {*}$blocks 2>@1} message]} {
+      result 0 "$corner parasitics stitched: $message"
+      return 0
+    }
+    puts $message
+    set joined [regexp {(\d+) block nets on no top net} $message]
+    result $joined "$corner parasitics stitched into $out"
+    if {!$joined} {
+      return 0
+    }
   }
-  puts $message
-  regexp {(\d+) block nets on no top net} $message -> unjoined
-  result [expr {[info exists unjoined]}] "parasitics stitched into $flat_spef"
-  return [info exists unjoined]
+  return 1
 }
 
 # One session for each mode and corner. A session prints its own PASS and FAIL
@@ -108,7 +115,7 @@ proc read_flat {corner} {
   set slice_cells [llength [get_cells -quiet u_slice0/*]]
   result [expr {$slice_cells > 1000}] "u_slice0 read as logic: $slice_cells cells"
 
-  read_spef $flat_spef
+  read_spef [dict get $flat_spef $corner]
   check_annotation
 }
 

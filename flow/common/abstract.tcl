@@ -13,7 +13,8 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # ideal clocks and placement estimates.
 if {$stage eq "final"} {
   set ::clock_tree_built 1
-  read_spef $build/final.spef
+  # each corner's view on that corner's extraction (flow/common/rc.tcl)
+  read_spef [dict get [list ss $build/final_ss.spef tt $build/final.spef ff $build/final_ff.spef] $corner]
   set views $build/abstract_final
 } else {
   estimate_parasitics -placement

@@ -1,155 +1,60 @@
-# ECO on the routed level: slew, capacitance and negative hold
+# ECO on the routed level: slew, capacitance and negative hold, in passes
 source flow/common/util.tcl
-source flow/common/timing.tcl
 
 # The antenna diodes of the detailed route load some long nets past the slew
 # limit, which the repair at global route could not see. Those nets, and any
-# capacitance or negative hold, are mended here on the extracted wires. The
-# repairers take a routed level's parasitics only from SPEF: estimates
-# stop them (EST-0104).
+# capacitance or negative hold, are mended on the extracted wires by
+# flow/common/eco_pass.tcl. Its own antenna rounds add diodes after its
+# repair, and they loaded one long net past the slew limit and an SRAM output
+# past its capacitance limit (run 013), so passes repeat on the new wires
+# until one changes no cell, or eco_passes have run. The repairers take a
+# routed level's parasitics only from SPEF: estimates stop them (EST-0104).
 #
 # Extraction drops the router's patches from the database it works on, and
-# the router then stops on them (DRT-1010), so it runs in a session of its own.
-exec env LEVEL=$level STAGE=11_detail_route BUILD=$build openroad -no_init -no_splash -exit \
-  flow/common/extract.tcl > $build/logs/12_eco_extract.log 2>@1
-read_views
-read_db $build/11_detail_route.odb
-source $platform/setRC.tcl
-set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set ::clock_tree_built 1
-read_spef $build/11_detail_route.spef
-read_constraints
-report_corners "routed, extracted"
-report_check_types -max_slew -max_capacitance -violators
-
-# A diode placed inside a group's region, on the net of one of its cells,
-# joins that group, so that legalization keeps it beside the pin it protects.
-proc group_diodes {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [$inst getGroup] ne "NULL"} continue
-    lassign [$inst getLocation] x y
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach other [$net getITerms] {
-        set group [[$other getInst] getGroup]
-        if {$group eq "NULL" || [$inst getGroup] ne "NULL" || [$group getRegion] eq "NULL"} continue
-        foreach box [[$group getRegion] getBoundaries] {
-          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $group addInst $inst
-            break
-          }
-        }
-      }
-    }
+# the router then stops on them (DRT-1010), so extraction and each pass run
+# in sessions of their own.
+if {![info exists eco_passes]} {
+  set eco_passes 3
+}
+proc run_session {log args} {
+  global level build
+  if {[catch {exec env LEVEL=$level BUILD=$build {*}$args > $log 2>@1} message]} {
+    error "eco: session failed ($message), see $log"
   }
 }
 
-proc remove_fill {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILL_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-remove_fill
-
-# Cells that exist now stay where they are, and only new and resized ones move.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-
-# Only negative hold is mended, since every buffer costs a reroute.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# With 20% slew and capacitance margins the repair's new buffers on the SRAM's
-# port 0 outputs were legalized far from their nets (2.7 ns, 148 fF, run 013).
-repair_design
-repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization \
-  -max_buffer_percent $max_hold_buffer_percent
-
-# Legalization moves only the cells that are not in the list kept, since
-# the wires of the others stay.
-proc legalize_new {kept} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $kept [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-
-set changed {}
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    dict set kept $name 1
-  } else {
-    lappend changed $inst
-  }
-}
-legalize_new $kept
-
-# The wires of every net on a new or resized cell are routed again.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
-    }
-  }
-}
-foreach net [dict keys $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-
-filler_placement -prefix FILL_ $fill_cells
-global_connect
-check_placement -verbose
-
-set drc_report [report_file eco_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < $antenna_rounds} {
-  remove_fill
-  set kept {}
-  foreach inst [$block getInsts] {
-    dict set kept [$inst getName] 1
-  }
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  group_diodes
-  legalize_new $kept
-  filler_placement -prefix FILL_ $fill_cells
-  global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-  incr rounds
-}
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+set input 11_detail_route
+set settled 0
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set output ${stage}_pass$pass
+  file delete -force $build/$output.odb
+  run_session $build/logs/${stage}_extract$pass.log STAGE=$input \
+    openroad -no_init -no_splash -exit flow/common/extract.tcl
+  run_session $build/logs/${stage}_pass$pass.log STAGE=$stage ECO_IN=$input ECO_OUT=$output \
+    openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/common/eco_pass.tcl
+  set file [open $build/logs/${stage}_pass$pass.log]
+  set log [read $file]
   close $file
+  foreach line [regexp -all -inline -line {^(?:timing|eco): .*$} $log] {
+    puts "pass $pass: $line"
+  }
+  if {![regexp -line {^eco: (\d+) new or resized cells} $log -> changed]} {
+    error "eco: pass $pass wrote no count of changed cells"
+  }
+  if {$changed == 0} {
+    set settled 1
+    break
+  }
+  if {![file exists $build/$output.odb]} {
+    error "eco: pass $pass changed $changed cells but wrote no database"
+  }
+  set input $output
 }
-puts "eco: $markers router markers, [check_antennas -report_file [report_file eco_antennas.rpt]] antenna violations"
+if {$settled} {
+  puts "eco: settled after [expr {$pass - 1}] passes that changed cells"
+} else {
+  puts "eco: still changing cells after $eco_passes passes"
+}
 
-estimate_parasitics -placement
-report_corners "eco, placement parasitics"
-
+read_db $build/$input.odb
 save_stage

@@ -1,6 +1,6 @@
-# Extracted parasitics of a stage's database (STAGE) into BUILD/STAGE.spef
+# Extracted parasitics of a stage's database (STAGE) at the slow and fast
+# corners, into BUILD/STAGE_ss.spef and BUILD/STAGE_ff.spef
 source flow/common/util.tcl
+source flow/common/rc.tcl
 read_db $build/$stage.odb
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$stage.spef
+write_corner_spefs [list ss $build/${stage}_ss.spef ff $build/${stage}_ff.spef]

@@ -106,6 +106,10 @@ puts [format "floorplan: PLL at (%.2f, %.2f), guard %.2f %.2f %.2f %.2f" \
 set tgc_column 300.0
 set ram_x [snap [expr {$die_width - $core_inset_x - $tgc_column - $ram_width}] 0.92]
 set ram_y [expr {$core_inset_y + round(($strip_bottom + $ram_clearance_south - $core_inset_y) / $row_height) * $row_height}]
+# Its top edge is raised to 0.8 um above a multiple of the 6.9 um global
+# routing grid, as in the slice: at 6.32 um above one, the gcell over its top
+# pins had no capacity and a repair buffer's net overflowed there (run 014).
+set ram_y [expr {ceil(($ram_y + $ram_height - 0.8) / 6.9) * 6.9 + 0.8 - $ram_height}]
 place_macro -macro_name [$zone_ram getName] -location [list $ram_x $ram_y] -orientation R0 -exact
 puts [format "floorplan: zone SRAM at (%.2f, %.2f)" $ram_x $ram_y]
 

@@ -2,7 +2,10 @@
 
 # constraints
 set sdc constraints/gubbio_mbf_func.sdc
-set flow_free_ports {}
+# The flow leaves the test controls free, as the slice's does, so that repair
+# buffers their nets (scan_en reached 43 ns and test_mode 5.6 ns of slew under
+# case analysis at global route, run 014) and shift paths get hold repair.
+set flow_free_ports {scan_en test_mode}
 set clock_name core_clk
 
 # floorplan
@@ -66,10 +69,12 @@ set max_hold_buffer_percent 20
 # The top is sparse outside the band under the zone SRAM, so its adjustments
 # are lighter than the slice's.
 set layer_adjustments {met1 0.25 met2 0.2 met3 0.1 met4 0.1 met5 0.0}
-# After 385 diodes the incremental global route stopped with GRT-0228 (an
-# edge usage of 65535 at the west edge), so the top repairs antennas only in
-# the detailed route's rounds.
-set antenna_at_global_route 0
+# Antennas are repaired at global route. Left to the detailed route's rounds,
+# 1,595 diodes went in after the first route and its second pass did not
+# converge (17,249 violations, run 013). An earlier try at global route
+# stopped with GRT-0228 (an edge usage of 65535 at the west edge); on the
+# netlist with scan_en buffered it ran through (run 014).
+set antenna_at_global_route 1
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 

@@ -1,0 +1,156 @@
+# One ECO pass on a routed database (ECO_IN, with its extracted ECO_IN_ss.spef
+# and ECO_IN_ff.spef)
+# into ECO_OUT: slew, capacitance and negative hold, then routing and antenna
+# rounds. Run by flow/common/eco.tcl, one session a pass.
+source flow/common/util.tcl
+source flow/common/timing.tcl
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+
+read_views
+read_db $build/$eco_in.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set ::clock_tree_built 1
+read_spef -corner ss $build/${eco_in}_ss.spef
+read_spef -corner ff $build/${eco_in}_ff.spef
+read_constraints
+report_corners "routed, extracted"
+report_check_types -max_slew -max_capacitance -violators
+
+# A diode placed inside a group's region, on the net of one of its cells,
+# joins that group, so that legalization keeps it beside the pin it protects.
+proc group_diodes {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group eq "NULL" || [$inst getGroup] ne "NULL" || [$group getRegion] eq "NULL"} continue
+        foreach box [[$group getRegion] getBoundaries] {
+          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $group addInst $inst
+            break
+          }
+        }
+      }
+    }
+  }
+}
+
+proc remove_fill {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+remove_fill
+
+# Cells that exist now stay where they are, and only new and resized ones move.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# Only negative hold is mended, since every buffer costs a reroute.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# With 20% slew and capacitance margins the repair's new buffers on the SRAM's
+# port 0 outputs were legalized far from their nets (2.7 ns, 148 fF, run 013).
+repair_design
+repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization \
+  -max_buffer_percent $max_hold_buffer_percent
+
+# Legalization moves only the cells that are not in the list kept, since
+# the wires of the others stay.
+proc legalize_new {kept} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $kept [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    dict set kept $name 1
+  } else {
+    lappend changed $inst
+  }
+}
+# A pass that changes no cell leaves the routed database as it was.
+if {[llength $changed] == 0} {
+  puts "eco: 0 new or resized cells, nothing to route"
+  exit
+}
+legalize_new $kept
+
+# The wires of every net on a new or resized cell are routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+check_placement -verbose
+
+set drc_report [report_file ${eco_out}_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < $antenna_rounds} {
+  remove_fill
+  set kept {}
+  foreach inst [$block getInsts] {
+    dict set kept [$inst getName] 1
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  group_diodes
+  legalize_new $kept
+  filler_placement -prefix FILL_ $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  incr rounds
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "eco: $markers router markers, [check_antennas -report_file [report_file ${eco_out}_antennas.rpt]] antenna violations"
+
+estimate_parasitics -placement
+report_corners "eco, placement parasitics"
+
+write_db $build/$eco_out.odb
