@@ -240,6 +240,38 @@ foreach net [$block getNets] {
   }
 }
 
+# The tree builder puts each mux's root buffer among its sinks and leaves the
+# wire from the mux to it bare: at global route the hclk root's input read
+# 1.41 ns at ss, 1.3 mm from its mux at the PLL (run 014). Repeaters at the
+# trunk's spacing go along that wire.
+foreach name $other_clock_muxes {
+  set mux_output [output_of [$block findInst $name]]
+  set net [$mux_output getNet]
+  set loads [input_loads $net]
+  if {[llength $loads] != 1} {
+    puts "cts: $name drives [llength $loads] pins, no repeaters"
+    continue
+  }
+  lassign [pin_point $mux_output] x0 y0
+  lassign [pin_point [lindex $loads 0]] x1 y1
+  set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  set length [path_length $path]
+  set count [expr {round(double($length) / $spacing)}]
+  if {$count == 0} {
+    puts [format "cts: %s is %.0f um from its root buffer, no repeaters" $name [expr {double($length) / $dbu}]]
+    continue
+  }
+  set distances {}
+  for {set k 1} {$k <= $count} {incr k} {
+    lappend distances [expr {$length * $k / ($count + 1)}]
+  }
+  set load [lindex $loads 0]
+  $load disconnect
+  set prefix [file tail [file dirname $name]]_root_repeater
+  $load connect [buffer_chain $net [points_along $path $distances] $prefix]
+  puts [format "cts: %d repeaters from %s to its root buffer, %.0f um" $count $name [expr {double($length) / $dbu}]]
+}
+
 # Balancing
 # Arrivals are taken without derates, with placement parasitics, on a legal
 # placement. The slices' registers are clocked the slice insertion after

@@ -5,7 +5,9 @@ set sdc constraints/gubbio_mbf_func.sdc
 # The flow leaves the test controls free, as the slice's does, so that repair
 # buffers their nets (scan_en reached 43 ns and test_mode 5.6 ns of slew under
 # case analysis at global route, run 014) and shift paths get hold repair.
-set flow_free_ports {scan_en test_mode}
+# The scan inputs too: those of the slices run up to 2.4 mm from the west edge
+# and read 4.03 ns there (run 014).
+set flow_free_ports {scan_en test_mode scan_in*}
 set clock_name core_clk
 
 # floorplan

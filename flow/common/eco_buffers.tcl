@@ -1,0 +1,107 @@
+# Buffers by hand for the slew and capacitance misses that repair_design
+# leaves on the extracted wires. It reads the wires through its own estimates
+# (EST-0027) and passed over the far end of a 440 um scan net with 20 antenna
+# diodes (0.796 ns at ss) and an SRAM output at 29.19 fF against 27.56 fF
+# (run 014). A net whose driver is over its limit, or whose capacitance is,
+# gets a buffer beside the driver; one whose loads alone are over the slew
+# limit gets a buffer half way between its driver and their centre.
+
+# Pins over a limit in report_check_types, by name, for one check
+proc eco_violators {check} {
+  tee -quiet -variable report [list report_check_types $check -violators -digits 4]
+  set names {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      lappend names $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed line in the $check report: $line"
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# The pin or port that a report names, with or without escaped brackets
+proc eco_pin {name} {
+  foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+    set pin [get_pins -quiet $form]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  if {[get_ports -quiet $name] ne ""} {
+    return ""
+  }
+  error "eco: no pin or port named $name"
+}
+
+proc eco_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no placed pin for [get_full_name $pin]"
+  }
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    error "eco: no location for [get_full_name $pin]"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Inserts the buffers and returns how many went in.
+proc eco_buffer_misses {buffer_cell} {
+  # net name -> "driver" or "loads"
+  set nets {}
+  set drivers {}
+  foreach {check} {-max_capacitance -max_slew} {
+    foreach name [eco_violators $check] {
+      set pin [eco_pin $name]
+      if {$pin eq ""} {
+        puts "eco: port $name is over its $check limit, left to the level above"
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set key [get_full_name $net]
+      set is_driver [expr {[get_property $pin direction] eq "output"}]
+      if {$check eq "-max_capacitance" || $is_driver} {
+        dict set nets $key driver
+      } elseif {![dict exists $nets $key]} {
+        dict set nets $key loads
+      }
+    }
+  }
+  set count 0
+  dict for {key where} $nets {
+    set net [get_nets $key]
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        lappend loads $pin
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      puts "eco: net $key has no driving cell pin or no load, not buffered"
+      continue
+    }
+    lassign [eco_location $driver] x y
+    if {$where eq "loads"} {
+      set sx 0.0
+      set sy 0.0
+      foreach pin $loads {
+        lassign [eco_location $pin] lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+      }
+      set x [expr {($x + $sx / [llength $loads]) / 2.0}]
+      set y [expr {($y + $sy / [llength $loads]) / 2.0}]
+    }
+    insert_buffer -net $net -buffer_cell $buffer_cell -location [list $x $y] \
+      -buffer_name eco_buffer -net_name eco_buffer_net
+    puts [format "eco: buffer on %s at (%.1f, %.1f), beside its %s" $key $x $y \
+      [expr {$where eq "driver" ? "driver" : "driver and loads, half way"}]]
+    incr count
+  }
+  return $count
+}
