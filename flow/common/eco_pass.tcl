@@ -123,9 +123,15 @@ foreach net [dict keys $nets] {
 global_route -end_incremental
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 
+# Placement is checked before the fill. Fill goes into the tie cells' free
+# sites too, as in the detailed route's stage, and the check after it failed
+# on that padding alone (DPL-0011 on 20 tie cells, run 014).
+check_placement -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement -prefix FILL_ $fill_cells
 global_connect
-check_placement -verbose
+check_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set drc_report [report_file ${eco_out}_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
