@@ -48,7 +48,7 @@ proc eco_location {pin} {
 }
 
 # Inserts the buffers and returns how many went in.
-proc eco_buffer_misses {buffer_cell} {
+proc eco_buffer_misses {buffer_cell clock_buffer_cell} {
   # net name -> "driver" or "loads"
   set nets {}
   set drivers {}
@@ -97,9 +97,14 @@ proc eco_buffer_misses {buffer_cell} {
       set x [expr {($x + $sx / [llength $loads]) / 2.0}]
       set y [expr {($y + $sy / [llength $loads]) / 2.0}]
     }
-    insert_buffer -net $net -buffer_cell $buffer_cell -location [list $x $y] \
+    # A clock net gets a clock buffer (the hclk mux's output, run 014).
+    set cell $buffer_cell
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      set cell $clock_buffer_cell
+    }
+    insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
       -buffer_name eco_buffer -net_name eco_buffer_net
-    puts [format "eco: buffer on %s at (%.1f, %.1f), beside its %s" $key $x $y \
+    puts [format "eco: %s on %s at (%.1f, %.1f), beside its %s" $cell $key $x $y \
       [expr {$where eq "driver" ? "driver" : "driver and loads, half way"}]]
     incr count
   }

@@ -69,7 +69,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design
 repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization \
   -max_buffer_percent $max_hold_buffer_percent
-eco_buffer_misses sky130_fd_sc_hd__buf_6
+eco_buffer_misses sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_8
 
 # Legalization moves only the cells that are not in the list kept, since
 # the wires of the others stay.
