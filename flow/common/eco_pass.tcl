@@ -28,7 +28,9 @@ proc group_diodes {} {
     lassign [$inst getLocation] x y
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
+      # The supply nets reach every cell: walking them took the top's ECO
+      # minutes a diode (run 014).
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       foreach other [$net getITerms] {
         set group [[$other getInst] getGroup]
         if {$group eq "NULL" || [$inst getGroup] ne "NULL" || [$group getRegion] eq "NULL"} continue
