@@ -8,9 +8,9 @@ source scripts/check_util.tcl
 # A net and every net that it reaches through buffers, which repair may have
 # put into a chain or into the functional fan-out of a chain's flop, and
 # through the lockup latches that the stitch puts between clock trees
-proc buffer_tree {net} {
+proc buffer_tree {net {max_nets 200}} {
   set nets [list $net]
-  for {set index 0} {$index < [llength $nets] && $index < 200} {incr index} {
+  for {set index 0} {$index < [llength $nets] && $index < $max_nets} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -33,12 +33,14 @@ proc check_chains {block chain_ports scan_enable} {
   set flops 0
   set plain {}
   set disabled 0
-  set enable_net [[$block findBTerm $scan_enable] getNet]
+  # The enable reaches the flops through the buffers that repair puts on it
+  # (the top's flow leaves scan_en free, and 1,916 SCE pins sat behind them).
+  set enable_nets [buffer_tree [[$block findBTerm $scan_enable] getNet] 5000]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[$inst findITerm SCD] ne "NULL"} {
       incr flops
-      if {[[$inst findITerm SCE] getNet] ne $enable_net} {
+      if {[lsearch -exact $enable_nets [[$inst findITerm SCE] getNet]] < 0} {
         incr disabled
       }
     } elseif {[regexp {__e?df} $master]} {
