@@ -149,6 +149,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0 both
      - slice: signoff drc, lvs, antenna pass
      - slice SIGNOFF OPEN, 27 passed, open: electrical; top detailed route stopped
+   * - 014 slice signed off, top routed
+     - 7fb6f15, cffe7bc
+     - both
+     - slice GDS and whole run; top detailed route and ECO pass 1
+     - slice +1.293 (signoff); top +0.194 (detailed route, placement parasitics)
+     - 0
+     - slice +0.036 (signoff); top +0.051 (ff)
+     - 0 both
+     - slice: signoff drc, lvs, antenna pass; top: 0 router markers
+     - slice SIGNOFF PASS, 27 passed; top ECO, GDS and whole run not finished
 
 .. toctree::
    :maxdepth: 1
@@ -166,3 +176,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    011-slice-floorplan-routed
    012-slice-signoff-and-eco
    013-slice-eco-and-top-global-route
+   014-top-routed

@@ -10,38 +10,36 @@ slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
 
 ![mbf_slice routed](doc/img/mbf_slice_routed.png)
 
-The routed slice of run 013, 770.5 x 873.1 um. The table SRAM lies along the
+The routed slice of run 014 (second build), 770.5 x 873.1 um. The table SRAM lies along the
 north edge, mirrored about x, with 40 um columns beside it for the port nets
 and its side pins; port 0's registers sit in the strip above it, and the
 datapath fills the rows below. The placed top is in
 `doc/img/gubbio_mbf_7_detail_place.png`.
 
-**The design is not signed off.** The slice is routed to GDS, with an ECO
-stage on its routed database, and has had four whole `signoff run`s (runs 012
-and 013); the last fails only its electrical check, which stands in
-`signoff/pending`.
-The top is placed, its clock tree built and its global route reached with no
-overflow and positive slack, but its detailed route did not converge and was
-stopped (run 013), so the top has no GDS and no whole `signoff run` yet.
+**The design is not signed off.** The slice is: its whole `signoff run`
+says SIGNOFF PASS, 27 passed (run 014, second build, commit cffe7bc). The top
+is routed with no router markers and positive slack (run 014), and its ECO
+was running when this was written; the top has no final database, GDS or
+whole `signoff run` yet.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup slack +1.292 ns, hold +0.035 ns (48 of 48 items, both modes, ss and ff); top not routed (global route, repaired: setup +0.051 ns, hold +0.059 ns) | slice: `signoff run`, run 013; top: run 013 |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload` (`signoff run`, run 013) |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload` (`signoff run`, run 013) |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, run 013 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup slack +1.293 ns, hold +0.036 ns (48 of 48 items, both modes, ss and ff); top routed, not yet signed: setup +0.214 ns at ss, hold +0.045 ns at ff on its extracted routed database (flow's STA) | slice: `signoff run`, run 014; top: ECO input, run 014 |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload` (`signoff run`, run 014) |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload` (`signoff run`, run 014) |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, run 014 |
 | slice utilization, placed with scan flops and taps, rows south of the SRAM band | 54% | 53.0% | CI floorplan check, run 011 |
 | die, derived at RTL freeze | near 2:1, no growth after freeze | 3,232.00 x 1,406.87 um (4.547 mm2, 2.30:1) | run 011, specification Floorplan |
-| slice insertion and skew, own share | 2.5 ns, 0.25 ns | ss 2.382 ns, skew 0.366 ns (missed); ff 0.961 ns, 0.185 ns | `scripts/clock_report.tcl` on the routed slice, run 013 |
-| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | not measured flat: the top is not routed. Estimate from the top's tree (run 013, placement parasitics): slice pins 2.68 ns at ss, slice registers up to 2.68 + 2.38 = 5.06 ns, top registers 4.92 to 5.14 ns | |
-| core clock skew, flat | 0.6 ns | not measured flat. Estimate from the same figures: 4.70 to 5.14 ns, 0.44 ns | |
-| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice passes `signoff run` ir at 1.0%; top not measured | run 013 |
+| slice insertion and skew, own share | 2.5 ns, 0.25 ns | ss 2.435 ns, skew 0.355 ns (missed); ff 0.925 ns, 0.164 ns | `scripts/clock_report.tcl` on the final slice, each corner on its own extraction, run 014 |
+| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | not measured flat: the top has no final database. Estimate from the top's tree (run 014, placement parasitics): slice pins 2.66 ns at ss, slice registers up to 2.66 + 2.44 = 5.10 ns, top registers 4.95 to 5.18 ns | |
+| core clock skew, flat | 0.6 ns | not measured flat. Estimate from the same figures: 2.66 + 2.08 = 4.74 to 5.18 ns, 0.44 ns | |
+| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice passes `signoff run` ir at 1.0%; top not measured | run 014 |
 | static IR drop, VDDA | 2% | not measured (top not routed) | |
-| DRC and LVS | clean | slice clean (`signoff run` drc, lvs); top not run | run 013 |
+| DRC and LVS | clean | slice clean (`signoff run` drc, lvs); top not run | run 014 |
 | scan shift through all ten chains | every chain | passed on the placed databases (both levels); not yet on final databases | run 008 |
-| coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff run`, runs 007 and 013 |
+| coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff run`, runs 007 and 014 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and so
 are top figures that rest on the slice's abstract.
@@ -109,20 +107,23 @@ input changes.
 Everything below stands in `signoff/pending` and in the record of the run
 that found it.
 
-- The top is not routed. Its detailed route did not converge (9,926 then
-  17,249 violations, mostly met1 shorts) and was stopped (run 013), so the top
-  has no GDS, extracted timing, whole `signoff run`,
-  flat timing, flat clock figures, IR split or VDDA figure yet. The scan shift
-  simulation, flat timing, clock tree and IR split scripts exist and were run
-  only on placed databases (runs 008 and 010).
-- The slice's own clock report misses its skew share: 0.366 ns at ss against
-  0.25 ns (run 013), although the tree's balancing, judged on placement
+- The top is routed (0 router markers, run 014) but its ECO, final database,
+  GDS and whole `signoff run` had not finished when this was written, so the
+  top has no signed-off timing, DRC, LVS, flat timing, flat clock figures, IR
+  split or VDDA figure yet. The scan shift simulation, flat timing, clock tree
+  and IR split scripts exist and were run only on placed databases (runs 008
+  and 010).
+- The slice's own clock report misses its skew share: 0.355 ns at ss against
+  0.25 ns (run 014), although the tree's balancing, judged on placement
   parasitics, reached 0.240 ns. The flat limit of 0.6 ns is not yet measured.
 - The south and east ports have no clock outside the chip that matches the
   core clock at the port registers (review case C3, `signoff/pending`).
-- The slice's electrical check is open: 29 diode pins at 0.796 ns against
-  0.75 ns and one SRAM output at 29.19 fF against 27.56 fF (run 013).
-- The slice's mutant survivors are listed by `signoff run` (run 013); the bars
+- The slice's mutant survivors are listed by `signoff run` (run 014); the bars
   are met, and the survivors are not proved equivalent.
-- The top's views of the slice in run 013 are those of run 011, before the
-  slice's ECO.
+- The detailed route's antenna rounds legalize with every cell free and
+  without the tie cells' padding; only the ECO locks the cells it keeps.
+  Changing that stage would rebuild the routed slice, and was left for a
+  later run.
+- The ECO's hand buffers go half way between a driver and its loads; where
+  that point lies over a macro, legalization moves the buffer to the nearest
+  free row (seen at the top, run 014).
