@@ -21,6 +21,42 @@ modes = ["func"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
+# Forwarded core clocks to the ADC groups and the serializer; stopped in test mode.
+[[timing.clock]]
+name = "sample_clk0"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+optional = true
+
+[[timing.clock]]
+name = "sample_clk1"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+optional = true
+
+[[timing.clock]]
+name = "sample_clk2"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+optional = true
+
+[[timing.clock]]
+name = "sample_clk3"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+optional = true
+
+[[timing.clock]]
+name = "serial_clk"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+optional = true
+
 [[timing.clock]]
 name = "test_clk"
 modes = ["shift"]
@@ -57,11 +93,13 @@ load_ff = 10
 name = "adc*"
 modes = ["func"]
 input_ns = [0.0, 4.4]
+against = "pin"
 
 [[timing.port]]
 name = "sum*"
 modes = ["func"]
 output_ns = [0.0, 5.6]
+against = "pin"
 
 [[timing.port]]
 name = "ahb_*"
@@ -73,6 +111,7 @@ output_ns = [0.0, 12.5]
 name = "line_start"
 modes = ["func"]
 input_ns = [0.0, 5.0]
+against = "pin"
 
 [[timing.port]]
 name = "scan_*"
@@ -98,3 +137,8 @@ min = 20000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze from 54% slice utilization: 3,232.00 x 1,406.87 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4547100

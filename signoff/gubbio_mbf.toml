@@ -154,9 +154,3 @@ reason = "the core and reference resets' assertion into the fabric side of the c
 [[timing.offset]]
 name = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 reason = "each slice clocks its port registers about 2.5 ns after its clock pin, so the pins are early while the registers behind them are balanced to the top's port registers; flat timing of both levels is the proof"
-
-# The outline derived at RTL freeze (Gubbio-MBF specification, Floorplan); the
-# die may not grow.
-[[goal]]
-figure = "die_area_um2"
-max = 4547100
