@@ -14,4 +14,4 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks test_clk]
 }
 # A register sees either test_clk or the functional clocks, never both.
-set_clock_groups -logically_exclusive -group [get_clocks test_clk] -group [get_clocks {core_clk hclk ref_clk}]
+set_clock_groups -logically_exclusive -group [get_clocks test_clk] -group [get_clocks {core_clk hclk ref_clk sample_clk* serial_clk}]

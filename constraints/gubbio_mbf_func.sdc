@@ -2,11 +2,31 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-# The core clock starts at the PLL output. The PLL's 150 ps of jitter is in
-# the core clock's setup uncertainty.
-create_clock -name core_clk -period 12.5 [get_pins u_pll/clk_out]
-create_clock -name hclk -period 25.0 [get_ports hclk]
+# The PLL multiplies ref_clk by four and locks its output to its reference at
+# its own pins; its views give that phase as an arc. So core_clk is generated
+# from ref_clk at the PLL output, and the line start's transfer from ref_clk
+# is timed like any synchronous path. The PLL's 150 ps of jitter is in the
+# core clock's setup uncertainty.
 create_clock -name ref_clk -period 50.0 [get_ports ref_clk]
+create_generated_clock -name core_clk -source [get_ports ref_clk] -multiply_by 4 [get_pins u_pll/clk_out]
+create_clock -name hclk -period 25.0 [get_ports hclk]
+
+# The line start's transfer from ref_clk into core_clk rests on the PLL's
+# phase between its two pins, 0.0 to 0.1 ns in its views. Both its checks
+# carry 0.5 ns more for a phase error or drift beyond them and the PLL's
+# jitter, so that the one core edge that takes a line start keeps room.
+set_clock_uncertainty -from [get_clocks ref_clk] -to [get_clocks core_clk] -setup 0.5
+set_clock_uncertainty -from [get_clocks ref_clk] -to [get_clocks core_clk] -hold 0.5
+
+# Forwarded clocks: the core clock through a clock gate at each output port.
+# The ADCs launch their samples and take sample_start on sample_clkK, the
+# serializer takes the sums on serial_clk.
+foreach port {sample_clk0 sample_clk1 sample_clk2 sample_clk3 serial_clk} {
+  create_generated_clock -name $port -source [get_pins u_pll/clk_out] -master_clock core_clk \
+    -divide_by 1 [get_ports $port]
+  set_clock_uncertainty -setup 0.375 [get_clocks $port]
+  set_clock_uncertainty -hold 0.05 [get_clocks $port]
+}
 set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.75 [get_clocks hclk]
@@ -40,20 +60,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 # its own tables, which no cell meets. We hold every pin to 0.75 ns instead.
 set_max_transition 0.75 [current_design]
 
-set core_outside [at_mean_arrival core_clk]
 set host_outside [at_mean_arrival hclk]
 
-# South edge, samples from the ADCs
-set_input_delay {*}$core_outside -max 4.4 [get_ports adc*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports adc*]
+# South edge: each ADC group's samples and its line start, against its
+# forwarded clock's pin
+for {set k 0} {$k < 4} {incr k} {
+  set_input_delay -clock sample_clk$k -max 4.4 [get_ports adc${k}_data*]
+  set_input_delay -clock sample_clk$k -min 0.0 [get_ports adc${k}_data*]
+  set_output_delay -clock sample_clk$k -max 5.6 [get_ports sample_start$k]
+  set_output_delay -clock sample_clk$k -min 0.0 [get_ports sample_start$k]
+}
 
-# East edge, sums and valid to the cable serializer
-set_output_delay {*}$core_outside -max 5.6 [get_ports sum*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports sum*]
+# East edge, sums and valid to the cable serializer, against serial_clk's pin
+set_output_delay -clock serial_clk -max 5.6 [get_ports sum*]
+set_output_delay -clock serial_clk -min 0.0 [get_ports sum*]
 
-# North edge, line start from the ADC controller
-set_input_delay {*}$core_outside -max 5.0 [get_ports line_start]
-set_input_delay {*}$core_outside -min 0.0 [get_ports line_start]
+# North edge, line start from the host, launched on ref_clk
+set_input_delay -clock ref_clk -max 5.0 [get_ports line_start]
+set_input_delay -clock ref_clk -min 0.0 [get_ports line_start]
 
 # North edge, AHB-Lite. The bus master releases hresetn on an hclk edge, so
 # it is timed like the bus inputs and recovery and removal are checked.
@@ -70,13 +94,16 @@ set_max_delay 12.5 -to [get_ports scan_out*]
 #
 # Crossings between core_clk, hclk and ref_clk
 #
-# The three clocks are asynchronous. Every path between them ends in a
-# synchronizer's first stage or in a word that a synchronized pointer,
-# toggle or handshake qualifies. Each is bounded to the faster clock's period
-# from launch to capture without clock latency, which keeps the bits of a
-# Gray code and a word with its qualifier within one capture cycle of each
-# other, and its hold check is dropped because the capture edge has no fixed
-# relation to the launch edge.
+# hclk is asynchronous to the other two. core_clk is generated from ref_clk,
+# and the line start is the one path between them timed as synchronous.
+# Every other path between the three clocks ends in a synchronizer's first
+# stage or in a word that a synchronized pointer, toggle or handshake
+# qualifies. Each is bounded to the faster clock's period from launch to
+# capture without clock latency, which keeps the bits of a Gray code and a
+# word with its qualifier within one capture cycle of each other, and its
+# hold check is dropped because the capture edge has no fixed relation to
+# the launch edge (between ref_clk and core_clk, none that the design relies
+# on).
 
 # Command FIFO, fabric to core: the Gray write pointer into its synchronizers
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins u_cmd_fifo/g_write_sync*/stage?0?*/D]
@@ -145,6 +172,11 @@ set_max_delay 12.5 -from [get_ports core_rst_n] -to [get_pins u_clk_rst/u_core_r
 set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_clk_rst/u_core_reset/stage*/RESET_B]
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_pins u_clk_rst/u_core_reset/stage*/RESET_B]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_pins u_clk_rst/u_core_reset/stage*/RESET_B]
+
+# The lock clears the forwarded clocks' enable synchronizer at any time in
+# the same way, and its two stages release it.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_pins u_clk_rst/u_forward_lock/stage*/RESET_B]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_pins u_clk_rst/u_forward_lock/stage*/RESET_B]
 
 # The PLL's lock into the fabric's status synchronizer, launched on ref_clk as above
 set_max_delay 25.0 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_pins u_pll_ctrl/u_lock_sync/stage?0?*/D]

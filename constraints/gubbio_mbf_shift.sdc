@@ -50,4 +50,7 @@ set_case_analysis 0 [get_ports {adc* line_start ahb_hsel ahb_haddr* ahb_htrans* 
 # The data outputs follow the shifting output registers and nothing samples
 # them. The specification gives them no budget in this mode, so they are
 # only bounded to one test clock period.
-set_max_delay 40.0 -to [get_ports {sum* ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_max_delay 40.0 -to [get_ports {sum* sample_start* ahb_hreadyout ahb_hrdata* ahb_hresp}]
+
+# The forwarded clocks' gates are held off by test_mode, so sample_clk0 to
+# sample_clk3 and serial_clk stay low and carry no clock in this mode.

@@ -10,6 +10,7 @@
     "rtl/mbf_sync.sv",
     "rtl/mbf_reset_sync.sv",
     "rtl/mbf_clock_mux.sv",
+    "rtl/mbf_clock_forward.sv",
     "rtl/mbf_sram256x32.sv",
     "rtl/clk_rst.sv",
     "rtl/pll_ctrl.sv",

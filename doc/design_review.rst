@@ -176,11 +176,13 @@ their results are kept with the targets in the README.
        the core clock at the port registers, and the PLL has no feedback pin,
        so the ADCs and the serializer cannot know the phase of the port
        registers across process corners.
-     - Open. The fix, a forwarded core clock balanced to the port registers
-       and constrained at both corners, changes the ports and is pending.
-       Until then the port budgets count from the mean arrival at the port
-       registers.
-     - pending. The interim budgets are held by the top's sign-off timing.
+     - Forwarded clocks: ``sample_clk0`` to ``sample_clk3`` on the south
+       edge and ``serial_clk`` on the east edge, each a generated clock on
+       its port, and the south and east budgets count from those pins
+       (Gubbio-MBF specification, Forwarded clocks and line start; rows A1 to
+       A5 and F1 to F9 below).
+     - top sign-off timing of every forwarded-clock port at ss and ff (run
+       017)
    * - C4
      - high
      - An AHB transfer in the first cycles after ``hresetn`` was released got
@@ -203,3 +205,159 @@ their results are kept with the targets in the README.
      - ``TABLES_VALID`` is cleared by the core reset and set by the first
        committed swap. While it is clear no line runs, and UNDERRUN is set.
      - ``test=tables``
+
+Forwarded clocks and line start
+-------------------------------
+
+The forwarded clocks and the line start's new path (Gubbio-MBF
+specification, Forwarded clocks and line start) were reviewed twice. Rows A1
+to A5 come from the review of the plan's amendment; rows F1 to F9 from a
+reviewer who was given only the requirements and that section of the
+specification, before the RTL was changed, and asked to break it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - high
+     - With ``line_start`` sampled on ``core_clk`` as an asynchronous input,
+       a host edge 3.0 ns after the reference edge is taken at core edge 0 on
+       an ss die and at edge 1 on an ff die, so two of the eight ASICs start
+       a line a cycle apart.
+     - ``line_start`` is registered on ``ref_clk`` at the north edge, and
+       ``core_clk`` is a generated clock of ``ref_clk`` (multiply by 4) with
+       the PLL's phase in its views, so the transfer into ``zone_seq`` is a
+       timed path.
+     - top sign-off setup at ss and hold at ff of ``line_start_ref`` to
+       ``u_zone_seq`` (run 017); bench check of the core edge that takes
+       each line start (every bench run)
+   * - A2
+     - high
+     - The ADC controller and the block both sampled ``line_start``; at ff
+       they could take it on different edges and read every frame's rows
+       out of order for a whole line.
+     - The ADC controller no longer samples ``line_start``: the block sends
+       ``sample_startK``, registered and timed against ``sample_clkK``, four
+       cycles before row 0.
+     - bench: the ADC model starts a line only from ``sample_startK``;
+       sign-off timing of ``sample_start*`` against ``sample_clk*`` (run 017)
+   * - A3
+     - medium
+     - ``ref_rst_n`` or a loss of lock stops or unsettles the PLL output,
+       which now also leaves the chip.
+     - Each forwarded clock passes a clock gate whose enable is the lock
+       synchronized into the core domain, cleared at once when lock falls;
+       the clocks stop low and the ADC groups and serializer restart at the
+       next start.
+     - bench: forwarded clocks across a loss of lock and ``ref_rst_n``;
+       four-state reset simulation
+   * - A4
+     - medium
+     - The die-area goal was thought to fail the built die.
+     - No change: the die is 3,232.00 x 1,406.87 um = 4,547,004 um2, under
+       the goal of 4,547,100 um2.
+     - top sign-off goals (run 017)
+   * - A5
+     - low
+     - Switching ``test_mode`` makes the core clock mux put out a short
+       pulse, and in shift mode the serializer would get a running clock.
+     - The forwarded clocks' gates are forced off by ``test_mode``. The
+       interface lets ``test_mode`` change only while all resets are
+       asserted, when ``ref_rst_n`` has already disabled the PLL and cleared
+       the enable.
+     - scan shift simulation: the forwarded clocks stay low through test
+       mode
+   * - F1
+     - high
+     - The enable falls asynchronously when lock falls or ``test_mode``
+       rises; a fall inside the gate latch's setup window before a clock
+       edge can cut a high phase short.
+     - Kept, with its reason: a stopped PLL cannot clock a synchronizer, so
+       only an asynchronous clear stops the forwarded clocks on every loss of
+       lock. A loss of lock means that the PLL's output is already out of
+       specification, so a short pulse there adds no new failure; the ADC
+       groups and the serializer restart at the next start. ``test_mode``
+       changes only while ``ref_rst_n`` holds the PLL off, so the enable is
+       already clear when it rises.
+     - listed as a weakness; bench: forwarded clocks across ``ref_rst_n``
+       and a loss of lock
+   * - F2
+     - high
+     - When ``ref_rst_n`` disables the PLL, its output might stop high or
+       after a short high phase, whatever the gate's enable does.
+     - The digital side assumes that the disabled PLL ends its high phase
+       and stays low (Gubbio-MBF integration notes, PLL), and the model does
+       so.
+     - bench: forwarded clocks across ``ref_rst_n``, every high phase a
+       full one
+   * - F3
+     - high
+     - The line start's capture edge rests on the PLL phase that our own
+       views state; a later PLL edge by more than the hold margin moves a
+       line by one core cycle on one ASIC.
+     - The transfer from ``ref_clk`` to ``core_clk`` carries 0.5 ns more
+       setup and hold uncertainty in the SDC, beyond the views' 0.0 to
+       0.1 ns, and the PLL's phase bound is stated in the integration notes
+       for the analog team to confirm.
+     - top sign-off setup and hold of that transfer with the extra
+       uncertainty (run 017)
+   * - F4
+     - high
+     - A loss of lock in the middle of a line leaves the core running on an
+       unlocked clock and the serializer seeing a restart mid-line.
+     - The core reset is asserted while the raw lock is low, so a loss of
+       lock ends the line, clears ``sum_valid`` and ``TABLES_VALID``, and no
+       line runs until the host commits tables again.
+     - ``test=reset_pll_wait``
+   * - F5
+     - medium
+     - ``line_start``'s width and spacing were undefined; a second start in
+       the lead could re-phase the ADCs while row 0 is captured.
+     - A start is the rising edge of ``line_start_ref``; a start in the
+       lead is ignored and sends no ``sample_start``. A start during a line
+       begins the next line, and the ADCs re-phase with it by design. The
+       interface states a minimum pulse of one ``ref_clk`` period.
+     - ``test=line_start``
+   * - F6
+     - medium
+     - A core reset released during a ``line_start_ref`` pulse could take a
+       start out of step if the edge detector's history resets to 0; an
+       asynchronous reset cuts ``sample_start`` or ``sum_valid`` mid-cycle.
+     - The history flops reset to 1, so a pulse already high at release is
+       not a start. A reset is an abort: the ADC groups and serializer
+       restart at the next start, so a cut pulse there is accepted.
+     - ``test=reset_core``; four-state reset simulation
+   * - F7
+     - medium
+     - With the PLL bypassed, lock at 0 or unknown could hold the lock
+       synchronizer cleared and break a chain through it; port registers
+       on the chains toggle the sums and ``sample_start`` in shift mode.
+     - The reset synchronizers and the lock synchronizer stay out of the
+       chains, and their clears are gated off in test mode. Scan data does
+       reach the data outputs in shift mode; only the forwarded clocks are
+       held low, and nothing outside samples data without them.
+     - scan shift simulation through all ten chains
+   * - F8
+     - medium
+     - The requirements name neither the forwarded clocks nor
+       ``sample_start``, and give the 4.4 ns and 5.6 ns budgets without a
+       reference clock.
+     - The ports and the budgets' reference come from the architecture's
+       amendment and the specification's limits, which fix those names; the
+       interface states what the ADC controller and the serializer must do
+       with them.
+     - Gubbio-MBF interface, Ports
+   * - F9
+     - low
+     - The ADC sampling phase differs between ASICs by their clock
+       insertion, and the duty cycle at the pins is not stated.
+     - Stated in the integration notes, with the arrival at each pin from
+       the sign-off run.
+     - top sign-off timing (run 017)
+

@@ -11,14 +11,28 @@ reasons for the figures are in Gubbio-MBF specification.
 ADCs and line start
 -------------------
 
-The ADC controller and the chip receive the same ``line_start``, and the chip
-acts on its rising edge. Let edge L be the first core clock edge at which
-``line_start`` is sampled high after it was sampled low. Row 0 of the line's
-first frame must be on the south pins 12 cycles later, so that edge L+12
-captures it, and every fourth cycle after that starts a new frame. Nothing on
-the bus marks row 0, so the ADC controller must keep to this count exactly. A
-row that is one cycle off mixes two sample instants in every frame, and every
-sum of the line is wrong.
+The host launches ``line_start`` on ``ref_clk``, the same 20 MHz reference
+that it gives all eight chips, and the chip registers it on the next
+``ref_clk`` edge R. ``core_clk`` is four times ``ref_clk`` and locked to it by
+the PLL, so every chip takes the line start at the same core edge L, one core
+period after R, at every corner. Keep ``line_start`` high for at least one
+``ref_clk`` period; it must be stable from 5.0 ns after the ``ref_clk`` edge
+at the chip's pin.
+
+The ADC controller does not see ``line_start``. Each ADC group K runs on
+``sample_clkK``, which leaves the chip on the south edge in the channel beside
+slice K's bus, and takes ``sample_startK`` on it. An ADC group that samples
+``sample_startK`` high at rising edge n of ``sample_clkK`` drives row r of
+frame f of the new line in the cycle that starts at edge n + 2 + 4f + r, and
+the chip captures it one edge later. Nothing on the bus marks row 0, so the
+ADC group must keep to this count exactly; a row that is one cycle off mixes
+two sample instants in every frame, and every sum of the line is wrong. The
+ADC group launches each row on ``sample_clkK``, and the row must be stable
+from 4.4 ns after that edge at the chip's pin until the next edge. The
+forwarded clocks' arrival at the pins is set against the registers behind
+them (Gubbio-MBF specification, Forwarded clocks and line start), so the
+phase between ADC groups, and between chips, follows each chip's clock
+insertion; the duty cycle is that of the core clock.
 
 The example shows the first two frames of a line on one partition's bus and
 the first sums on the east edge.
@@ -32,8 +46,15 @@ the first sums on the east edge.
    * - L
      - ``line_start`` sampled high, zone 0 of the new half is fetched
      - the previous line goes on
+   * - L+8
+     - ``sample_start0`` to ``sample_start3`` high for one cycle
+     -
+   * - L+9
+     - ADC group takes ``sample_startK`` (its edge n)
+     -
    * - L+12
-     - frame 0, row 0 (A elements 0 to 3, B elements 16 to 19)
+     - frame 0, row 0 (A elements 0 to 3, B elements 16 to 19), launched by
+       the ADC group at n+2
      -
    * - L+13
      - frame 0, row 1 (A 4 to 7, B 20 to 23)
@@ -57,15 +78,7 @@ the first sums on the east edge.
 The previous line ends at edge L+12, so lines can follow each other with no
 gap, and its frame that is not complete by then is dropped. Holding
 ``line_start`` high starts one line, and a rising edge less than 12 cycles
-after edge L is ignored and not counted.
-
-Samples and ``line_start`` may change right after a core clock edge and must
-be stable 4.4 ns after it (5.0 ns for ``line_start``). Both times count from
-the mean arrival of the core clock at the port registers. The chip has no
-clock output and the PLL has no feedback pin, so the ADC controller cannot
-yet take that phase from the chip across corners. A forwarded core clock is
-pending (see Gubbio-MBF design review, C3), and until it is added the phase
-must be set at integration.
+after edge L is ignored, not counted and sends no ``sample_start``.
 
 Serializer
 ----------
@@ -78,10 +91,11 @@ take them in any of the four cycles. After the last zone of a line, and while
 the core is in reset, ``sum_valid`` stays low.
 
 The latency is 14 core cycles from the south pins to the east pins whatever
-the programmed delays, so eight chips on one array stay aligned. The outputs
-change only after a core clock edge and are stable 6.9 ns after it, which
-leaves the serializer 5.6 ns before the next edge, measured from the same mean
-arrival as the inputs.
+the programmed delays, so eight chips on one array stay aligned. The
+serializer takes the sums and ``sum_valid`` on ``serial_clk``, which leaves
+the chip on the east edge among the sum pins. The outputs may change from
+the rising edge of ``serial_clk`` at the pin and are stable from 5.6 ns after
+it until the next one.
 
 PLL
 ---
@@ -94,9 +108,43 @@ to north pins directly above it. They must stay separate from VPWR and VGND
 outside the chip as well.
 
 This project delivers the PLL's LEF, its Liberty for the slow, typical and
-fast corners and a behavioural model, from the figures given by the analog
-team (2.0 ns setup and 0.5 ns hold of the controls to ``ref_clk``, ``lock``
-asynchronous). The chip's GDS holds the PLL as a black box, and LVS is run
+fast corners and a behavioural model. The digital side assumes the following
+of the PLL; each must hold for the analog team's design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - assumed
+     - relied on by
+   * - pins
+     - all signal pins on the east edge; ``VDDA`` and ``VSSA`` on the north
+       edge
+     - floorplan, pin script
+   * - supply
+     - ``VDDA`` and ``VSSA`` at 1.8 V, 3 mA
+     - power grid, IR drop of ``VDDA``
+   * - controls
+     - ``pll_en``, ``cp_trim[2:0]``, ``vco_band[1:0]``: 2.0 ns setup and
+       0.5 ns hold to ``ref_clk``
+     - ``pll_ctrl``, sign-off timing
+   * - lock
+     - asynchronous; falls when the output leaves its specification
+     - core reset, forwarded clocks' enable
+   * - jitter
+     - 150 ps, in the core clock's setup uncertainty
+     - sign-off timing
+   * - phase
+     - ``clk_out``'s rising edge 0.0 ns (ss) to 0.1 ns (ff) after
+       ``ref_clk``'s at the PLL's pins, every fourth output edge on a
+       reference edge; the SDC adds 0.5 ns of uncertainty each way to the
+       reference-to-core transfer for error and drift beyond that
+     - ``line_start`` capture on one core edge (Gubbio-MBF specification,
+       Forwarded clocks and line start)
+   * - stop
+     - when ``pll_en`` falls, ``clk_out`` ends its high phase and stays low;
+       no pulse shorter than a normal high phase
+     - forwarded clocks stop without a short pulse The chip's GDS holds the PLL as a black box, and LVS is run
 that way with ``VDDA`` and ``VSSA`` separate, so the analog team merges its
 layout into the cell. The LEF's pins and obstructions must match that layout
 exactly, because the routing to the PLL was made against the LEF.

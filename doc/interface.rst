@@ -25,9 +25,23 @@ Clocks and resets
      - 25 MHz
      - every flop while ``test_mode`` is 1
    * - (internal) ``core_clk``
-     - 80 MHz, four times ``ref_clk``
-     - PLL output, clocks the datapath, tables and all south, east and
-       ``line_start`` ports
+     - 80 MHz, four times ``ref_clk``, locked to it by the PLL
+     - PLL output, clocks the datapath and tables and all south and east
+       port registers, and takes ``line_start`` from its ``ref_clk`` register
+   * - ``sample_clk0`` to ``sample_clk3`` (out)
+     - 80 MHz, ``core_clk`` forwarded
+     - clock of ADC group K: it launches ``adcK_data`` and takes
+       ``sample_startK``
+   * - ``serial_clk`` (out)
+     - 80 MHz, ``core_clk`` forwarded
+     - clock of the cable serializer: it takes the sums and ``sum_valid``
+
+The forwarded clocks run whenever the PLL is enabled and locked, through
+``core_rst_n`` and ``hresetn``. They stop low, ending a full high phase, while
+the PLL is in reset or out of lock, and in test mode. After a stop the ADC
+groups wait for the next ``sample_startK`` and the serializer for the next
+``sum_valid``. ``test_mode`` may change only while all three resets are
+asserted.
 
 Every reset is active low and may be asserted at any time. The core clock is
 taken from the PLL, so it runs only while the PLL is enabled and locked.
@@ -127,27 +141,51 @@ Ports of ``gubbio_mbf``
      - description
    * - ``adc0_data[79:0]`` to ``adc3_data[79:0]``
      - in
-     - core_clk
+     - sample_clk0 to sample_clk3
      - south
      - samples of partitions 0 to 3, eight 10-bit two's-complement lanes
-       (lane l in bits 10l+9 to 10l)
+       (lane l in bits 10l+9 to 10l), launched by ADC group K on
+       ``sample_clkK``: valid from 4.4 ns after its rising edge at the pin
+       until that edge of the next cycle
+   * - ``sample_clk0`` to ``sample_clk3``
+     - out
+     - (forwarded ``core_clk``)
+     - south
+     - clock of ADC group K, in the channel beside slice K's bus
+   * - ``sample_start0`` to ``sample_start3``
+     - out
+     - sample_clk0 to sample_clk3
+     - south
+     - start of a line for ADC group K, high for one cycle (Samples and
+       lines); it may change from the rising edge of ``sample_clkK`` at the
+       pin and is stable from 5.6 ns after it until the next one
    * - ``sum0_data[15:0]`` to ``sum7_data[15:0]``
      - out
-     - core_clk
+     - serial_clk
      - east
      - beamformed and gain-scaled sums, two's complement. Sum 2k is
-       subaperture A of partition k, sum 2k+1 its subaperture B
+       subaperture A of partition k, sum 2k+1 its subaperture B. They may
+       change from the rising edge of ``serial_clk`` at the pin and are
+       stable from 5.6 ns after it until the next one
    * - ``sum_valid``
      - out
-     - core_clk
+     - serial_clk
      - east
      - high for one cycle when new sums are presented; the sums hold their
        value until the next ``sum_valid``
+   * - ``serial_clk``
+     - out
+     - (forwarded ``core_clk``)
+     - east
+     - clock of the cable serializer, among the sum pins
    * - ``line_start``
      - in
-     - core_clk
+     - ref_clk
      - north
-     - start of a receive line, acts on its rising edge
+     - start of a receive line from the host, launched on ``ref_clk``:
+       valid from 5.0 ns after its rising edge at the pin until that edge of
+       the next period. Acts on its rising edge and must stay high for at
+       least one ``ref_clk`` period
    * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``
@@ -182,12 +220,17 @@ edge and are not ports of the RTL.
 Samples and lines
 -----------------
 
-A line begins at a rising edge of ``line_start``. Let edge L be the first
-core clock edge at which ``line_start`` is sampled high after it was sampled
-low. The ADC controller receives the same ``line_start``, and row 0 of the
-line's first frame is on the south pins in the cycle that ends with edge L+12
-(it is captured at L+12). Rows 1, 2 and 3 follow at L+13, L+14 and L+15, and
-every later frame starts four cycles after the previous one.
+A line begins at a rising edge of ``line_start``, which the block registers
+on the ``ref_clk`` edge R that follows it. The core clock edge one core period
+after R, edge L, samples it, and the block counts from there for every die
+and corner. Four core cycles before the line's first frame the block raises
+``sample_start0`` to ``sample_start3`` for one cycle, from edge L+8. An ADC
+group that samples ``sample_startK`` high at rising edge n of ``sample_clkK``
+drives row r of frame f of the new line in the cycle that starts at its
+edge n + 2 + 4f + r; the block captures row 0 of the first frame at core
+edge L+12, rows 1, 2 and 3 at L+13, L+14 and L+15, and every later frame four
+cycles after the previous one. The ADC controller does not see
+``line_start``.
 
 In frame phase p (0 to 3) lane l of partition k carries
 
@@ -196,8 +239,8 @@ In frame phase p (0 to 3) lane l of partition k carries
   (elements 16 to 31).
 
 Holding ``line_start`` high starts one line. A rising edge that comes while
-a line start is still pending (less than 12 cycles after edge L) is ignored
-and not counted.
+a line start is still pending (less than 12 cycles after edge L) is ignored,
+not counted and sends no ``sample_start``.
 
 The line runs through zones 0, 1, 2 and so on, each of the length in frames
 given by the zone table. It ends after zone 31, or before the first zone

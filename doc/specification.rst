@@ -55,10 +55,16 @@ Clocks, modes and resets
      - setup / hold uncertainty
      - mode
    * - ``core_clk``
-     - ``u_pll/clk_out`` at the top, port ``clk`` of the slice
+     - ``u_pll/clk_out`` at the top, generated from ``ref_clk`` (multiply by
+       4); port ``clk`` of the slice
      - 12.5 ns
      - 375 ps (150 ps of it PLL jitter) / 50 ps
      - func
+   * - ``sample_clk0`` to ``sample_clk3``, ``serial_clk``
+     - their output ports, generated from ``core_clk`` (divide by 1)
+     - 12.5 ns
+     - 375 ps / 50 ps
+     - func (stopped in shift)
    * - ``hclk``
      - port ``hclk``
      - 25 ns
@@ -82,9 +88,13 @@ There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, and the three static clock muxes (``u_core_clk_mux``,
 ``u_hclk_mux`` and ``u_ref_clk_mux``) put every flop on ``test_clk`` while the
 PLL's reference pin stays on ``ref_clk``. ``test_mode`` only changes while all
-three resets are asserted, so the muxes need no glitch protection. The three
-functional clocks are timed as asynchronous to each other, although
-``core_clk`` is four times ``ref_clk``.
+three resets are asserted, so the muxes need no glitch protection. ``hclk`` is
+timed as asynchronous to the other two. ``core_clk`` is four times ``ref_clk``
+and locked to it by the PLL, so the SDC defines it as a generated clock of
+``ref_clk`` at the PLL output, with the PLL's phase between its two pins in
+the PLL's timing views (Forwarded clocks and line start, below). The
+crossings between the two that do not carry ``line_start`` keep their
+synchronizers and bounds, which hold under either definition.
 
 Each domain has its own reset pin. ``core_rst_n`` and ``ref_rst_n`` assert
 asynchronously and are released through a two-flop synchronizer in their
@@ -583,12 +593,14 @@ timing offsets for that reason, and flat timing of both levels is the proof.
 Port budgets
 ------------
 
-Every port goes straight to or from a register. A budget counts from the
-mean clock arrival at the port registers, and every port is driven and loaded
+Every port goes straight to or from a register. The south and east budgets
+and that of ``line_start`` count from the pin of the clock that launches or
+captures them outside the chip: the forwarded clocks ``sample_clkK`` and
+``serial_clk`` and the ``ref_clk`` pin. The AHB and scan budgets count from
+the mean clock arrival at the port registers. Every port is driven and loaded
 as one ``sky130_fd_sc_hd__buf_4`` and 10 fF. Every budget has a minimum of
 0 ns, so the port registers must also meet hold against data that changes at
-the clock edge. The time left is the period less the budget and the setup
-uncertainty.
+the clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -597,42 +609,124 @@ uncertainty.
      - clock
      - budget
      - registered at
-     - time left
-   * - ``adc*`` (south)
-     - ``core_clk``
+   * - ``adcK_data`` (south)
+     - ``sample_clkK``, at its pin
      - 4.4 ns in
-     - the slice's pins
-     - 7.7 ns
+     - slice K's pins
+   * - ``sample_startK`` (south)
+     - ``sample_clkK``, at its pin
+     - 5.6 ns out
+     - one register in the top, fanned out to the four pins
    * - ``sum*`` (east)
-     - ``core_clk``
+     - ``serial_clk``, at its pin
      - 5.6 ns out
      - ``out_stage``
-     - 6.5 ns
    * - ``ahb_*`` (north)
-     - ``hclk``
+     - ``hclk``, mean arrival
      - 12.5 ns in and out
      - ``ahb_slave``, both ways
-     - 11.75 ns
    * - ``line_start`` (north)
-     - ``core_clk``
+     - ``ref_clk``, at its pin
      - 5.0 ns in
-     - ``zone_seq``
-     - 7.1 ns
+     - one register on ``ref_clk``, then ``zone_seq`` on ``core_clk``
    * - ``scan_*`` (west)
-     - ``test_clk``
+     - ``test_clk``, mean arrival
      - 16 ns in and out
      - the chain ends
-     - 22.8 ns
 
-The south and east ports have no clock outside the chip that matches the core
-clock at their registers, and the PLL has no feedback pin, so the ADCs and the
-serializer cannot know the phase of the port registers across corners. Until a
-forwarded core clock balanced to the port registers is added, the budgets of
-these ports are against the mean arrival at the port registers (see Gubbio-MBF
-design review, C3).
+``sample_startK`` has no budget of its own among the limits. It takes that of
+the sums, 5.6 ns out, since the ADC controller samples it with the same kind
+of input stage as the serializer samples the sums.
 
 Each slice port gets a budget derived from the top's paths, written with the
 slice's SDC and delivered with it.
+
+Forwarded clocks and line start
+-------------------------------
+
+The ADCs and the serializer take the core clock from the block, because the
+PLL has no feedback pin and the tree adds 1.8 ns at ff to 4.9 ns at ss between
+the PLL and the port registers, a phase that nothing outside could know.
+
+Each ADC group K gets ``sample_clkK`` on the south edge beside its bus, and
+the serializer gets ``serial_clk`` on the east edge beside the sums. Each is
+the core clock through a ``sky130_fd_sc_hd__dlclkp_4`` clock gate behind the
+wrapper ``mbf_clock_forward`` (``u_sample_clk_gate0`` to
+``u_sample_clk_gate3``, ``u_serial_clk_gate``). The gate of ``sample_clkK``
+hangs on the branch of the trunk that clocks slice K, that of ``serial_clk``
+on the trunk where it splits, above the top's own registers. The gates share
+one enable, ``forward_enable`` from ``clk_rst``: the PLL's ``lock``
+synchronized into the core domain by two flops (``u_forward_lock``), which
+``lock`` clears at once when it falls, and forced off by ``test_mode``. So the
+forwarded clocks stop low, without a short pulse, while the PLL is in reset
+(``ref_rst_n`` clears the PLL's enable and the lock falls) or out of lock, and
+in test mode, so that the clock muxes' switch does not leave the chip and
+nothing outside samples the data outputs, which follow their shifting
+registers there. ``core_rst_n`` and ``hresetn`` do not reach the enable, so
+the forwarded clocks run through those resets. The ADC groups and the
+serializer restart at the next ``sample_startK`` and ``sum_valid``.
+
+The enable falls asynchronously, since a stopped PLL could not clock it
+down. It does so only on a loss of lock, when the PLL's output is already out
+of specification, and with ``test_mode``, which changes only while
+``ref_rst_n`` holds the PLL off and the enable is already clear. A disabled
+PLL is taken to end its output's high phase and stay low (Gubbio-MBF
+integration notes, PLL), so the gates' last pulse is a full one. The reset
+synchronizers and the lock synchronizer are left out of the scan chains:
+their clears are gated off in test mode and their outputs held inactive, so
+they have nothing to shift.
+
+In the SDC each forwarded clock is a generated clock on its output port, and
+the port delays of ``adcK_data``, ``sample_startK`` and the sums name it. Its
+arrival at the pin is set by the tree script against the registers it serves,
+with placement parasitics and one corner at a time:
+
+- ADC input hold at ff is the binding case on the south edge. Data launched
+  at the ``sample_clkK`` pin (arrival A) with 0 ns of output delay must reach
+  the slice's input register after that register's own clock (arrival L) and
+  its hold time: A + d_in,min >= L + t_hold + 50 ps. Setup at ss leaves
+  A - L <= 12.5 - 4.4 - 0.375 - d_in,max - t_setup, about 6 ns. The script
+  sets A - L to 0.3 ns at ff, the slice registers' arrival taken as the slice
+  clock pin's arrival and the slice view's insertion.
+- Sum output hold at ff is the binding case on the east edge. The sums leave
+  ``out_stage`` at L + t_cq + d_out and must not change before the
+  serializer's hold at the ``serial_clk`` pin (arrival S, 0 ns of output
+  delay): S <= L + t_cq + d_out,min - 50 ps. Setup at ss needs L - S <= 12.5 -
+  5.6 - 0.375 - t_cq - d_out,max, about 3 ns with the 2 to 3 ns path across
+  the top strip. The script sets S - L to -0.3 ns at ff.
+- ``sample_startK`` leaves a top register balanced with the slices' registers,
+  so against ``sample_clkK``, 0.3 ns later, its output hold needs some 0.3 ns
+  of path beyond its clock-to-output, which the flow's hold repair adds.
+
+``line_start`` is launched by the host on ``ref_clk``, the host's 20 MHz
+reference for all eight ASICs, and registered on ``ref_clk`` at the north edge
+(``line_start_ref``, 5.0 ns in against the ``ref_clk`` pin). ``core_clk`` is
+a generated clock of ``ref_clk`` (multiply by 4) at ``u_pll/clk_out``, and the
+PLL's views give its output's rising edge 0.0 ns (ss) to 0.1 ns (ff) after
+its reference pin's: the PLL aligns its output to its reference at its own
+pins. The transfer from ``line_start_ref`` into ``zone_seq`` is then a
+synchronous path, launched on a reference edge and captured one core period
+later, and setup at ss and hold at ff prove the one core edge that takes it on
+every die and at every corner. Hold is the case to design for: the core tree
+is 1.8 ns at ff and the reference tree shorter, so the flow's hold repair
+pads this path. Both checks of this transfer carry 0.5 ns of uncertainty
+beyond the core clock's, for a PLL phase error or drift beyond its views and
+its jitter. A line start launched before reference edge R is registered
+at R, sampled by ``zone_seq`` at the core edge one core period after R (edge
+L) and taken at L+1, whatever the corner.
+
+The ADC controller no longer samples ``line_start``. ``zone_seq`` raises
+``sample_start`` for one cycle six edges after it takes a line start, and the
+port register puts it out on ``sample_start0`` to ``sample_start3`` one edge
+later, at edge L+8, four core cycles before the slices capture row 0 of the
+line's first frame at edge L+12. An ADC group that samples ``sample_startK``
+high at rising edge n of ``sample_clkK`` drives row r of frame f of the new
+line in the cycle that starts at edge n + 2 + 4f + r (Gubbio-MBF interface,
+Samples). The frame phase is thus decided once, inside the block. A start is
+sent for every line start that ``zone_seq`` takes, whether or not the line
+runs. A start is the rising edge of ``line_start_ref``, so ``line_start``
+must stay high for at least one ``ref_clk`` period; a start during the
+twelve-cycle lead of the last one is ignored and sends no ``sample_start``.
 
 Test
 ----

@@ -1,4 +1,5 @@
-// Clock selection and reset synchronizers for the core, fabric and reference domains.
+// Clock selection, reset synchronizers for the core, fabric and reference
+// domains, and the enable of the forwarded clocks.
 //
 // Each domain's reset asserts at once and is released in its own domain. The
 // assertion of a foreign reset reaches the other domains through two-flop
@@ -24,13 +25,15 @@ module clk_rst (
   output logic core_down_host,
   output logic ref_down_host,
   output logic host_down_core,
-  output logic host_down_ref
+  output logic host_down_ref,
+  output logic forward_enable
 );
 
   logic core_up_host;
   logic ref_up_host;
   logic host_up_core;
   logic host_up_ref;
+  logic lock_core;
 
   // clock selection
   mbf_clock_mux u_core_clk_mux (
@@ -72,6 +75,21 @@ module clk_rst (
     .test_mode (test_mode),
     .rst_sync_n(ref_reset_n)
   );
+
+  // Enable of the forwarded clocks: the lock synchronized into the core
+  // domain. A loss of lock clears it at once and it returns two core edges
+  // after lock, so the gates stop the forwarded clocks low while the PLL is
+  // in reset or out of lock. core_rst_n and hresetn do not reach it, so the
+  // forwarded clocks run through those resets. It is off in test mode, where
+  // neither the clock muxes' switch nor scan data may leave the chip.
+  mbf_reset_sync u_forward_lock (
+    .clk       (core_clk),
+    .rst_n     (pll_lock),
+    .test_mode (test_mode),
+    .rst_sync_n(lock_core)
+  );
+
+  assign forward_enable = lock_core & ~test_mode;
 
   // fabric reset seen by the core and reference sides
   mbf_sync #(

@@ -4,6 +4,14 @@ module gubbio_mbf (
   input  logic [79:0] adc1_data,
   input  logic [79:0] adc2_data,
   input  logic [79:0] adc3_data,
+  output logic        sample_clk0,
+  output logic        sample_clk1,
+  output logic        sample_clk2,
+  output logic        sample_clk3,
+  output logic        sample_start0,
+  output logic        sample_start1,
+  output logic        sample_start2,
+  output logic        sample_start3,
   output logic [15:0] sum0_data,
   output logic [15:0] sum1_data,
   output logic [15:0] sum2_data,
@@ -13,6 +21,7 @@ module gubbio_mbf (
   output logic [15:0] sum6_data,
   output logic [15:0] sum7_data,
   output logic        sum_valid,
+  output logic        serial_clk,
   input  logic        line_start,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -51,6 +60,7 @@ module gubbio_mbf (
   logic ref_down_host;
   logic host_down_core;
   logic host_down_ref;
+  logic forward_enable;
 
   // PLL
   logic       pll_clk;
@@ -112,6 +122,11 @@ module gubbio_mbf (
   logic [31:0] slice_rdata [4];
   logic        next_half;
 
+  // line start and ADC start
+  logic        line_start_ref;
+  logic        seq_sample_start;
+  logic        sample_start_port;
+
   // sequencing and fetch
   logic [1:0]  seq_phase;
   logic        seq_frame_valid;
@@ -159,8 +174,53 @@ module gubbio_mbf (
     .core_down_host(core_down_host),
     .ref_down_host (ref_down_host),
     .host_down_core(host_down_core),
-    .host_down_ref (host_down_ref)
+    .host_down_ref (host_down_ref),
+    .forward_enable(forward_enable)
   );
+
+  // Forwarded clocks. The flow hangs each ADC group's gate on the clock
+  // tree branch of its slice and the serializer's on the trunk, and sets
+  // their arrival at the pins against the registers that they serve.
+  mbf_clock_forward u_sample_clk_gate0 (
+    .clk          (core_clk),
+    .enable       (forward_enable),
+    .forwarded_clk(sample_clk0)
+  );
+
+  mbf_clock_forward u_sample_clk_gate1 (
+    .clk          (core_clk),
+    .enable       (forward_enable),
+    .forwarded_clk(sample_clk1)
+  );
+
+  mbf_clock_forward u_sample_clk_gate2 (
+    .clk          (core_clk),
+    .enable       (forward_enable),
+    .forwarded_clk(sample_clk2)
+  );
+
+  mbf_clock_forward u_sample_clk_gate3 (
+    .clk          (core_clk),
+    .enable       (forward_enable),
+    .forwarded_clk(sample_clk3)
+  );
+
+  mbf_clock_forward u_serial_clk_gate (
+    .clk          (core_clk),
+    .enable       (forward_enable),
+    .forwarded_clk(serial_clk)
+  );
+
+  // line_start, launched by the host on ref_clk, is registered on ref_clk
+  // at the north edge. A reference reset clears it, which can only end a
+  // pulse, never start one.
+  always_ff @(posedge ref_ctrl_clk or negedge ref_reset_n) begin
+    if (!ref_reset_n) begin
+      line_start_ref <= 1'b0;
+    end else begin
+      line_start_ref <= line_start;
+    end
+  end
 
   gubbio_pll u_pll (
     .ref_clk (ref_clk),
@@ -307,7 +367,7 @@ module gubbio_mbf (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .host_down      (host_down_core),
-    .line_start     (line_start),
+    .line_start     (line_start_ref),
     .commit_strobe  (commit_strobe),
     .commit_tag_in  (commit_tag),
     .next_length    (next_length),
@@ -323,8 +383,25 @@ module gubbio_mbf (
     .line_count     (line_count_core),
     .commit_done    (commit_done_core),
     .underrun       (underrun_core),
-    .late_commit    (late_commit_core)
+    .late_commit    (late_commit_core),
+    .sample_start   (seq_sample_start)
   );
+
+  // The port register of sample_start0 to sample_start3, timed against each
+  // group's sample_clk. Synthesis would merge four equal registers into one,
+  // so there is one, and the flow buffers its four nets to the south pins.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sample_start_port <= 1'b0;
+    end else begin
+      sample_start_port <= seq_sample_start;
+    end
+  end
+
+  assign sample_start0 = sample_start_port;
+  assign sample_start1 = sample_start_port;
+  assign sample_start2 = sample_start_port;
+  assign sample_start3 = sample_start_port;
 
   table_fetch u_table_fetch (
     .clk        (core_clk),

@@ -1,8 +1,13 @@
 // Zone sequencer: line start, commit and half swap, frame phase and zone index.
 //
-// A rising edge of line_start is taken at edge L+1, where the halves swap if
+// line_start comes from its register on ref_clk at the north edge, and the
+// core clock is four times ref_clk from the PLL, so the transfer is timed and
+// a given reference edge is seen at one core edge on every die. Its rising
+// edge is sampled at edge L and taken at edge L+1, where the halves swap if
 // a commit for this line is held, and the new line's first row is captured
-// by the slices at edge L+12. In between, table fetch loads zone 0 and the
+// by the slices at edge L+12. sample_start rises at edge L+7 for one cycle;
+// the port registers behind it put it out to the ADC groups at edge L+8, so
+// each group samples it at L+9 and drives row 0 after L+11. In between, table fetch loads zone 0 and the
 // old line runs on in its zone until that zone or the lead ends. Within a line each zone runs for its length in
 // frames (at least three), and the switch to the next zone starts the fetch
 // of the one after it.
@@ -26,7 +31,8 @@ module zone_seq (
   output logic [15:0] line_count,
   output logic        commit_done,
   output logic        underrun,
-  output logic        late_commit
+  output logic        late_commit,
+  output logic        sample_start
 );
 
   logic        line_sample;
@@ -80,6 +86,16 @@ module zone_seq (
       lead_count <= 4'd0;
     end else if (lead_active) begin
       lead_count <= lead_count + 4'd1;
+    end
+  end
+
+  // Start of the ADC groups, one cycle, whether or not the line runs: edge
+  // L+1 sets lead_count to 1, so it reads 6 before edge L+7.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_start <= 1'b0;
+    end else begin
+      sample_start <= lead_count == 4'd6;
     end
   end
 

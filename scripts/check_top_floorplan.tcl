@@ -9,8 +9,8 @@ set pll_inset 30.0
 set guard_width 30.0
 set top_signal_layer met5
 set pin_sides {
-  south {adc*}
-  east {sum*}
+  south {adc* sample_clk* sample_start*}
+  east {sum* serial_clk}
   north {ahb_* hclk hresetn line_start core_rst_n ref_clk ref_rst_n VDDA VSSA}
   west {test_clk test_mode scan_en scan_in* scan_out*}
 }
@@ -122,6 +122,47 @@ foreach {expected patterns} $pin_sides {
     result [expr {$count > 0 && ![llength $wrong]}] "$pattern: $count pins, not on the $expected edge: [llength $wrong] [lrange $wrong 0 3]"
   }
 }
+
+# forwarded clocks beside the buses that they time
+proc pin_center {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc bus_span {block pattern axis} {
+  set values {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [llength [$bterm getBPins]]} {
+      lappend values [lindex [pin_center $block [$bterm getName]] $axis]
+    }
+  }
+  if {![llength $values]} {
+    return {}
+  }
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+set beside 60.0
+for {set k 0} {$k < 4} {incr k} {
+  foreach port [list sample_clk$k sample_start$k] {
+    set span [bus_span $block "adc${k}_data*" 0]
+    if {[$block findBTerm $port] eq "NULL" || ![llength [[$block findBTerm $port] getBPins]] || ![llength $span]} {
+      result 0 "$port or adc${k}_data not placed"
+      continue
+    }
+    set x [lindex [pin_center $block $port] 0]
+    lassign $span x0 x1
+    set gap [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    result [expr {[um $gap] <= $beside}] [format "%s %.2f um from the adc%d_data pins (at most %.0f)" $port [um $gap] $k $beside]
+  }
+}
+set span [bus_span $block "sum*" 1]
+if {[$block findBTerm serial_clk] eq "NULL" || ![llength [[$block findBTerm serial_clk] getBPins]] || ![llength $span]} {
+  result 0 "serial_clk or the sums not placed"
+} else {
+  set y [lindex [pin_center $block serial_clk] 1]
+  result [expr {$y >= [lindex $span 0] && $y <= [lindex $span 1]}] \
+    [format "serial_clk at y %.2f um, among the sum pins (%.2f to %.2f)" [um $y] [um [lindex $span 0]] [um [lindex $span 1]]]
+}
+
 set pll_box [$pll getBBox]
 foreach net {VDDA VSSA} {
   set inside 0

@@ -13,7 +13,7 @@ source scripts/steps.sh
 signoff_step() {
     local config=$1
     local folder=$2
-    signoff run "$config" -j "$jobs" --out "$folder"
+    signoff run "$config" -j "$jobs" --out "$folder" --record
     [ -f "$folder/report.json" ] || return 1
     $PYTHON_EXE -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
         "$folder/report.json"

@@ -131,6 +131,13 @@ reason = "core_rst_n and the raw lock assert the core reset synchronizer at once
 
 [[crossing]]
 scheme = "reset"
+from = ["u_pll.lock"]
+to = ["u_clk_rst.u_forward_lock.stage"]
+modes = ["func"]
+reason = "the raw lock clears the forwarded clocks' enable synchronizer at once, released by its two flops"
+
+[[crossing]]
+scheme = "reset"
 from = ["ref_rst_n"]
 to = ["u_clk_rst.u_ref_reset.stage"]
 modes = ["func"]

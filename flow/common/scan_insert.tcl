@@ -9,11 +9,27 @@ set enable_net [port_net $scan_enable]
 
 # The scan flops have more pins than the plain ones, so odb can't swap the
 # master in place. Each flop is rebuilt under its own name with the same nets.
+# Flops that a level's settings keep out of the chains (scan_unscanned,
+# instance name patterns) stay plain.
+if {![info exists scan_unscanned]} {
+  set scan_unscanned {}
+}
 set swapped 0
+set unscanned 0
 foreach inst [$block getInsts] {
   set twin [scan_twin [[$inst getMaster] getName]]
   if {$twin eq ""} continue
   set name [$inst getName]
+  set plain 0
+  foreach pattern $scan_unscanned {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
+      set plain 1
+    }
+  }
+  if {$plain} {
+    incr unscanned
+    continue
+  }
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -30,6 +46,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
-puts "scan: $swapped flops swapped for scan flops"
+puts "scan: $swapped flops swapped for scan flops, $unscanned left plain"
 
 save_stage

@@ -82,6 +82,7 @@ proc first_stage {inst} {
 set flops {}
 set tree_x {}
 set first_stages 0
+set plain_first_stages 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
     set location [center $inst]
@@ -89,12 +90,14 @@ foreach inst [$block getInsts] {
     lappend flops [list {*}$location $inst $tree]
     dict lappend tree_x $tree [lindex $location 0]
     incr first_stages [first_stage $inst]
+  } elseif {[first_stage $inst]} {
+    incr plain_first_stages
   }
 }
-if {[dict size $synchronizers] != $first_stages} {
-  error "scan: [dict size $synchronizers] synchronizers but $first_stages first stages found"
+if {[dict size $synchronizers] != $first_stages + $plain_first_stages} {
+  error "scan: [dict size $synchronizers] synchronizers but [expr {$first_stages + $plain_first_stages}] first stages found"
 }
-puts "scan: $first_stages synchronizer first stages"
+puts "scan: $first_stages synchronizer first stages in the chains, $plain_first_stages left out of them"
 set trees [lsort -real -index 1 [lmap {tree xs} $tree_x {
   list $tree [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
 }]]

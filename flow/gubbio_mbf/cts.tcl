@@ -141,12 +141,19 @@ if {$mux eq "NULL"} {
 set core_net [[output_of $mux] getNet]
 set slice_pins {}
 set top_pins {}
+set forward_pins {}
+set forward_names [concat [dict values $sample_clock_gates] [list $serial_clock_gate]]
 foreach iterm [input_loads $core_net] {
   if {[[[$iterm getInst] getMaster] getName] eq $slice_cell} {
     lappend slice_pins [list {*}[pin_point $iterm] $iterm]
+  } elseif {[string map {\\ {}} [[$iterm getInst] getName]] in $forward_names} {
+    dict set forward_pins [string map {\\ {}} [[$iterm getInst] getName]] $iterm
   } else {
     lappend top_pins $iterm
   }
+}
+if {[dict size $forward_pins] != [llength $forward_names]} {
+  error "cts: [dict size $forward_pins] of [llength $forward_names] forwarded clock gates on [$core_net getName]"
 }
 if {[llength $slice_pins] != 4} {
   error "cts: [$core_net getName] reaches [llength $slice_pins] slice clock pins, not 4"
@@ -226,6 +233,105 @@ foreach iterm $top_pins {
   $iterm connect $tap_net
 }
 puts "cts: [llength $top_pins] top sinks on clock_tap"
+
+# Forwarded clocks
+# Each ADC group's gate hangs on the leg that clocks its slice, at the foot
+# of the leg beside the slice's clock pin, and the serializer's on the
+# trunk's end at the split, ahead of the tap that clocks out_stage. From each
+# gate a chain of trunk buffers runs to its port; whatever buffers the port
+# already had are taken out first.
+proc port_of {net} {
+  set seen 0
+  while {$seen < 20} {
+    foreach bterm [$net getBTerms] {
+      return [list $bterm $net]
+    }
+    set loads [input_loads $net]
+    if {[llength $loads] != 1 || ![regexp {__(clkbuf|buf)_\d+$} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "cts: [$net getName] does not lead to a port through buffers"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set net [[output_of $inst] getNet]
+    incr seen
+  }
+  error "cts: no port within 20 buffers"
+}
+proc strip_to_port {gate} {
+  global block
+  set output [output_of $gate]
+  set net [$output getNet]
+  lassign [port_of $net] bterm port_net
+  while {[$net getId] != [$port_net getId]} {
+    set load [lindex [input_loads $net] 0]
+    set inst [$load getInst]
+    set next [[output_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {[$net getId] != [[$output getNet] getId]} {
+      odb::dbNet_destroy $net
+    }
+    set net $next
+  }
+  # the port's net now hangs off nothing: give it to the gate
+  set gate_net [$output getNet]
+  $output disconnect
+  if {$gate_net ne "NULL" && [$gate_net getId] != [$port_net getId]} {
+    odb::dbNet_destroy $gate_net
+  }
+  return $bterm
+}
+proc port_point {bterm} {
+  global block dbu
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 3 * $dbu), [$core xMax] - 3 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 3 * $dbu), [$core yMax] - 3 * $dbu)}]
+  list $x $y
+}
+set forward_chains {}
+proc forward_chain {gate_name tree_net gate_point prefix} {
+  global block forward_pins spacing dbu forward_chains
+  set gate [$block findInst $gate_name]
+  $gate setLocation [expr {[lindex $gate_point 0] - [[$gate getMaster] getWidth] / 2}] [lindex $gate_point 1]
+  $gate setPlacementStatus PLACED
+  [dict get $forward_pins $gate_name] connect $tree_net
+  set bterm [strip_to_port $gate]
+  set port_net [$bterm getNet]
+  lassign [port_point $bterm] port_x port_y
+  lassign $gate_point gate_x gate_y
+  set path [list [list $gate_x $gate_y] [list $port_x $gate_y] [list $port_x $port_y]]
+  if {abs($port_x - $gate_x) < abs($port_y - $gate_y)} {
+    set path [list [list $gate_x $gate_y] [list $gate_x $port_y] [list $port_x $port_y]]
+  }
+  set length [path_length $path]
+  set count [expr {max(1, round(double($length) / $spacing))}]
+  set distances {}
+  for {set k 1} {$k <= $count} {incr k} {
+    lappend distances [expr {$length * $k / $count}]
+  }
+  set gate_net [odb::dbNet_create $block ${prefix}_gated]
+  $gate_net setSigType CLOCK
+  [output_of $gate] connect $gate_net
+  set last [buffer_chain $gate_net [points_along $path $distances] $prefix]
+  # the chain's last net is the port's
+  set driver [driver $last]
+  $driver disconnect
+  odb::dbNet_destroy $last
+  $driver connect $port_net
+  $port_net setSigType CLOCK
+  dict set forward_chains $gate_name [list [$driver getInst] [$bterm getName]]
+  puts [format "cts: %s on %s, %d buffers over %.0f um to %s" $gate_name [$tree_net getName] $count \
+    [expr {double($length) / $dbu}] [$bterm getName]]
+}
+foreach slice [lsort [dict keys $sample_clock_gates]] {
+  set clock_pin [[$block findInst $slice] findITerm clk]
+  lassign [pin_point $clock_pin] pin_x pin_y
+  set leg_net [$clock_pin getNet]
+  set leg_x [lindex [pin_point [driver $leg_net]] 0]
+  forward_chain [dict get $sample_clock_gates $slice] $leg_net [list $leg_x [expr {$pin_y - 12 * $dbu}]] \
+    [string map {_gate {}} [file dirname [dict get $sample_clock_gates $slice]]]
+}
+forward_chain $serial_clock_gate $split_net [list [expr {$split_x + 20 * $dbu}] [expr {$leg_y + 5 * $dbu}]] \
+  [string map {_gate {}} [file dirname $serial_clock_gate]]
 
 # hclk repeaters
 # The hclk pin is on the north edge and its mux at the PLL, 1.3 mm west.
@@ -559,6 +665,82 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {![llength $actions]} break
 }
 report_clock "balanced"
+
+# Forwarded clock arrival
+# Each forwarded clock's arrival at its pin is set at ff, the corner of the
+# hold checks that bind it (Gubbio-MBF specification, Forwarded clocks and
+# line start): sample_clkK forward_sample_offset after slice K's registers
+# (its clock pin and the slice view's insertion at ff), serial_clk
+# forward_serial_offset after the mean of out_stage's registers. Delay cells
+# go in front of the gate's clock pin; their ss delays are roughly
+# forward_delay_ratio times their ff ones.
+set ff_lib $build/macros/${slice_cell}_ff.lib
+set file [open $ff_lib]
+set text [read $file]
+close $file
+set tree_arcs [regexp -all -inline {timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;.*?cell_rise[^\{]*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $text]
+set arc_values [lmap {- value} $tree_arcs {set value}]
+if {![llength $arc_values] || [tcl::mathfunc::max {*}$arc_values] <= 0} {
+  error "cts: no clock tree arcs in $ff_lib for the forwarded clocks"
+}
+set ff_insertion [expr {([tcl::mathfunc::min {*}$arc_values] + [tcl::mathfunc::max {*}$arc_values]) / 2.0}]
+
+set out_regs [lmap iterm $top_pins {
+  expr {[string match "u_out_stage/out_*" [string map {\\ {}} [[$iterm getInst] getName]]] ? $iterm : [continue]}
+}]
+if {![llength $out_regs]} {
+  error "cts: no out_stage registers among the top's sinks"
+}
+# {registers' arrival, pin arrival} of a forwarded clock at a corner
+proc forward_times {gate_name corner} {
+  global sample_clock_gates serial_clock_gate forward_chains block out_regs insertion ff_insertion
+  set port_driver [lindex [dict get $forward_chains $gate_name] 0]
+  set pin [clock_arrival [[output_of $port_driver] getName /] core_clk $corner]
+  if {$gate_name eq $serial_clock_gate} {
+    set registers [mean [lmap iterm $out_regs {arrival $iterm $corner}]]
+  } else {
+    set slice [lindex [dict filter $sample_clock_gates value $gate_name] 0]
+    set slice_insertion [expr {$corner eq "ff" ? $ff_insertion : $insertion}]
+    set registers [expr {[arrival [[$block findInst $slice] findITerm clk] $corner] + $slice_insertion}]
+  }
+  list $registers $pin
+}
+retime
+foreach gate_name [dict keys $forward_chains] {
+  set offset [expr {$gate_name eq $serial_clock_gate ? $forward_serial_offset : $forward_sample_offset}]
+  set gate [$block findInst $gate_name]
+  set inserted 0
+  for {set round 1} {$round <= 8} {incr round} {
+    lassign [forward_times $gate_name ff] registers pin
+    set gap [expr {$registers + $offset - $pin}]
+    set cell [longest_delay_cell [expr {$gap * $forward_delay_ratio}]]
+    if {$cell eq ""} break
+    lassign [pin_point [$gate findITerm CLK]] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name forward_delay -net_name forward_delay_net
+    incr inserted
+    retime
+  }
+  set report {}
+  foreach corner {ff ss} {
+    lassign [forward_times $gate_name $corner] registers pin
+    lappend report [format "%s pin %.3f ns, registers %.3f ns, %+.3f" $corner $pin $registers [expr {$pin - $registers}]]
+  }
+  puts "cts: $gate_name: $inserted delay cells, [join $report {; }] (target [format %+.3f $offset] at ff)"
+}
+# Repair after the tree leaves the forwarded clocks as set here.
+foreach gate_name [dict keys $forward_chains] {
+  set gate [$block findInst $gate_name]
+  foreach net [lindex [clock_tree [[output_of $gate] getNet]] 0] {
+    $net setDoNotTouch 1
+    [[driver $net] getInst] setDoNotTouch 1
+  }
+  set delay [[driver [[$gate findITerm CLK] getNet]] getInst]
+  if {[string match forward_delay* [$delay getName]]} {
+    $delay setDoNotTouch 1
+  }
+}
 
 # Test clock delays
 # In shift mode test_clk reaches every tree through the A1 pins of the three

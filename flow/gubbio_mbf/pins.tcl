@@ -67,11 +67,30 @@ for {set k 0} {$k < 4} {incr k} {
   }
 }
 
-# East: the sums in the top strip's span, valid between sum3 and sum4
+# South: each ADC group's forwarded clock and line start in the channel
+# beside its slice, below the clock leg that serves the pair, on met2
+set channels {}
+foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set x0 [ord::dbu_to_microns [[[$block findInst $west] getBBox] xMax]]
+  set x1 [ord::dbu_to_microns [[[$block findInst $east] getBBox] xMin]]
+  lappend channels [expr {($x0 + $x1) / 2.0}]
+}
+foreach {k side} {0 -1 1 1 2 -1 3 1} {
+  set center [lindex $channels [expr {$k / 2}]]
+  foreach {name distance} [list sample_clk$k 4.0 sample_start$k 8.0] {
+    set x [expr {$center + $side * $distance}]
+    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    place_pin -pin_name $name -layer met2 -location [list $x 0.7] -pin_size {0.14 1.4} \
+      -force_to_die_boundary
+  }
+}
+
+# East: the sums in the top strip's span, valid and the serializer's clock
+# between sum3 and sum4
 set east_pins {}
 for {set j 0} {$j < 8} {incr j} {
   if {$j == 4} {
-    lappend east_pins sum_valid
+    lappend east_pins sum_valid serial_clk
   }
   lappend east_pins {*}[bits "sum${j}_data" 16]
 }

@@ -19,6 +19,22 @@ set tap_distance 14
 set scan_enable scan_en
 set scan_inputs {scan_in[0] scan_in[1]}
 set scan_outputs {scan_out[0] scan_out[1]}
+# The reset synchronizers and the forwarded clocks' lock synchronizer stay
+# plain flops. In test mode their inputs are gated off and their outputs held
+# inactive, so they have nothing to shift. In the chains, the first stages
+# took scan data straight behind a lockup latch or scan_in[0]: the core
+# reset's missed functional-mode hold by 0.020 ns at ff, a path that the
+# flow, with scan_en free, saw as setup-critical from hclk's falling edge and
+# left unrepaired, and the reference reset's missed shift-mode hold in the
+# flat check by 0.033 ns (run 016c).
+set scan_unscanned {u_clk_rst/u_core_reset/* u_clk_rst/u_ref_reset/* u_clk_rst/u_forward_lock/*}
+
+# Each input of the zone SRAM gets a buffer of its own outside its pin. Its
+# port-0 data nets also run to slice 3's table pins, and through six ECO
+# passes the router's antenna repair hung up to 25 diodes on such a net at
+# the SRAM's pins: din0[26], [10] and [8] read 0.77 to 0.81 ns of slew
+# against 0.75 (run 016c).
+set macro_pin_buffers {u_zone_ram/u_macro {din0* wmask0* addr0* csb0 web0 addr1* csb1} sky130_fd_sc_hd__buf_2}
 
 # placement
 set place_density 0.55
@@ -57,6 +73,20 @@ set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 # 1,918 clock pins read over 150 ps at tt in sign-off (run 015b); a trial of
 # 16 and 60 on placement parasitics left 8 of 1,916 (run 015).
 set cts_options {-sink_clustering_size 16 -sink_clustering_max_diameter 60 -macro_clustering_size 10 -macro_clustering_max_diameter 150}
+# Forwarded clocks: each ADC group's gate by the slice whose leg clocks it,
+# the serializer's at the trunk's split; their arrival at the pins against
+# the registers that they serve, at ff, in ns (Gubbio-MBF specification,
+# Forwarded clocks and line start)
+set sample_clock_gates {
+  u_slice0 u_sample_clk_gate0/u_cell
+  u_slice1 u_sample_clk_gate1/u_cell
+  u_slice2 u_sample_clk_gate2/u_cell
+  u_slice3 u_sample_clk_gate3/u_cell
+}
+set serial_clock_gate u_serial_clk_gate/u_cell
+set forward_sample_offset 0.3
+set forward_serial_offset -0.3
+set forward_delay_ratio 2.2
 set balance_rounds 5
 set balance_tolerance 0.05
 # delay cells and their ss delay into one clock input, in ns

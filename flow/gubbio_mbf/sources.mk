@@ -4,6 +4,7 @@ gubbio_mbf_rtl := $(addprefix rtl/, \
   mbf_sync.sv \
   mbf_reset_sync.sv \
   mbf_clock_mux.sv \
+  mbf_clock_forward.sv \
   mbf_sram256x32.sv \
   clk_rst.sv \
   pll_ctrl.sv \

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 // Behavioural model of the PLL: locks LOCK_CYCLES reference edges after
 // pll_en and then gives four output periods per reference period, each
-// burst starting on a reference rising edge. The reference period is
+// burst starting on a reference rising edge. Disabled, it ends its output's
+// high phase and stays low. The reference period is
 // measured from the last two rising edges. The trims do not change the model.
 module gubbio_pll #(
   parameter integer LOCK_CYCLES = 64
@@ -29,11 +30,12 @@ module gubbio_pll #(
   end
 
   // lock counter
+  // Disabled, the PLL drops lock at once and its output ends the high phase
+  // that it is in and stays low, so it never gives a short pulse.
   always @(posedge ref_clk or negedge pll_en) begin
     if (pll_en !== 1'b1) begin
       edges = 0;
       lock = 1'b0;
-      clk_out = 1'b0;
     end else begin
       if (edges > 0) begin
         period = $realtime - last_edge;

@@ -134,13 +134,24 @@ library (gubbio_pll__tt_025C_1v80) {
       }
     }
 
-    /* The output clock has no arc from ref_clk; the SDC creates core_clk on it. */
+    /* The PLL locks its output's rising edge to its reference's at its own
+       pins. The arc gives that phase, 0.05 ns at this corner (0.0 at ss to
+       0.1 at ff), for core_clk, which the SDC generates from ref_clk. */
     pin (clk_out) {
       direction : output ;
       clock : true ;
       max_capacitance : 0.15 ;
       related_power_pin : VDDA ;
       related_ground_pin : VSSA ;
+      timing () {
+        related_pin : "ref_clk" ;
+        timing_sense : positive_unate ;
+        timing_type : combinational ;
+        cell_rise (scalar) { values ("0.05") ; }
+        cell_fall (scalar) { values ("0.05") ; }
+        rise_transition (scalar) { values ("0.1") ; }
+        fall_transition (scalar) { values ("0.1") ; }
+      }
     }
 
     /* lock changes after a reference edge and is asynchronous to every
