@@ -159,6 +159,25 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_pins {u_pll_ctrl/u_ack_
 set_max_delay 25.0 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_pins u_clk_rst/u_ref_down_host/stage?0?*/D]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_pins u_clk_rst/u_ref_down_host/stage?0?*/D]
 
+# Scan links between clock trees. scan_en is 0 in this mode, so a chain's
+# link from a lockup latch into the first flop of the next tree carries no
+# data. Each such link joins hclk to the core or reference clock, or the
+# reference to the core clock: with the hclk tree on the latch's side it
+# missed hold by 0.23 ns at ff into u_out_stage (run 017, placed). Such a
+# link is timed from the latch's opening edge, bounded like the crossings
+# above and its hold check dropped. Shift mode times every link on test_clk.
+# The latches exist once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+set functional_clocks [get_clocks {core_clk hclk ref_clk}]
+if {[llength $lockups]} {
+  # no time borrowing through a latch whose data nothing reads in this mode
+  set_disable_timing -from D -to Q $lockups
+  # bound of the links, as for the crossings
+  set_max_delay 12.5 -ignore_clock_latency -from $lockups -to $functional_clocks
+  # no hold check on a link that carries no data in this mode
+  set_false_path -hold -from $lockups -to $functional_clocks
+}
+
 #
 # Asynchronous inputs
 #

@@ -736,8 +736,16 @@ There are ten scan chains, two in each slice and two in the top, shifted at
 and stitch them by location after global placement. A lockup latch is placed
 wherever a chain passes from one clock tree to another. No chain ends on a
 synchronizer's first stage, because that flop must drive only the second
-stage over a short wire to keep its resolution time. The chain numbering is in
-Gubbio-MBF interface, Test mode.
+stage over a short wire to keep its resolution time. The reset synchronizers
+and the forwarded clocks' lock synchronizer stay out of the chains: in test
+mode their clears are gated off and their outputs held inactive, so they
+have nothing to shift, and in the chains their first stages took scan data
+straight behind a lockup latch or a scan port, which left hold misses in
+run 016c. In functional mode ``scan_en`` is 0, so a chain's link from a
+lockup latch into the next tree carries no data; the functional SDC bounds
+those links like the other crossings and drops their hold check, and shift
+mode times every link on ``test_clk``, in the flow and at sign-off alike.
+The chain numbering is in Gubbio-MBF interface, Test mode.
 
 Our own scripts cover what the sign-off command does not: the scan shift
 simulation through every chain with the PLL model running, a four-state reset

@@ -6,16 +6,29 @@ module gubbio_mbf_tb;
   localparam realtime HCLK_START = 7.3;
   localparam realtime REF_HALF = 25.0;
   localparam realtime CORE_HALF = 6.25;
+  localparam realtime CORE_PERIOD = 2.0 * CORE_HALF;
+  localparam realtime LINE_START_DELAY = 1.0;
   localparam realtime TEST_HALF = 20.0;
   localparam int AHB_TIMEOUT = 400;
   localparam int ERROR_LIMIT = 25;
   localparam realtime WATCHDOG_NS = 2_000_000.0;
+
+  // Edges after the one at which zone_seq samples a line start (L): taken at L+1, out on sample_start at L+8
+  localparam int SAMPLE_START_EDGE = 8;
 
   // Design ports
   wire  [79:0] adc0_data;
   wire  [79:0] adc1_data;
   wire  [79:0] adc2_data;
   wire  [79:0] adc3_data;
+  wire         sample_clk0;
+  wire         sample_clk1;
+  wire         sample_clk2;
+  wire         sample_clk3;
+  wire         sample_start0;
+  wire         sample_start1;
+  wire         sample_start2;
+  wire         sample_start3;
   wire  [15:0] sum0_data;
   wire  [15:0] sum1_data;
   wire  [15:0] sum2_data;
@@ -25,6 +38,7 @@ module gubbio_mbf_tb;
   wire  [15:0] sum6_data;
   wire  [15:0] sum7_data;
   wire         sum_valid;
+  wire         serial_clk;
   logic        line_start;
   logic        ahb_hsel;
   logic [15:0] ahb_haddr;
@@ -47,11 +61,23 @@ module gubbio_mbf_tb;
   logic [9:0]  scan_in;
   wire  [9:0]  scan_out;
 
+  // The PLL's lock, from a probe bound into the PLL's model (below), which
+  // the gate-level netlist keeps under its own module name
+  logic        pll_lock = 1'b0;
+
   gubbio_mbf dut (
     .adc0_data     (adc0_data),
     .adc1_data     (adc1_data),
     .adc2_data     (adc2_data),
     .adc3_data     (adc3_data),
+    .sample_clk0   (sample_clk0),
+    .sample_clk1   (sample_clk1),
+    .sample_clk2   (sample_clk2),
+    .sample_clk3   (sample_clk3),
+    .sample_start0 (sample_start0),
+    .sample_start1 (sample_start1),
+    .sample_start2 (sample_start2),
+    .sample_start3 (sample_start3),
     .sum0_data     (sum0_data),
     .sum1_data     (sum1_data),
     .sum2_data     (sum2_data),
@@ -61,6 +87,7 @@ module gubbio_mbf_tb;
     .sum6_data     (sum6_data),
     .sum7_data     (sum7_data),
     .sum_valid     (sum_valid),
+    .serial_clk    (serial_clk),
     .line_start    (line_start),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -171,22 +198,69 @@ module gubbio_mbf_tb;
     forever #(REF_HALF) ref_clk = ~ref_clk;
   end
 
-  // Our copy of the PLL output: four rising edges per ref_clk period, the first on the ref_clk edge
+  // Our copy of the PLL output: four rising edges per ref_clk period, the first on the ref_clk edge. Core edge c
+  // is at REF_HALF + (c - 1) * CORE_PERIOD, so the edges on a ref_clk edge have c % 4 == 1.
+  //
+  // Ahead of the first edge the line_start register on ref_clk is mirrored, with the two ref_clk edges that its
+  // reset synchronizer holds it after ref_rst_n. zone_seq samples the register's old value at the core edge on
+  // the ref_clk edge, so the core edge one period later is the first to see a new value.
+  logic line_start_registered;
+  logic line_start_registered_before;
+  bit core_edge_on_ref;
+  int ref_reset_edges;
+
   initial begin
     core_clk = 1'b0;
+    line_start_registered = 1'b0;
+    line_start_registered_before = 1'b0;
+    core_edge_on_ref = 1'b0;
+    ref_reset_edges = 0;
     forever begin
       @(posedge ref_clk);
-      repeat (3) begin
+      line_start_registered_before = line_start_registered;
+      if (ref_rst_n !== 1'b1) begin
+        ref_reset_edges = 0;
+        line_start_registered = 1'b0;
+      end else if (ref_reset_edges < 2) begin
+        ref_reset_edges++;
+        line_start_registered = 1'b0;
+      end else begin
+        line_start_registered = line_start;
+      end
+      for (int k = 0; k < 4; k++) begin
+        core_edge_on_ref = k == 0;
         core_clk = 1'b1;
         #(CORE_HALF);
         core_clk = 1'b0;
-        #(CORE_HALF);
+        if (k < 3)
+          #(CORE_HALF);
       end
-      core_clk = 1'b1;
-      #(CORE_HALF);
-      core_clk = 1'b0;
     end
   end
+
+  always @(negedge ref_rst_n)
+    line_start_registered = 1'b0;
+
+  function automatic realtime edge_time(int edge_index);
+    return REF_HALF + CORE_PERIOD * (edge_index - 1);
+  endfunction
+
+  function automatic int edge_at(realtime t);
+    return int'($floor((t - REF_HALF) / CORE_PERIOD + 0.0001)) + 1;
+  endfunction
+
+  // Core edges at which zone_seq can see a new line_start, one core period after a ref_clk edge
+  function automatic int next_start_edge(int earliest);
+    int edge_index;
+    edge_index = earliest;
+    while (edge_index % 4 != 2)
+      edge_index++;
+    return edge_index;
+  endfunction
+
+  function automatic bit same_time(realtime a, realtime b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
 
   // test_clk runs only while a test asks for it
   bit test_clock_on;
@@ -217,21 +291,50 @@ module gubbio_mbf_tb;
     hclk_edges++;
   end
 
-  // ADC model
+  // ADC groups, each on its own forwarded clock and start
   logic [31:0] adc_seed;
   logic [2:0] adc_pattern;
-  int adc_phase;
+  int adc_phase [PARTITIONS];
+  int adc_starts [PARTITIONS];
 
-  mbf_adc_model adc (
-    .clk          (core_clk),
-    .line_start   (line_start),
+  mbf_adc_model #(.GROUP(0)) adc0 (
+    .sample_clk   (sample_clk0),
+    .sample_start (sample_start0),
     .seed         (adc_seed),
     .next_pattern (adc_pattern),
-    .adc0_data    (adc0_data),
-    .adc1_data    (adc1_data),
-    .adc2_data    (adc2_data),
-    .adc3_data    (adc3_data),
-    .row_phase    (adc_phase)
+    .adc_data     (adc0_data),
+    .row_phase    (adc_phase[0]),
+    .starts       (adc_starts[0])
+  );
+
+  mbf_adc_model #(.GROUP(1)) adc1 (
+    .sample_clk   (sample_clk1),
+    .sample_start (sample_start1),
+    .seed         (adc_seed),
+    .next_pattern (adc_pattern),
+    .adc_data     (adc1_data),
+    .row_phase    (adc_phase[1]),
+    .starts       (adc_starts[1])
+  );
+
+  mbf_adc_model #(.GROUP(2)) adc2 (
+    .sample_clk   (sample_clk2),
+    .sample_start (sample_start2),
+    .seed         (adc_seed),
+    .next_pattern (adc_pattern),
+    .adc_data     (adc2_data),
+    .row_phase    (adc_phase[2]),
+    .starts       (adc_starts[2])
+  );
+
+  mbf_adc_model #(.GROUP(3)) adc3 (
+    .sample_clk   (sample_clk3),
+    .sample_start (sample_start3),
+    .seed         (adc_seed),
+    .next_pattern (adc_pattern),
+    .adc_data     (adc3_data),
+    .row_phase    (adc_phase[3]),
+    .starts       (adc_starts[3])
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -361,18 +464,20 @@ module gubbio_mbf_tb;
     int sums [OUTPUTS];
     int outs [OUTPUTS];
     expected_t entry;
+    logic line_start_core;
 
     cycle = cycle + 1;
     core_rise = $realtime;
 
-    // Line start mirror
-    if (line_start && !line_start_seen) begin
+    // Line start mirror, as zone_seq samples the register on ref_clk
+    line_start_core = core_edge_on_ref ? line_start_registered_before : line_start_registered;
+    if (line_start_core && !line_start_seen) begin
       if (core_state == CORE_RUNNING && cycle - last_start_edge >= LINE_LEAD)
         accept_line_start(cycle);
       else
         lines_ignored++;
     end
-    line_start_seen = line_start;
+    line_start_seen = line_start_core;
 
     // Rows of the line that owns this edge
     bus[0] = adc0_data;
@@ -392,9 +497,10 @@ module gubbio_mbf_tb;
       offset = cycle - owner.start - LINE_LEAD;
       frame = offset / 4;
       phase = offset % 4;
-      if (adc_phase != phase)
-        fail($sformatf("bench: the ADC model presents row %0d where line %0d expects row %0d", adc_phase,
-                       owner.number, phase));
+      for (int k = 0; k < PARTITIONS; k++)
+        if (adc_phase[k] != phase)
+          fail($sformatf("ADC group %0d presents row %0d where line %0d expects row %0d (edge %0d, line start at edge %0d)",
+                         k, adc_phase[k], owner.number, phase, cycle, owner.start));
       for (int k = 0; k < PARTITIONS; k++)
         for (int lane = 0; lane < 8; lane++)
           owner.sample[k][lane_element(phase, lane)] = sample_of_lane(bus[k], lane);
@@ -501,6 +607,142 @@ module gubbio_mbf_tb;
       fail($sformatf("sum_valid moved %0.3f ns after our core clock edge; the bench clock is out of phase",
                      $realtime - core_rise));
 
+  // ADC start at the ports, at the edge that the ref_clk edge of each line start predicts; the slices take row 0
+  // four edges later, which the ADC rows check
+  int line_starts_checked;
+  int sample_starts_checked;
+
+  initial begin
+    line_starts_checked = 0;
+    sample_starts_checked = 0;
+  end
+
+  wire [3:0] sample_starts = {sample_start3, sample_start2, sample_start1, sample_start0};
+
+  always @(negedge core_clk) begin
+    bit taken;
+    bit start_due;
+    if (core_state == CORE_RUNNING && cycle > dont_care_until) begin
+      taken = last_start_edge == cycle;
+      start_due = last_start_edge + SAMPLE_START_EDGE == cycle;
+      if (sample_starts !== {4{start_due}})
+        fail($sformatf("sample_start3..0 are %b after edge %0d, expected %b (line start at edge %0d, start due at edge %0d)",
+                       sample_starts, cycle, {4{start_due}}, last_start_edge, last_start_edge + SAMPLE_START_EDGE));
+      if (taken)
+        line_starts_checked++;
+      if (start_due)
+        sample_starts_checked++;
+    end else if (core_rst_n === 1'b0 || pll_lock !== 1'b1) begin
+      if (sample_starts !== 4'b0000)
+        fail($sformatf("sample_start3..0 are %b while the core is in reset", sample_starts));
+    end
+  end
+
+  // Forwarded clocks. Each must rise only on a core clock edge and stay high for a whole core high phase. From the
+  // second core edge after the PLL's lock rises (the lock synchronizer's two flops) every core edge must come
+  // out on all five, whatever core_rst_n and hresetn do, and after the lock falls or in test mode none may. The
+  // lock falls on a ref_clk edge, where the PLL still gives a whole high phase, and that edge comes out.
+  wire [4:0] forwarded = {serial_clk, sample_clk3, sample_clk2, sample_clk1, sample_clk0};
+  realtime forwarded_rise [5];
+  realtime lock_rise;
+  realtime lock_fall;
+  int lock_falls;
+  int forward_running_edges;
+  int forward_core_reset_edges;
+  int forward_fabric_reset_edges;
+  int forward_stopped_edges;
+  int forward_restarts;
+  int forward_test_mode_samples;
+  bit forward_expected;
+
+  initial begin
+    for (int k = 0; k < 5; k++)
+      forwarded_rise[k] = -1000.0;
+    lock_rise = 1.0e9;
+    lock_fall = -1000.0;
+    lock_falls = 0;
+    forward_running_edges = 0;
+    forward_core_reset_edges = 0;
+    forward_fabric_reset_edges = 0;
+    forward_stopped_edges = 0;
+    forward_restarts = 0;
+    forward_test_mode_samples = 0;
+    forward_expected = 1'b0;
+  end
+
+  function automatic string forwarded_name(int k);
+    return k < 4 ? $sformatf("sample_clk%0d", k) : "serial_clk";
+  endfunction
+
+  always @(posedge pll_lock)
+    lock_rise = $realtime;
+
+  always @(negedge pll_lock)
+    if ($realtime > 0.0) begin
+      lock_fall = $realtime;
+      lock_falls++;
+    end
+
+  for (genvar k = 0; k < 5; k++) begin : forward_edge
+    always @(posedge forwarded[k]) begin
+      if (test_mode !== 1'b0)
+        fail($sformatf("%s rises in test mode", forwarded_name(k)));
+      else if (!same_time(edge_time(edge_at($realtime)), $realtime))
+        fail($sformatf("%s rises %0.3f ns after core edge %0d", forwarded_name(k),
+                       $realtime - edge_time(edge_at($realtime)), edge_at($realtime)));
+      forwarded_rise[k] = $realtime;
+    end
+
+    always @(negedge forwarded[k])
+      if (forwarded_rise[k] >= 0.0 && !same_time($realtime - forwarded_rise[k], CORE_HALF))
+        fail($sformatf("%s was high for %0.3f ns from %0.3f ns, not a whole core high phase", forwarded_name(k),
+                       $realtime - forwarded_rise[k], forwarded_rise[k]));
+  end
+
+  // Levels in the middle of the high and of the low phase of our core clock
+  always @(posedge core_clk) begin
+    bit locked;
+    string verb;
+    #(CORE_HALF / 2.0);
+    locked = pll_lock === 1'b1 || (lock_falls > 0 && same_time(lock_fall, core_rise));
+    forward_expected = locked && test_mode === 1'b0 && core_rise >= lock_rise + 2.0 * CORE_PERIOD - 0.001;
+    if (forwarded !== {5{forward_expected}})
+      fail($sformatf("forwarded clocks (serial_clk, sample_clk3..0) are %b in the high phase of core edge %0d, expected %b (lock %b since %0.3f ns, test_mode %b)",
+                     forwarded, cycle, {5{forward_expected}}, pll_lock, locked ? lock_rise : 0.0, test_mode));
+    verb = forward_expected ? "does not rise" : "rises";
+    for (int k = 0; k < 5; k++)
+      if (forward_expected != same_time(forwarded_rise[k], core_rise))
+        fail($sformatf("%s %s at core edge %0d", forwarded_name(k), verb, cycle));
+    if (forward_expected) begin
+      forward_running_edges++;
+      if (core_rst_n === 1'b0)
+        forward_core_reset_edges++;
+      if (hresetn === 1'b0)
+        forward_fabric_reset_edges++;
+      if (lock_falls > 0 && same_time(core_rise, lock_rise + 2.0 * CORE_PERIOD))
+        forward_restarts++;
+    end else if (!locked && lock_falls > 0) begin
+      forward_stopped_edges++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    #(CORE_HALF / 2.0);
+    if (forwarded !== 5'b00000)
+      fail($sformatf("forwarded clocks (serial_clk, sample_clk3..0) are %b in the low phase after core edge %0d",
+                     forwarded, cycle));
+  end
+
+  // In test mode the core clock is test_clk, and the forwarded clocks must stay low
+  always @(test_clk) begin
+    #(TEST_HALF / 2.0);
+    if (test_mode === 1'b1 && test_clock_on) begin
+      forward_test_mode_samples++;
+      if (forwarded !== 5'b00000)
+        fail($sformatf("forwarded clocks (serial_clk, sample_clk3..0) are %b in test mode", forwarded));
+    end
+  end
+
   // Core-side stimulus
   task automatic core_wait(int count);
     repeat (count) @(negedge core_clk);
@@ -514,23 +756,42 @@ module gubbio_mbf_tb;
       @(negedge core_clk);
   endtask
 
-  // line_start high from the next edge for width edges; returns that edge
+  // The host drives line_start just after a ref_clk edge and holds it for whole ref_clk periods. The design
+  // registers it at the next ref_clk edge, and zone_seq samples it one core period later, five core edges after
+  // the edge on which line_start rose. Both tasks return after that edge.
+
+  // line_start high from the next ref_clk edge for width ref_clk periods; start_cycle is the edge that samples it
   task automatic pulse_line_start(int width, output int start_cycle, input int pattern = 0);
-    @(negedge core_clk);
+    @(posedge ref_clk);
+    #(LINE_START_DELAY);
     adc_pattern = 3'(pattern);
     line_start = 1'b1;
-    start_cycle = cycle + 1;
-    repeat (width) @(negedge core_clk);
+    start_cycle = cycle + 5;
+    if (cycle % 4 != 1)
+      fail($sformatf("bench: ref_clk edge at core edge %0d", cycle));
+    repeat (width) @(posedge ref_clk);
+    #(LINE_START_DELAY);
     line_start = 1'b0;
+    if (cycle < start_cycle)
+      core_wait_until(start_cycle);
   endtask
 
-  // line_start high at edge target
+  // line_start high for width ref_clk periods, sampled by zone_seq at edge target
   task automatic line_start_at(int target, int width, input int pattern = 0);
-    core_wait_until(target - 1);
+    if (target % 4 != 2)
+      fail($sformatf("bench: edge %0d is not one core period after a ref_clk edge", target));
+    core_wait_until(target - 6);
+    @(posedge ref_clk);
+    #(LINE_START_DELAY);
+    if (cycle != target - 5)
+      fail($sformatf("bench: line_start for edge %0d rises after edge %0d", target, cycle));
     adc_pattern = 3'(pattern);
     line_start = 1'b1;
-    repeat (width) @(negedge core_clk);
+    repeat (width) @(posedge ref_clk);
+    #(LINE_START_DELAY);
     line_start = 1'b0;
+    if (cycle < target)
+      core_wait_until(target);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1174,9 +1435,9 @@ module gubbio_mbf_tb;
   task automatic background_lines(int first_gap);
     int next_edge;
     background_running = 1'b1;
-    next_edge = cycle + first_gap;
+    next_edge = next_start_edge(cycle + 6 + first_gap);
     while (!background_stop) begin
-      line_start_at(next_edge, 2);
+      line_start_at(next_edge, 1);
       if (tracks.size() == 0 || tracks[$].model == null)
         break;
       next_edge = tracks[$].start + 4 * tracks[$].model.tables.frames;
@@ -1258,7 +1519,7 @@ module gubbio_mbf_tb;
         commit_line(8'(n + 1));
         expect_status($sformatf("workload line %0d", n));
         fork
-          line_start_at(next_edge, random_range(1, 6));
+          line_start_at(next_edge, random_range(1, 2));
         join_none
       end
     end
@@ -1492,6 +1753,8 @@ module gubbio_mbf_tb;
     bit late;
     int swaps;
     int lates;
+    int planned_edge;
+    realtime accept_time;
 
     // Both halves get the same set, so the sums are the same whichever way a round goes
     lengths = '{3, 3};
@@ -1513,23 +1776,40 @@ module gubbio_mbf_tb;
     for (int gap = 1; gap <= 20; gap++) begin
       tag = 8'(commit_model.line_count + 1);
 
-      // The COMMIT starts at the same phase of hclk against the core clock in every round, so it always
-      // takes the same number of core cycles to reach the sequencer
-      do begin
-        @(posedge hclk);
-        #1;
-      end while (hclk_rise - core_rise < 3.0 || hclk_rise - core_rise > 9.0);
+      // The COMMIT is taken at the same phase of hclk against the core clock in every round, so it always
+      // takes the same number of core cycles to reach the sequencer. Line starts come only every fourth core
+      // edge, so the hclk edge is chosen ahead for the core edge that it falls in, and the line start may have
+      // to rise before the COMMIT is taken.
+      @(posedge hclk);
+      #1;
+      planned_edge = -1;
+      for (int k = 4; k < 2000 && planned_edge < 0; k++) begin
+        accept_time = hclk_rise + 2.0 * HCLK_HALF * k;
+        if (accept_time - edge_time(edge_at(accept_time)) >= 3.0 &&
+            accept_time - edge_time(edge_at(accept_time)) <= 9.0 && (edge_at(accept_time) + gap) % 4 == 2 &&
+            edge_time(edge_at(accept_time) + gap - 5) > $realtime + 2.0)
+          planned_edge = edge_at(accept_time);
+      end
+      if (planned_edge < 0) begin
+        fail($sformatf("bench: commit race %0d found no hclk edge", gap));
+        break;
+      end
       ahb_list.delete();
       commit_racing = 1'b1;
       fork
-        ahb_single(1'b1, REG_COMMIT, {24'h0, tag}, 3'd2, error, unused, waits);
+        begin
+          #(accept_time - 2.0 * HCLK_HALF + 1.0 - $realtime);
+          ahb_single(1'b1, REG_COMMIT, {24'h0, tag}, 3'd2, error, unused, waits);
+        end
         begin
           while (ahb_list.size() == 0 || ahb_list[0].accepted == 0.0)
             #(0.25);
           accepted_cycle = cycle;
-          line_start_at(accepted_cycle + gap, 2);
         end
+        line_start_at(planned_edge + gap, 1);
       join
+      check(accepted_cycle == planned_edge, $sformatf("bench: commit race %0d COMMIT taken after edge %0d, planned %0d",
+                                                      gap, accepted_cycle, planned_edge));
       commit_racing = 1'b0;
       check(!error, $sformatf("commit race %0d: COMMIT got ERROR", gap));
       check(last_start_edge == accepted_cycle + gap, $sformatf("bench: commit race %0d line start not taken", gap));
@@ -1613,7 +1893,8 @@ module gubbio_mbf_tb;
       core_wait(4 * plan.frames() + 80);
     end
 
-    // Line starts 0 to 15 cycles after the switch to zone 5, tables swapped on every line
+    // Line starts at each frame of zone 5 and at the switch to zone 6, tables swapped on every line. A line start
+    // can only come at row 0 of a frame.
     lengths.delete();
     for (int z = 0; z < 8; z++)
       lengths.push_back(3);
@@ -1628,12 +1909,12 @@ module gubbio_mbf_tb;
     commit_line(8'(commit_model.line_count + 1));
     core_wait(60);
     pulse_line_start(1, line_begin);
-    for (int offset = 0; offset < 16; offset++) begin
+    for (int i = 0; i < 16; i++) begin
       commit_line(8'(commit_model.line_count + 1));
-      next_start = line_begin + LINE_LEAD + 4 * 15 + offset;
-      line_start_at(next_start, 1 + offset % 3, offset % 5 == 4 ? 4 : 0);
+      next_start = line_begin + LINE_LEAD + 4 * 15 + 4 * (i % 4);
+      line_start_at(next_start, 1 + i % 3, i % 5 == 4 ? 4 : 0);
       check(last_start_edge == next_start && last_outcome == LINE_NEW,
-            $sformatf("bench: sweep line at offset %0d not started as planned", offset));
+            $sformatf("bench: sweep line %0d at offset %0d not started as planned", i, 4 * (i % 4)));
       line_begin = next_start;
     end
     core_wait(4 * sweep_a.frames() + 60);
@@ -1641,10 +1922,11 @@ module gubbio_mbf_tb;
     expect_status("zones end");
   endtask
 
-  // line_start in each frame phase, held high, and edges while a start is pending
+  // line_start in several frames of a running line, held high, and edges while a start is pending. Offsets
+  // and widths are in ref_clk periods.
   task automatic line_start_wave(int base, int offsets [$], int widths [$]);
     for (int i = 0; i < offsets.size(); i++)
-      line_start_at(base + offsets[i], widths[i]);
+      line_start_at(base + 4 * offsets[i], widths[i]);
   endtask
 
   task automatic test_line_start();
@@ -1659,7 +1941,7 @@ module gubbio_mbf_tb;
     int pulse_widths [$];
     int count;
 
-    widths = '{1, 2, 5, 11, 12, 13, 30};
+    widths = '{1, 2, 3, 4, 5, 6, 7};
     random_lengths(6, 4, 5, lengths);
     plan = random_plan(lengths);
     lengths.delete();
@@ -1674,11 +1956,12 @@ module gubbio_mbf_tb;
     commit_line(8'(commit_model.line_count + 1));
     core_wait(60);
 
-    // Each phase of the running line's frames, and pulses of several widths
+    // Several frames of the running line, and pulses of several widths. The frame phase at a line start is
+    // always 0, as ref_clk is a quarter of the core clock.
     pulse_line_start(1, line_begin);
     for (int i = 0; i < 16; i++) begin
       count = commit_model.line_count;
-      next_start = line_begin + LINE_LEAD + 4 * (13 + i % 3) + i % 4;
+      next_start = line_begin + LINE_LEAD + 4 * (13 + i % 3 + i % 4);
       if (i % 2 == 0 && cycle + 64 < next_start)
         commit_line(8'(commit_model.line_count + 1));
       line_start_at(next_start, widths[i % 7]);
@@ -1687,25 +1970,26 @@ module gubbio_mbf_tb;
       line_begin = next_start;
       if (i % 4 == 3) begin
         core_wait(16);
-        expect_line_count($sformatf("phase sweep %0d", i));
+        expect_line_count($sformatf("frame sweep %0d", i));
       end
     end
     core_wait(4 * other.frames() + 60);
 
     // Held high for many cycles: one line
     count = commit_model.line_count;
-    pulse_line_start(70, start_cycle);
+    pulse_line_start(18, start_cycle);
     core_wait(10);
     expect_line_count("line_start held high");
     check(commit_model.line_count == count + 1, "bench: a long pulse counted more than once");
     core_wait(4 * plan.frames());
 
-    // Edges while a start is pending are ignored, the one 12 cycles on is taken
-    offsets = '{0, 4, 8, 11, 13, 18, 24, 26};
-    pulse_widths = '{2, 2, 1, 1, 1, 3, 1, 1};
+    // Edges while a start is pending are ignored (8 cycles on), the one 12 cycles on is taken. Rising edges are at
+    // least two ref_clk periods apart, so the edges come 8, 12 and 16 cycles after a taken one.
+    offsets = '{0, 3, 5, 7, 9, 11, 14, 16};
+    pulse_widths = '{2, 1, 1, 1, 1, 2, 1, 1};
     count = commit_model.line_count;
-    line_start_wave(cycle + 5, offsets, pulse_widths);
-    check(commit_model.line_count == count + 3, "bench: pending rule gave an unexpected line count");
+    line_start_wave(next_start_edge(cycle + 6), offsets, pulse_widths);
+    check(commit_model.line_count == count + 5, "bench: pending rule gave an unexpected line count");
     core_wait(16);
     expect_line_count("edges while pending");
     core_wait(4 * plan.frames() + 60);
@@ -2079,6 +2363,8 @@ module gubbio_mbf_tb;
   task automatic test_reset_core();
     int errors_before;
     realtime offset;
+    realtime release_time;
+    realtime register_time;
     int start_cycle;
     logic [31:0] data;
     reset_setup();
@@ -2100,15 +2386,24 @@ module gubbio_mbf_tb;
           wait_burst_start(250.0 + offset);
           core_rst_n = 1'b0;
           core_reset_begin();
-          #(100.0 + 1.7 * (i % 5));
-          core_rst_n = 1'b1;
-          reset_released = $realtime;
-          if (i % 4 != 3) begin
-            repeat (i % 4) @(negedge core_clk);
-            line_start = 1'b1;
-            repeat (2) @(negedge core_clk);
-            line_start = 1'b0;
-          end
+          release_time = $realtime + 100.0 + 1.7 * (i % 5);
+
+          // A line start registered at the last ref_clk edge before the release or one or two after it
+          register_time = REF_HALF + 2.0 * REF_HALF * $floor((release_time - REF_HALF) / (2.0 * REF_HALF)) +
+                          2.0 * REF_HALF * (i % 4);
+          fork
+            begin
+              #(release_time - $realtime);
+              core_rst_n = 1'b1;
+              reset_released = $realtime;
+            end
+            if (i % 4 != 3) begin
+              #(register_time - 2.0 * REF_HALF + LINE_START_DELAY - $realtime);
+              line_start = 1'b1;
+              #(2.0 * REF_HALF);
+              line_start = 1'b0;
+            end
+          join
         end
       join
       burst_issued = ahb_list;
@@ -2654,6 +2949,121 @@ module gubbio_mbf_tb;
     expect_status("long zone");
   endtask
 
+  // Forwarded clocks through long core and fabric resets, loss of lock by PLL_EN and by ref_rst_n at each
+  // eighth of the ref_clk period, and test mode, with a checked line after each
+  task automatic test_forwarded_clocks();
+    int lengths [$];
+    table_plan plan;
+    int start_cycle;
+    int edges_before;
+    int restarts_before;
+    int stopped_before;
+    int starts_before [PARTITIONS];
+
+    lengths = '{3, 4};
+    plan = random_plan(lengths);
+    load_plan(plan, "forwarded clocks set");
+    commit_line(8'(commit_model.line_count + 1));
+    core_wait(60);
+    pulse_line_start(2, start_cycle);
+    core_wait(4 * plan.frames() + 40);
+
+    // Core reset for some 60 core cycles, with a line start in it that must not reach the ADC groups
+    edges_before = forward_core_reset_edges;
+    starts_before = adc_starts;
+    core_rst_n = 1'b0;
+    core_reset_begin();
+    pulse_line_start(1, start_cycle);
+    core_wait(50);
+    core_rst_n = 1'b1;
+    wait_ready("after the long core reset");
+    core_state = CORE_RUNNING;
+    expect_status("after the long core reset");
+    check(forward_core_reset_edges - edges_before >= 50,
+          $sformatf("only %0d forwarded core edges checked in the core reset", forward_core_reset_edges - edges_before));
+    for (int k = 0; k < PARTITIONS; k++)
+      check(adc_starts[k] == starts_before[k], $sformatf("ADC group %0d started during the core reset", k));
+    closing_line("after the long core reset");
+
+    // Fabric reset for 30 hclk periods while a line runs
+    edges_before = forward_fabric_reset_edges;
+    load_plan(plan, "forwarded clocks set again");
+    commit_line(8'(commit_model.line_count + 1));
+    core_wait(60);
+    pulse_line_start(1, start_cycle);
+    fabric_reset_pulse(30);
+    wait_ready("after the long fabric reset");
+    core_wait(4 * plan.frames() + 40);
+    expect_status("after the long fabric reset");
+    check(forward_fabric_reset_edges - edges_before >= 50,
+          $sformatf("only %0d forwarded core edges checked in the fabric reset", forward_fabric_reset_edges - edges_before));
+
+    // PLL_EN off and on
+    restarts_before = forward_restarts;
+    stopped_before = forward_stopped_edges;
+    reg_write(REG_PLL_CTRL, 32'h0000_0140);
+    core_state = CORE_UNKNOWN;
+    drop_lines();
+    wait_status(PLL_LOCK, 1'b0, 40, "PLL disabled");
+    core_state = CORE_OFF;
+    commit_model.core_reset();
+    core_wait(40);
+    reg_write(REG_PLL_CTRL, PLL_CTRL_RESET);
+    wait_ready("PLL enabled again");
+    core_state = CORE_RUNNING;
+    expect_status("PLL enabled again");
+    check(forward_restarts == restarts_before + 1 && forward_stopped_edges - stopped_before >= 40,
+          $sformatf("PLL_EN: %0d restarts and %0d stopped core edges", forward_restarts - restarts_before,
+                    forward_stopped_edges - stopped_before));
+    closing_line("after PLL_EN");
+
+    // ref_rst_n asserted at each eighth of the ref_clk period
+    for (int i = 0; i < 8; i++) begin
+      restarts_before = forward_restarts;
+      stopped_before = forward_stopped_edges;
+      @(posedge ref_clk);
+      #(0.5 + CORE_HALF * i);
+      ref_rst_n = 1'b0;
+      core_state = CORE_UNKNOWN;
+      drop_lines();
+      #(150.0);
+      ref_rst_n = 1'b1;
+      hclk_align();
+      wait_ready($sformatf("reference reset at eighth %0d", i));
+      commit_model.core_reset();
+      core_state = CORE_RUNNING;
+      expect_status($sformatf("reference reset at eighth %0d", i));
+      check(forward_restarts == restarts_before + 1 && forward_stopped_edges > stopped_before,
+            $sformatf("reference reset at eighth %0d: %0d restarts and %0d stopped core edges", i,
+                      forward_restarts - restarts_before, forward_stopped_edges - stopped_before));
+      closing_line($sformatf("after the reference reset at eighth %0d", i));
+    end
+
+    // Test mode, entered and left with every reset asserted
+    edges_before = forward_test_mode_samples;
+    test_mode_lock();
+    check(forward_test_mode_samples - edges_before >= 200,
+          $sformatf("only %0d test-mode samples of the forwarded clocks", forward_test_mode_samples - edges_before));
+    closing_line("after test mode");
+  endtask
+
+  // Counts that show that the forwarded-clock and line start checks met what each test is for
+  function automatic void check_coverage();
+    check(forward_running_edges > 0 && line_starts_checked > 0 && sample_starts_checked > 0,
+          $sformatf("checked only %0d forwarded core edges, %0d line starts and %0d ADC starts", forward_running_edges,
+                    line_starts_checked, sample_starts_checked));
+    if (test_name inside {"reset_core", "reset_waits", "reset_all", "forwarded_clocks"})
+      check(forward_core_reset_edges > 0, "no forwarded clock edge was checked with core_rst_n asserted");
+    if (test_name inside {"reset_fabric", "reset_all", "forwarded_clocks"})
+      check(forward_fabric_reset_edges > 0, "no forwarded clock edge was checked with hresetn asserted");
+    if (test_name inside {"reset_ref", "reset_all", "reset_pll_wait", "forwarded_clocks"})
+      check(forward_stopped_edges > 0 && forward_restarts > 0,
+            $sformatf("forwarded clocks: %0d stopped core edges and %0d restarts after a loss of lock",
+                      forward_stopped_edges, forward_restarts));
+    if (test_name inside {"reset_all", "forwarded_clocks"})
+      check(forward_test_mode_samples > 0, "forwarded clocks were not sampled in test mode");
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   // Main
 
@@ -2688,9 +3098,16 @@ module gubbio_mbf_tb;
       "reset_waits": test_reset_waits();
       "reset_pll_wait": test_reset_pll_wait();
       "long_zone": test_long_zone();
+      "forwarded_clocks": test_forwarded_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(40);
+    check_coverage();
+    $display("forwarded clocks: %0d core edges running (%0d in core reset, %0d in fabric reset), %0d stopped after a loss of lock, %0d restarts, %0d test-mode samples",
+             forward_running_edges, forward_core_reset_edges, forward_fabric_reset_edges, forward_stopped_edges,
+             forward_restarts, forward_test_mode_samples);
+    $display("line starts taken at their predicted edge: %0d, ADC starts at theirs: %0d", line_starts_checked,
+             sample_starts_checked);
 
     $display("%0d checks, %0d frames compared (%0d saturated sums), %0d lines accepted, %0d edges ignored, %0d errors, %0.1f us",
              checks, outputs_compared, saturated_compared, lines_accepted, lines_ignored, errors, $realtime / 1000.0);
@@ -2710,3 +3127,14 @@ module gubbio_mbf_tb;
   end
 
 endmodule
+
+// Copies the PLL model's lock into the bench
+module gubbio_pll_lock_probe (
+  input logic lock
+);
+  always @(lock)
+    gubbio_mbf_tb.pll_lock = lock;
+endmodule
+
+bind gubbio_pll gubbio_pll_lock_probe u_lock_probe (.lock(lock));
+

@@ -1,14 +1,14 @@
-// ADC controller model: rows aligned to line_start, four partitions
-module mbf_adc_model (
-  input  logic        clk,
-  input  logic        line_start,
+// ADC group model: one partition's rows, started by sample_start on the group's own sample clock
+module mbf_adc_model #(
+  parameter int GROUP = 0
+) (
+  input  logic        sample_clk,
+  input  logic        sample_start,
   input  logic [31:0] seed,
   input  logic [2:0]  next_pattern,
-  output logic [79:0] adc0_data,
-  output logic [79:0] adc1_data,
-  output logic [79:0] adc2_data,
-  output logic [79:0] adc3_data,
-  output int          row_phase
+  output logic [79:0] adc_data,
+  output int          row_phase,
+  output int          starts
 );
   import mbf_model_pkg::*;
 
@@ -18,35 +18,39 @@ module mbf_adc_model (
   localparam int PATTERN_SPLIT = 3;
   localparam int PATTERN_SMALL = 4;
 
+  // Row 0 of a line is captured this many edges after the edge that sampled the start
+  localparam int ROW_LEAD = 3;
+
   int edge_count;
-  logic line_start_seen;
+  logic start_setup;
   int start_edge [$];
   int start_pattern [$];
 
   initial begin
     edge_count = 0;
-    line_start_seen = 1'b0;
-    adc0_data = '0;
-    adc1_data = '0;
-    adc2_data = '0;
-    adc3_data = '0;
+    start_setup = 1'b0;
+    adc_data = '0;
     row_phase = 0;
+    starts = 0;
   end
 
-  // Line starts, with the same pending rule as the core
-  always @(posedge clk) begin
+  // sample_start only changes at a rising edge of the core clock, so the value held in the low phase is the one
+  // that the next rising edge samples. Reading it at the rising edge itself would race the port register.
+  always @(negedge sample_clk)
+    start_setup = sample_start;
+
+  always @(posedge sample_clk) begin
     edge_count = edge_count + 1;
-    if (line_start && !line_start_seen)
-      if (start_edge.size() == 0 || edge_count - start_edge[$] >= LINE_LEAD) begin
-        start_edge.push_back(edge_count);
-        start_pattern.push_back(int'(next_pattern));
-      end
-    line_start_seen = line_start;
+    if (start_setup === 1'b1) begin
+      start_edge.push_back(edge_count);
+      start_pattern.push_back(int'(next_pattern));
+      starts = starts + 1;
+    end
   end
 
-  function automatic int sample_value(int pattern, int line, int frame, int partition, int element);
+  function automatic int sample_value(int pattern, int line, int frame, int element);
     logic [31:0] h;
-    h = hash32(seed ^ hash32(32'(line) * 32'd7919 + 32'(frame) * 32'd131 + 32'(partition) * 32'd37 +
+    h = hash32(seed ^ hash32(32'(line) * 32'd7919 + 32'(frame) * 32'd131 + 32'(GROUP) * 32'd37 +
                              32'(element)));
     case (pattern)
       PATTERN_LOW: return -512;
@@ -58,38 +62,31 @@ module mbf_adc_model (
   endfunction
 
   // Row for the next capture edge, driven in the middle of the cycle
-  always @(negedge clk) begin
+  always @(negedge sample_clk) begin
     int capture;
     int line;
     int origin;
     int pattern;
     int offset;
     int frame;
-    int element;
-    logic [79:0] row [PARTITIONS];
+    logic [79:0] row;
     capture = edge_count + 1;
     line = -1;
     origin = 0;
     pattern = PATTERN_RANDOM;
     for (int i = start_edge.size() - 1; i >= 0; i--)
-      if (start_edge[i] + LINE_LEAD <= capture) begin
+      if (start_edge[i] + ROW_LEAD <= capture) begin
         line = i;
-        origin = start_edge[i] + LINE_LEAD;
+        origin = start_edge[i] + ROW_LEAD;
         pattern = start_pattern[i];
         break;
       end
     offset = capture - origin;
     frame = offset / 4;
     row_phase = offset % 4;
-    for (int k = 0; k < PARTITIONS; k++)
-      for (int lane = 0; lane < 8; lane++) begin
-        element = lane_element(row_phase, lane);
-        row[k][10 * lane +: 10] = 10'(sample_value(pattern, line, frame, k, element));
-      end
-    adc0_data = row[0];
-    adc1_data = row[1];
-    adc2_data = row[2];
-    adc3_data = row[3];
+    for (int lane = 0; lane < 8; lane++)
+      row[10 * lane +: 10] = 10'(sample_value(pattern, line, frame, lane_element(row_phase, lane)));
+    adc_data = row;
   end
 
 endmodule

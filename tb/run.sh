@@ -22,6 +22,13 @@ module sky130_fd_sc_hd__sdlclkp_4 (input CLK, input GATE, input SCE, output GCLK
       enable = GATE | SCE;
   assign GCLK = CLK & enable;
 endmodule
+module sky130_fd_sc_hd__dlclkp_4 (input CLK, input GATE, output GCLK);
+  reg enable;
+  always @(CLK or GATE)
+    if (!CLK)
+      enable = GATE;
+  assign GCLK = CLK & enable;
+endmodule
 CELLS
 
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
@@ -62,6 +69,7 @@ else
     "+test=reset_waits +seed=10"
     "+test=reset_pll_wait +seed=11"
     "+test=long_zone +seed=12"
+    "+test=forwarded_clocks +seed=13"
   )
 fi
 

@@ -247,7 +247,7 @@ proc port_of {net} {
       return [list $bterm $net]
     }
     set loads [input_loads $net]
-    if {[llength $loads] != 1 || ![regexp {__(clkbuf|buf)_\d+$} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![regexp {__(clkbuf|buf)_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       error "cts: [$net getName] does not lead to a port through buffers"
     }
     set inst [[lindex $loads 0] getInst]
@@ -302,9 +302,12 @@ proc forward_chain {gate_name tree_net gate_point prefix} {
   if {abs($port_x - $gate_x) < abs($port_y - $gate_y)} {
     set path [list [list $gate_x $gate_y] [list $gate_x $port_y] [list $port_x $port_y]]
   }
+  # a buffer beside the gate, then one every trunk spacing, the last at the
+  # port: the gate alone drove 900 um to the first at 0.95 ns of slew (run
+  # 017, first build)
   set length [path_length $path]
   set count [expr {max(1, round(double($length) / $spacing))}]
-  set distances {}
+  set distances [list [expr {min(10 * $dbu, $length / 2)}]]
   for {set k 1} {$k <= $count} {incr k} {
     lappend distances [expr {$length * $k / $count}]
   }
@@ -319,7 +322,7 @@ proc forward_chain {gate_name tree_net gate_point prefix} {
   $driver connect $port_net
   $port_net setSigType CLOCK
   dict set forward_chains $gate_name [list [$driver getInst] [$bterm getName]]
-  puts [format "cts: %s on %s, %d buffers over %.0f um to %s" $gate_name [$tree_net getName] $count \
+  puts [format "cts: %s on %s, %d buffers over %.0f um to %s" $gate_name [$tree_net getName] [llength $distances] \
     [expr {double($length) / $dbu}] [$bterm getName]]
 }
 foreach slice [lsort [dict keys $sample_clock_gates]] {
@@ -729,16 +732,17 @@ foreach gate_name [dict keys $forward_chains] {
   }
   puts "cts: $gate_name: $inserted delay cells, [join $report {; }] (target [format %+.3f $offset] at ff)"
 }
-# Repair after the tree leaves the forwarded clocks as set here.
+# Repair after the tree leaves the forwarded clocks' wires from the gates to
+# the ports as set here. The gates and the delay cells in front of them stay
+# free: repair buffers the enable's net and the legs up to their pins.
 foreach gate_name [dict keys $forward_chains] {
   set gate [$block findInst $gate_name]
   foreach net [lindex [clock_tree [[output_of $gate] getNet]] 0] {
     $net setDoNotTouch 1
-    [[driver $net] getInst] setDoNotTouch 1
-  }
-  set delay [[driver [[$gate findITerm CLK] getNet]] getInst]
-  if {[string match forward_delay* [$delay getName]]} {
-    $delay setDoNotTouch 1
+    set driver [[driver $net] getInst]
+    if {[$driver getId] != [$gate getId]} {
+      $driver setDoNotTouch 1
+    }
   }
 }
 

@@ -29,12 +29,13 @@ set scan_outputs {scan_out[0] scan_out[1]}
 # flat check by 0.033 ns (run 016c).
 set scan_unscanned {u_clk_rst/u_core_reset/* u_clk_rst/u_ref_reset/* u_clk_rst/u_forward_lock/*}
 
-# Each input of the zone SRAM gets a buffer of its own outside its pin. Its
-# port-0 data nets also run to slice 3's table pins, and through six ECO
+# Each data input of the zone SRAM's port 0 gets a buffer of its own outside
+# its pin. Those nets also run to slice 3's table pins, and through six ECO
 # passes the router's antenna repair hung up to 25 diodes on such a net at
 # the SRAM's pins: din0[26], [10] and [8] read 0.77 to 0.81 ns of slew
-# against 0.75 (run 016c).
-set macro_pin_buffers {u_zone_ram/u_macro {din0* wmask0* addr0* csb0 web0 addr1* csb1} sky130_fd_sc_hd__buf_2}
+# against 0.75 (run 016c). With a buffer at every input (55) the row under
+# the SRAM overflowed at global route (36, met3, run 017).
+set macro_pin_buffers {u_zone_ram/u_macro {din0*} sky130_fd_sc_hd__buf_2}
 
 # placement
 set place_density 0.55

@@ -12,6 +12,14 @@ module reset_tb;
   logic [79:0] adc1_data;
   logic [79:0] adc2_data;
   logic [79:0] adc3_data;
+  logic        sample_clk0;
+  logic        sample_clk1;
+  logic        sample_clk2;
+  logic        sample_clk3;
+  logic        sample_start0;
+  logic        sample_start1;
+  logic        sample_start2;
+  logic        sample_start3;
   logic [15:0] sum0_data;
   logic [15:0] sum1_data;
   logic [15:0] sum2_data;
@@ -21,6 +29,7 @@ module reset_tb;
   logic [15:0] sum6_data;
   logic [15:0] sum7_data;
   logic        sum_valid;
+  logic        serial_clk;
   logic        line_start;
   logic        ahb_hsel;
   logic [15:0] ahb_haddr;
@@ -96,7 +105,8 @@ module reset_tb;
   localparam int PINS = 6;
   localparam int FIRST_MACRO = 13;
   localparam int FIRST_PLL = FIRST_MACRO + MACROS * PINS;
-  localparam int SIGNALS = FIRST_PLL + 3;
+  localparam int FIRST_FORWARD = FIRST_PLL + 3;
+  localparam int SIGNALS = FIRST_FORWARD + 9;
 
   string   signal_name [SIGNALS];
   string   signal_group [SIGNALS];
@@ -178,9 +188,18 @@ module reset_tb;
     signal_name[FIRST_PLL + 0] = "u_pll.pll_en";
     signal_name[FIRST_PLL + 1] = "u_pll.cp_trim";
     signal_name[FIRST_PLL + 2] = "u_pll.vco_band";
-    for (int index = FIRST_PLL; index < SIGNALS; index++) begin
+    for (int index = FIRST_PLL; index < FIRST_FORWARD; index++) begin
       signal_group[index] = "pll";
     end
+
+    for (int index = 0; index < 4; index++) begin
+      signal_name[FIRST_FORWARD + index] = $sformatf("sample_clk%0d", index);
+      signal_name[FIRST_FORWARD + 5 + index] = $sformatf("sample_start%0d", index);
+      signal_group[FIRST_FORWARD + index] = "forward";
+      signal_group[FIRST_FORWARD + 5 + index] = "control";
+    end
+    signal_name[FIRST_FORWARD + 4] = "serial_clk";
+    signal_group[FIRST_FORWARD + 4] = "forward";
 
     for (int index = 0; index < SIGNALS; index++) begin
       samples[index] = 0;
@@ -206,6 +225,15 @@ module reset_tb;
     sample(10, sum5_data);
     sample(11, sum6_data);
     sample(12, sum7_data);
+    sample(FIRST_FORWARD + 0, sample_clk0);
+    sample(FIRST_FORWARD + 1, sample_clk1);
+    sample(FIRST_FORWARD + 2, sample_clk2);
+    sample(FIRST_FORWARD + 3, sample_clk3);
+    sample(FIRST_FORWARD + 4, serial_clk);
+    sample(FIRST_FORWARD + 5, sample_start0);
+    sample(FIRST_FORWARD + 6, sample_start1);
+    sample(FIRST_FORWARD + 7, sample_start2);
+    sample(FIRST_FORWARD + 8, sample_start3);
   endtask
 
   // Address and mask are checked only while the pins select an access.
@@ -269,6 +297,54 @@ module reset_tb;
     $display("reset_sim: bench error at %0.3f ns: %s", $realtime, message);
     bench_errors++;
   endtask
+
+  // The forwarded clocks must be low while the PLL's lock is low. The lock falls on a reference edge, where
+  // the PLL still gives a whole core high phase, so a high phase that began no later than the fall may end.
+  wire [4:0] forwarded = {serial_clk, sample_clk3, sample_clk2, sample_clk1, sample_clk0};
+  localparam realtime CORE_HALF = REF_PERIOD / 8.0;
+  realtime    forward_rise = -1.0;
+  realtime    lock_fall = -1.0;
+  logic [4:0] forwarded_before = 5'b00000;
+  logic       lock_before = 1'b0;
+  int         forward_low_samples = 0;
+  int         forward_errors = 0;
+
+  function automatic bit forward_allowed();
+    return dut.pll_lock === 1'b1 || forwarded === 5'b00000 ||
+           (lock_fall >= 0.0 && forward_rise <= lock_fall && $realtime - lock_fall <= CORE_HALF + 0.001);
+  endfunction
+
+  // Both edges are taken in one process, because they can come in the same time step.
+  always @(forwarded or dut.pll_lock) begin
+    if ((forwarded & ~forwarded_before) !== 5'b00000) begin
+      forward_rise = $realtime;
+    end
+    if (lock_before === 1'b1 && dut.pll_lock !== 1'b1) begin
+      lock_fall = $realtime;
+    end
+    forwarded_before = forwarded;
+    lock_before = dut.pll_lock;
+    if (checks_on && !forward_allowed()) begin
+      if (forward_errors < 10) begin
+        bench_error($sformatf("forwarded clocks (serial_clk, sample_clk3..0) are %b with the PLL lock at %b",
+                              forwarded, dut.pll_lock));
+      end
+      forward_errors++;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (checks_on && dut.pll_lock !== 1'b1) begin
+      forward_low_samples++;
+      if (!forward_allowed()) begin
+        if (forward_errors < 10) begin
+          bench_error($sformatf("forwarded clocks (serial_clk, sample_clk3..0) are %b with the PLL lock at %b",
+                                forwarded, dut.pll_lock));
+        end
+        forward_errors++;
+      end
+    end
+  end
 
   // Address, control and write data are left unknown whenever the bus does
   // not qualify them, as a master may, so that the slave is seen to ignore them.
@@ -366,12 +442,12 @@ module reset_tb;
     repeat (count) @(posedge dut.core_clk);
   endtask
 
-  // line start for eight core cycles
+  // line start for two reference periods, driven on ref_clk as the host does
   task automatic pulse_line_start();
-    @(posedge dut.core_clk);
+    @(posedge ref_clk);
     #1;
     line_start = 1'b1;
-    core_cycles(8);
+    repeat (2) @(posedge ref_clk);
     #1;
     line_start = 1'b0;
   endtask
@@ -412,7 +488,7 @@ module reset_tb;
 
   // report
   task automatic finish();
-    string groups [5];
+    string groups [6];
     string first;
     int    group_unknowns;
     int    failed;
@@ -423,6 +499,7 @@ module reset_tb;
     groups[2] = "sram";
     groups[3] = "pll";
     groups[4] = "scan";
+    groups[5] = "forward";
     failed = 0;
     empty = 0;
 
@@ -445,8 +522,17 @@ module reset_tb;
     end
     $display("");
     $display("reset_sim: %0d sum_valid cycles", frames);
+    if (forward_errors == 0 && forward_low_samples > 0) begin
+      $display("reset_sim: forwarded clocks low while the lock is low (%0d hclk samples)", forward_low_samples);
+    end else begin
+      $display("reset_sim: forwarded clocks FAIL while the lock is low (%0d hclk samples, %0d errors)",
+               forward_low_samples, forward_errors);
+    end
+    if (forward_low_samples == 0) begin
+      bench_error("the forwarded clocks were never sampled with the lock low");
+    end
 
-    for (int group = 0; group < 5; group++) begin
+    for (int group = 0; group < 6; group++) begin
       group_unknowns = 0;
       for (int index = 0; index < SIGNALS; index++) begin
         if (signal_group[index] == groups[group]) begin

@@ -3,7 +3,9 @@
 # Usage: scripts/scan_sim/run.sh TOP_DATABASE SLICE_DATABASE   (BUILD_DIR moves the build)
 # Seen to fail on a top database with one flop's scan enable tied low (its
 # chain fails), on one with a chain link cut (the export stops) and on a chain
-# length one short (the chain fails, the pattern found at the true length).
+# length one short (the chain fails, the pattern found at the true length). The
+# forwarded-clock check was seen to fail on the RTL with the forwarded clocks'
+# enable left on in test mode.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

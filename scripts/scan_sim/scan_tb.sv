@@ -15,6 +15,14 @@ module scan_tb;
   logic [79:0] adc1_data;
   logic [79:0] adc2_data;
   logic [79:0] adc3_data;
+  logic        sample_clk0;
+  logic        sample_clk1;
+  logic        sample_clk2;
+  logic        sample_clk3;
+  logic        sample_start0;
+  logic        sample_start1;
+  logic        sample_start2;
+  logic        sample_start3;
   logic [15:0] sum0_data;
   logic [15:0] sum1_data;
   logic [15:0] sum2_data;
@@ -24,6 +32,7 @@ module scan_tb;
   logic [15:0] sum6_data;
   logic [15:0] sum7_data;
   logic        sum_valid;
+  logic        serial_clk;
   logic        line_start;
   logic        ahb_hsel;
   logic [15:0] ahb_haddr;
@@ -112,6 +121,34 @@ module scan_tb;
     end
     if (shifting && dut.u_pll.lock === 1'b0) begin
       lock_falls++;
+    end
+  end
+
+  // The forwarded clocks must stay low in test mode, while the PLL locks and test_clk runs. They are
+  // sampled at every test_clk edge and at every change of their own.
+  wire [4:0] forwarded = {serial_clk, sample_clk3, sample_clk2, sample_clk1, sample_clk0};
+  int       forward_samples = 0;
+  int       forward_test_edges = 0;
+  int       forward_high = 0;
+  realtime  forward_first_high = 0.0;
+
+  always @(test_clk) begin
+    if (test_mode === 1'b1 && shifting) begin
+      forward_test_edges++;
+    end
+  end
+
+  always @(test_clk or forwarded) begin
+    if (test_mode === 1'b1) begin
+      forward_samples++;
+      if (forwarded !== 5'b00000) begin
+        if (forward_high == 0) begin
+          forward_first_high = $realtime;
+          $display("scan_sim: %0.3f ns  forwarded clocks (serial_clk, sample_clk3..0) are %b in test mode",
+                   $realtime, forwarded);
+        end
+        forward_high++;
+      end
     end
   end
 
@@ -219,6 +256,14 @@ module scan_tb;
              cycles, pll_edges, lock_rises, lock_falls);
     if (pll_edges == 0 || lock_rises < 2 || lock_falls < 1) begin
       $display("FAIL PLL: it did not run, lock and relock during the shift");
+      failed++;
+    end
+    if (forward_high == 0 && forward_test_edges >= cycles) begin
+      $display("PASS forwarded clocks: low in all %0d samples in test mode (%0d test_clk edges while shifting)",
+               forward_samples, forward_test_edges);
+    end else begin
+      $display("FAIL forwarded clocks: %0d of %0d samples in test mode not low, the first at %0.3f ns; %0d test_clk edges while shifting",
+               forward_high, forward_samples, forward_first_high, forward_test_edges);
       failed++;
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
