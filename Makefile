@@ -127,6 +127,18 @@ $(2)/final.gds: $(2)/final.odb $(2)/klayout.lyt $($(1)_gds)
 	  || { tail -20 $(2)/logs/gds.log; rm -f $$@; exit 1; }
 	! grep -E '^\[ERROR\]|WARNING.*(LEF|via)' $(2)/logs/gds.log | grep -v "LEF Cell '$($(1)_black_boxes)' ignored"
 
+# Hand-off GDS: the final GDS with each black box given its boundary and its
+# pins' labels, at the database's placement. Sign-off keeps reading
+# final.gds, in which the black boxes stay empty.
+$(2)/black_boxes.txt: $(2)/final.odb scripts/handoff/black_boxes.tcl
+	DATABASE=$$< MASTERS="$($(1)_black_boxes)" OUT=$$@ $(OPENROAD) scripts/handoff/black_boxes.tcl \
+	  > $(2)/logs/black_boxes.log 2>&1 || { tail -20 $(2)/logs/black_boxes.log; exit 1; }
+
+$(2)/handoff.gds: $(2)/final.gds $(if $($(1)_black_boxes),$(2)/black_boxes.txt $(2)/klayout.lyt \
+  scripts/handoff/black_box.py scripts/handoff/placement.py)
+	$(if $($(1)_black_boxes),klayout -zz -rd gds=$$< -rd out=$$@ -rd placement=$(2)/black_boxes.txt \
+	  -rd tech=$(2)/klayout.lyt -r scripts/handoff/black_box.py,cp $$< $$@)
+
 $(2)/$(1).png: $(2)/final.gds scripts/layout_picture.py
 	klayout -zz -rd gds=$$< -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd picture=$$@ \
 	  -r scripts/layout_picture.py
@@ -283,24 +295,48 @@ pictures: build/mbf_slice/picture.png build/gubbio_mbf/picture.png
 	cp build/gubbio_mbf/picture.png doc/img/gubbio_mbf_$(PICTURE_STAGE).png
 
 #
-# Hand-off views of both levels: GDS, abstract LEF, Liberty at ss, tt and ff,
-# netlist, extracted SPEF and the SDC of each mode
+# Hand-off views of both levels: GDS with the black boxes outlined, abstract
+# LEF, Liberty at ss, tt and ff, netlist without and with supplies, extracted
+# SPEF at each corner and the SDC of each mode, with the PLL's own views. The
+# PLL merge check and the read-back of the top's abstract and Liberty at ss
+# and ff run first, and the views are written only if both pass.
 #
 
-handoff_files = $(foreach level,$(levels),build/$(level)/final.gds build/$(level)/final.v \
-  build/$(level)/final.spef $($(level)_abstract_final))
+HANDOFF_CHECKS := build/handoff_checks
+handoff_files = $(foreach level,$(levels),build/$(level)/handoff.gds build/$(level)/final.odb \
+  build/$(level)/final.v build/$(level)/final.spef build/$(level)/final_ss.spef \
+  build/$(level)/final_ff.spef $($(level)_abstract_final)) build/gubbio_mbf/black_boxes.txt
 
 .PHONY: handoff
 handoff: $(handoff_files)
-	rm -rf build/handoff
+	rm -rf build/handoff $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	klayout -zz -rd gds=build/gubbio_mbf/handoff.gds -rd placement=build/gubbio_mbf/black_boxes.txt \
+	  -rd tech=build/gubbio_mbf/klayout.lyt -rd cell=gubbio_pll -rd instance=u_pll \
+	  -r scripts/handoff/check_pll.py 2>&1 | tee $(HANDOFF_CHECKS)/check_pll.log || status=1; \
+	for corner in ss ff; do \
+	  LEF=build/gubbio_mbf/abstract_final/gubbio_mbf.lef LIB=build/gubbio_mbf/abstract_final/gubbio_mbf_$$corner.lib \
+	    CORNER=$$corner OUT_DIR=$(HANDOFF_CHECKS) $(OPENROAD) scripts/handoff/readback.tcl 2>&1 \
+	    | tee $(HANDOFF_CHECKS)/readback_$$corner.log | grep -v '^\[INFO' || status=1; \
+	done; \
+	exit $$status
 	for level in $(levels); do \
 	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/final.gds build/handoff/$$level/$$level.gds; \
+	  cp build/$$level/handoff.gds build/handoff/$$level/$$level.gds; \
 	  cp build/$$level/final.v build/handoff/$$level/$$level.v; \
-	  cp build/$$level/final.spef build/handoff/$$level/$$level.spef; \
+	  DATABASE=build/$$level/final.odb OUT=build/handoff/$$level/$${level}_pg.v $(OPENROAD) \
+	    scripts/handoff/netlist.tcl > $(HANDOFF_CHECKS)/netlist_$$level.log 2>&1; \
+	  cp build/$$level/final_ss.spef build/handoff/$$level/$${level}_ss.spef; \
+	  cp build/$$level/final.spef build/handoff/$$level/$${level}_tt.spef; \
+	  cp build/$$level/final_ff.spef build/handoff/$$level/$${level}_ff.spef; \
 	  cp build/$$level/abstract_final/* build/handoff/$$level/; \
-	  cp constraints/$${level}_*.sdc build/handoff/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc build/handoff/$$level/; \
 	done
+	mkdir -p build/handoff/gubbio_pll build/handoff/checks
+	cp views/gubbio_pll/* build/handoff/gubbio_pll/
+	cp $(HANDOFF_CHECKS)/check_pll.log $(HANDOFF_CHECKS)/readback_ss.log $(HANDOFF_CHECKS)/readback_ff.log \
+	  build/handoff/checks/
 	cd build/handoff && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cat build/handoff/SHA256SUMS
 

@@ -94,8 +94,8 @@ The latency is 14 core cycles from the south pins to the east pins whatever
 the programmed delays, so eight chips on one array stay aligned. The
 serializer takes the sums and ``sum_valid`` on ``serial_clk``, which leaves
 the chip on the east edge among the sum pins. The outputs may change from
-the rising edge of ``serial_clk`` at the pin and are stable from 5.6 ns after
-it until the next one.
+the rising edge of ``serial_clk`` at the pin and are stable from 6.9 ns after
+it, 5.6 ns before the next edge, until that edge.
 
 PLL
 ---
@@ -207,28 +207,187 @@ chip is reset again on leaving test mode.
 Hand-off views
 --------------
 
-``make handoff`` builds every view below from the routed databases of the
-checkout. The README states whether those databases are signed off.
+``make handoff`` builds the views below from the routed databases of the
+checkout and writes them to ``build/handoff``, one folder for each level and
+one for the PLL, with a SHA256SUMS file over all of them. Before it writes
+anything it runs the PLL merge check on the chip's GDS and reads the chip's
+abstract and Liberty back at ss and ff. If either fails, nothing is written
+and the target fails. The README states whether the databases are signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - files
+     - how it is made
    * - GDS
-     - the chip, with ``gubbio_pll`` black-boxed for the analog team's merge
+     - ``gubbio_mbf.gds``, ``mbf_slice.gds``
+     - The final DEF is streamed by KLayout with the standard cells', the
+       SRAMs' and the slice's GDS. In the chip's GDS the cell
+       ``gubbio_pll`` is then given its boundary and its pins' labels (see
+       below). Sign-off reads the GDS as streamed, and the two differ only
+       in that cell.
    * - LEF
-     - abstracts of the chip, of ``mbf_slice`` and of the PLL
+     - ``gubbio_mbf.lef``, ``mbf_slice.lef``
+     - OpenROAD's abstract of the routed level, with its occupied layers
+       blocked.
    * - Liberty
-     - timing models of the chip and of ``mbf_slice`` at the slow and fast
-       corners, and of the PLL at three corners
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - OpenROAD's timing model of the routed level, one corner a session,
+       each on that corner's extracted parasitics and the level's functional
+       SDC.
    * - netlist
-     - final Verilog of both levels
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - The final netlist, without supplies and, for LVS and power tools,
+       with every supply connection (``VPWR``, ``VGND``, ``VDDA``, ``VSSA``).
    * - SPEF
-     - extracted parasitics of both levels at each corner
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Extracted from the final database with each corner's rules.
    * - SDC
-     - constraints of both levels for the ``func`` and ``shift`` modes
-   * - partition budgets
-     - the port budgets of ``mbf_slice``, with its SDC
-   * - PLL model
-     - the behavioural model used by the bench
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of the functional and the scan shift mode. Those of
+       ``mbf_slice`` carry its port budgets, derived from the chip's paths.
+   * - PLL
+     - ``gubbio_pll/``
+     - The PLL's LEF, its Liberty at the slow, typical and fast corners and
+       its behavioural model.
+   * - checks
+     - ``checks/``
+     - The logs of the PLL merge check and of the read-back at ss and ff.
+
+The SDC files call ``at_mean_arrival``, which comes from the sign-off tool's
+SDC library and names the register nearest the mean clock arrival as the
+reference of a port delay. A tool without that library needs the call
+replaced by the clock alone, with the mean arrival added to the delay.
+
+PLL black box
+~~~~~~~~~~~~~
+
+The chip's GDS holds the PLL as the cell ``gubbio_pll`` with no layout. The
+cell contains its boundary and one text label for each pin of the PLL's LEF,
+on the label layer of the pin's metal at the centre of the pin, and nothing
+else. The analog team replaces the cell's contents with its layout and keeps
+the cell's name and origin, so the instance stays where the routing expects
+its pins. The figures below are those of the previous revision's build
+(run 016c). The current revision places the PLL by the same floorplan rule,
+and its placed database after clock tree synthesis (run 017b) gives the same
+origin and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell, instance
+     - ``gubbio_pll``, ``u_pll``
+   * - origin in the chip
+     - (30.36, 1,226.72) um
+   * - orientation
+     - N (R0), not mirrored
+   * - boundary
+     - (0, 0) to (150, 150) um in the cell, on prBoundary (235/4)
+   * - signal pin labels
+     - ``ref_clk``, ``pll_en``, ``cp_trim[2:0]``, ``vco_band[1:0]``,
+       ``clk_out`` and ``lock`` on met3 (70/5), at x = 149.3 um on the east
+       edge
+   * - supply pin labels
+     - ``VDDA`` and ``VSSA`` on met4 (71/5), at (42.5, 80) and (107.5, 80) um
+       in the cell
+
+``VDDA`` and ``VSSA`` reach their north pins on their own straps. Each runs
+on met4, 5 um wide, from its bar in the PLL straight north to its pin at the
+die edge, where the pin is on met4 and met5. In run 016c the ``VDDA`` strap
+lies at x = 70.36 to 75.36 um and ``VSSA`` at x = 135.36 to 140.36 um, both
+from y = 1,374.72 um to the edge at 1,406.87 um. No other net connects to
+them. They must stay separate from ``VPWR`` and ``VGND`` in the analog
+team's layout, on the package and on the board.
+
+The PLL merge check reads the hand-off GDS and the PLL's placement in the
+final database. It fails if the cell is missing, is placed more than once,
+holds any shape besides its boundary and the pin labels, lacks a pin's label
+or has it on the wrong layer or outside the pin, or if its origin or
+orientation in the GDS differs from the database's. Every pin of the LEF,
+placed by the GDS instance, must also land on the database's placed pin. On
+run 016c the check passed on the hand-off GDS and failed on the GDS as
+streamed, which has an empty cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS of run 016c
+     - result
+   * - hand-off GDS
+     - pass, 11 of 11 items
+   * - as streamed, before the black-box step
+     - fail: no boundary, no labels
+   * - a met1 box added in the cell
+     - fail: contents
+   * - the instance moved 0.68 um east
+     - fail: origin, pins
+   * - the instance mirrored (FS)
+     - fail: origin, orientation, pins
+   * - the cell renamed
+     - fail: cell, instance and every item after them
+   * - the ``lock`` label removed
+     - fail: labels
+   * - the ``VDDA`` label on the pin datatype (71/16)
+     - fail: labels
+   * - a second instance of the cell
+     - fail: instance and the placement items
+
+Read-back of the chip's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back loads the chip's LEF and Liberty in a fresh OpenROAD session,
+one corner at a time, places the chip as the one instance of a small wrapper
+and times its ports against their budgets (Gubbio-MBF specification, Port
+budgets), with propagated clocks so that the Liberty's arcs count from the
+pins. It checks that the LEF and the Liberty have the same signal pins with
+the same directions, lists the clock pins and the generated clocks that the
+Liberty declares, and requires each forwarded clock to have an arc from
+``ref_clk``. Each port group passes when every port has its arcs and neither
+slack is negative.
+
+An input is taken as valid from its budget after the clock edge and an output
+as stable its budget before the next edge, as the port table of Gubbio-MBF
+interface states them. The AHB budgets count from the mean ``hclk`` arrival
+at the port registers, which a Liberty cannot hold. The Liberty gives only the
+shortest and longest insertion of the ``hclk`` tree, and the read-back takes
+the end that is worse for each check. ``ahb_htrans[0]`` is read by no
+register (IDLE and BUSY get the same answer, as do NONSEQ and SEQ), so it has
+no arc and is left out.
+
+The views of run 016c predate the forwarded clocks, and in that revision
+``line_start`` was registered on the core clock. Their read-back finds no
+forwarded clock pin, no arc on ``adcK_data``, the sums or ``line_start``, and
+no ``sample_startK`` pins, so it fails at both corners. The AHB groups pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - ss setup / hold slack (ns)
+     - ff setup / hold slack (ns)
+   * - ``ahb_*`` in, 55 bits
+     - 12.5 ns in, ``hclk`` mean arrival
+     - 6.258 / 0.454
+     - 10.581 / 0.110
+   * - ``ahb_*`` out, 34 bits
+     - 12.5 ns out, ``hclk`` mean arrival
+     - 10.578 / 0.919
+     - 11.835 / 0.295
+   * - ``adcK_data``, ``sample_startK``, sums, ``line_start``
+     - as in the port budgets
+     - no arcs
+     - no arcs
+
+The timing model cannot yet express the forwarded clocks. In a trial model
+of run 017b's top after clock tree repair, each of ``sample_clk0`` to
+``sample_clk3`` and ``serial_clk`` carries arcs only from itself, and
+``adcK_data``, ``sample_startK`` and the sums carry none, because the model
+has no input clock pin to relate them to. ``line_start`` and the AHB groups
+pass there. Until the model gives each forwarded clock an arc from
+``ref_clk``, and the south and east ports setup, hold and output arcs
+related to ``ref_clk``, ``make handoff`` fails on the read-back, and the
+south and east budgets are proved only by the chip's own sign-off timing.

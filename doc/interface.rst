@@ -158,7 +158,8 @@ Ports of ``gubbio_mbf``
      - south
      - start of a line for ADC group K, high for one cycle (Samples and
        lines); it may change from the rising edge of ``sample_clkK`` at the
-       pin and is stable from 5.6 ns after it until the next one
+       pin and is stable from 6.9 ns after it, 5.6 ns before the next
+       edge, until that edge
    * - ``sum0_data[15:0]`` to ``sum7_data[15:0]``
      - out
      - serial_clk
@@ -166,7 +167,8 @@ Ports of ``gubbio_mbf``
      - beamformed and gain-scaled sums, two's complement. Sum 2k is
        subaperture A of partition k, sum 2k+1 its subaperture B. They may
        change from the rising edge of ``serial_clk`` at the pin and are
-       stable from 5.6 ns after it until the next one
+       stable from 6.9 ns after it, 5.6 ns before the next edge, until that
+       edge
    * - ``sum_valid``
      - out
      - serial_clk

@@ -732,13 +732,14 @@ foreach gate_name [dict keys $forward_chains] {
   }
   puts "cts: $gate_name: $inserted delay cells, [join $report {; }] (target [format %+.3f $offset] at ff)"
 }
-# Repair after the tree leaves the forwarded clocks' wires from the gates to
-# the ports as set here. The gates and the delay cells in front of them stay
-# free: repair buffers the enable's net and the legs up to their pins.
+# Repair after the tree leaves the forwarded clocks' buffers from the gates
+# to the ports as set here. Their nets stay free for antenna diodes (a
+# dont_touch net stopped the repair at global route, ODB-0373), and so do the
+# gates and the delay cells in front of them, so that repair can buffer the
+# enable's net and the legs up to their pins.
 foreach gate_name [dict keys $forward_chains] {
   set gate [$block findInst $gate_name]
   foreach net [lindex [clock_tree [[output_of $gate] getNet]] 0] {
-    $net setDoNotTouch 1
     set driver [[driver $net] getInst]
     if {[$driver getId] != [$gate getId]} {
       $driver setDoNotTouch 1
