@@ -37,11 +37,28 @@ if {[info exists macro_pin_buffers]} {
       2 { set y [expr {[$macro_box yMin] - $out}] }
       3 { set y [expr {[$macro_box yMax] + $out}] }
     }
-    insert_buffer -buffer_cell $pin_buffer \
-      -load_pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName /]]] \
+    set load_pin {}
+    foreach candidate [get_pins -of_objects [get_cells [$macro getName]]] {
+      if {[get_full_name $candidate] eq [$iterm getName /]} {
+        set load_pin $candidate
+      }
+    }
+    if {$load_pin eq {}} {
+      error "repair: no timing pin for [$iterm getName /]"
+    }
+    insert_buffer -buffer_cell $pin_buffer -load_pins $load_pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name [string map {[ _ ] {}} $pin]_pin_buffer -net_name [string map {[ _ ] {}} $pin]_pin_net
     incr buffered
+  }
+  set placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_pin_buffer* [$inst getName]]} {
+      incr placed
+    }
+  }
+  if {$placed != $buffered} {
+    error "repair: $buffered pins to buffer at $macro_name, $placed buffers in the database"
   }
   puts "repair: $buffered buffers at $macro_name's input pins"
   detailed_placement
