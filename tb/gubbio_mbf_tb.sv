@@ -61,9 +61,72 @@ module gubbio_mbf_tb;
   logic [9:0]  scan_in;
   wire  [9:0]  scan_out;
 
-  // The PLL's lock, from a probe bound into the PLL's model (below), which
-  // the gate-level netlist keeps under its own module name
-  logic        pll_lock = 1'b0;
+  // The bench's view of the PLL's lock, from the pins: pll_lock, valid while
+  // pll_known is set. A second copy of the PLL's model runs on the bench's
+  // copy of the design's enable: the reference reset's synchronizer releases
+  // two ref_clk edges after ref_rst_n and the control register's running
+  // flop one edge later, the reset sets the enable bit of PLL_CTRL again,
+  // and test_mode holds the enable off, so after these the copy locks and
+  // drops its lock exactly as the design's PLL does. A PLL_CTRL write that
+  // changes the enable bit takes effect after the control handshake, a few
+  // ref_clk periods later: the copy takes it at once, and the view is
+  // unknown until PLL_SETTLE_REFS periods after the copy has settled.
+  localparam int PLL_SETTLE_REFS = 8;
+  logic [1:0]  bench_ref_sync = 2'b00;
+  logic        bench_running = 1'b0;
+  logic        pll_control_en = 1'b1;
+  wire         bench_pll_en = pll_control_en & bench_running & ~test_mode;
+  wire         pll_lock;
+  logic        pll_known = 1'b1;
+  bit          pll_write_pending = 1'b0;
+  int          pll_generation = 0;
+
+  always @(posedge ref_clk or negedge ref_rst_n)
+    if (!ref_rst_n)
+      bench_ref_sync <= 2'b00;
+    else
+      bench_ref_sync <= {bench_ref_sync[0], 1'b1};
+
+  always @(posedge ref_clk) begin
+    bench_running <= bench_ref_sync[1] | test_mode;
+    if (!(bench_ref_sync[1] | test_mode))
+      pll_control_en <= 1'b1;
+  end
+
+  gubbio_pll u_bench_pll (
+    .ref_clk (ref_clk),
+    .pll_en  (bench_pll_en),
+    .cp_trim (3'd0),
+    .vco_band(2'd0),
+    .clk_out (),
+    .lock    (pll_lock)
+  );
+
+  task automatic pll_settle(int generation, bit target);
+    wait (pll_lock === target);
+    repeat (PLL_SETTLE_REFS)
+      @(posedge ref_clk);
+    if (generation == pll_generation)
+      pll_known = 1'b1;
+  endtask
+
+  // PLL_CTRL writes that the slave takes, seen on the bus
+  always @(posedge hclk) begin
+    if (pll_write_pending && ahb_hreadyout === 1'b1) begin
+      pll_write_pending = 1'b0;
+      if (ahb_hresp === 1'b0 && hresetn === 1'b1 && ahb_hwdata[0] !== pll_control_en) begin
+        pll_control_en <= ahb_hwdata[0];
+        pll_generation++;
+        pll_known = 1'b0;
+        fork
+          pll_settle(pll_generation, ahb_hwdata[0] & ref_rst_n & ~test_mode);
+        join_none
+      end
+    end
+    if (hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b1 &&
+        ahb_hready === 1'b1 && ahb_haddr == REG_PLL_CTRL)
+      pll_write_pending = 1'b1;
+  end
 
   gubbio_mbf dut (
     .adc0_data     (adc0_data),
@@ -632,7 +695,7 @@ module gubbio_mbf_tb;
         line_starts_checked++;
       if (start_due)
         sample_starts_checked++;
-    end else if (core_rst_n === 1'b0 || pll_lock !== 1'b1) begin
+    end else if (core_rst_n === 1'b0 || (pll_known && !pll_lock)) begin
       if (sample_starts !== 4'b0000)
         fail($sformatf("sample_start3..0 are %b while the core is in reset", sample_starts));
     end
@@ -652,6 +715,7 @@ module gubbio_mbf_tb;
   int forward_fabric_reset_edges;
   int forward_stopped_edges;
   int forward_restarts;
+  bit forward_seen_stopped = 1'b0;
   int forward_test_mode_samples;
   bit forward_expected;
 
@@ -699,30 +763,45 @@ module gubbio_mbf_tb;
                        $realtime - forwarded_rise[k], forwarded_rise[k]));
   end
 
-  // Levels in the middle of the high and of the low phase of our core clock
+  // Levels in the middle of the high and of the low phase of our core clock.
+  // While the bench's view of the lock is settled the five must all run or
+  // all stay low as it says; while it may be changing they must still agree
+  // with each other, and only the edge checks above apply. The counts are of
+  // what the pins showed: edges through each reset, stopped edges outside
+  // test mode, and restarts after such a stop.
   always @(posedge core_clk) begin
     bit locked;
+    bit running;
     string verb;
     #(CORE_HALF / 2.0);
-    locked = pll_lock === 1'b1 || (lock_falls > 0 && same_time(lock_fall, core_rise));
-    forward_expected = locked && test_mode === 1'b0 && core_rise >= lock_rise + 2.0 * CORE_PERIOD - 0.001;
-    if (forwarded !== {5{forward_expected}})
-      fail($sformatf("forwarded clocks (serial_clk, sample_clk3..0) are %b in the high phase of core edge %0d, expected %b (lock %b since %0.3f ns, test_mode %b)",
-                     forwarded, cycle, {5{forward_expected}}, pll_lock, locked ? lock_rise : 0.0, test_mode));
-    verb = forward_expected ? "does not rise" : "rises";
-    for (int k = 0; k < 5; k++)
-      if (forward_expected != same_time(forwarded_rise[k], core_rise))
-        fail($sformatf("%s %s at core edge %0d", forwarded_name(k), verb, cycle));
-    if (forward_expected) begin
+    if (!pll_known && test_mode === 1'b0) begin
+      if (forwarded !== 5'b00000 && forwarded !== 5'b11111)
+        fail($sformatf("forwarded clocks (serial_clk, sample_clk3..0) disagree, %b, in the high phase of core edge %0d",
+                       forwarded, cycle));
+    end else begin
+      locked = pll_lock === 1'b1 || (lock_falls > 0 && same_time(lock_fall, core_rise));
+      forward_expected = locked && test_mode === 1'b0 && core_rise >= lock_rise + 2.0 * CORE_PERIOD - 0.001;
+      if (forwarded !== {5{forward_expected}})
+        fail($sformatf("forwarded clocks (serial_clk, sample_clk3..0) are %b in the high phase of core edge %0d, expected %b (lock %b since %0.3f ns, test_mode %b)",
+                       forwarded, cycle, {5{forward_expected}}, pll_lock, locked ? lock_rise : 0.0, test_mode));
+      verb = forward_expected ? "does not rise" : "rises";
+      for (int k = 0; k < 5; k++)
+        if (forward_expected != same_time(forwarded_rise[k], core_rise))
+          fail($sformatf("%s %s at core edge %0d", forwarded_name(k), verb, cycle));
+    end
+    running = forwarded === 5'b11111 && same_time(forwarded_rise[0], core_rise);
+    if (running) begin
       forward_running_edges++;
       if (core_rst_n === 1'b0)
         forward_core_reset_edges++;
       if (hresetn === 1'b0)
         forward_fabric_reset_edges++;
-      if (lock_falls > 0 && same_time(core_rise, lock_rise + 2.0 * CORE_PERIOD))
+      if (forward_seen_stopped)
         forward_restarts++;
-    end else if (!locked && lock_falls > 0) begin
+      forward_seen_stopped = 1'b0;
+    end else if (forwarded === 5'b00000 && test_mode === 1'b0 && $realtime > 1000.0) begin
       forward_stopped_edges++;
+      forward_seen_stopped = 1'b1;
     end
   end
 
@@ -3127,14 +3206,3 @@ module gubbio_mbf_tb;
   end
 
 endmodule
-
-// Copies the PLL model's lock into the bench
-module gubbio_pll_lock_probe (
-  input logic lock
-);
-  always @(lock)
-    gubbio_mbf_tb.pll_lock = lock;
-endmodule
-
-bind gubbio_pll gubbio_pll_lock_probe u_lock_probe (.lock(lock));
-
