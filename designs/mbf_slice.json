@@ -27,6 +27,7 @@
       "rtl/mbf_sync.sv",
       "rtl/mbf_reset_sync.sv",
       "rtl/mbf_clock_mux.sv",
+      "rtl/mbf_clock_forward.sv",
       "rtl/mbf_sram256x32.sv",
       "rtl/clk_rst.sv",
       "rtl/pll_ctrl.sv",
@@ -59,7 +60,8 @@
       "+test=reset_all +seed=9",
       "+test=reset_waits +seed=10",
       "+test=reset_pll_wait +seed=11",
-      "+test=long_zone +seed=12"
+      "+test=long_zone +seed=12",
+      "+test=forwarded_clocks +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
