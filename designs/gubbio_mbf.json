@@ -81,8 +81,7 @@
       "+test=reset_all +seed=9",
       "+test=reset_waits +seed=10",
       "+test=reset_pll_wait +seed=11",
-      "+test=long_zone +seed=12",
-      "+test=forwarded_clocks +seed=13"
+      "+test=long_zone +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,6 +81,9 @@ A reset of one domain alone is seen as follows.
 
 * ``hresetn`` alone: the registers return to their reset values, except the
   PLL controls, which are owned by the ``ref_clk`` side and stay as they were.
+  A PLL_CTRL write whose handshake is in flight completes: PLL_BUSY stays 1
+  until the ``ref_clk`` side has taken the value, and a new PLL_CTRL write
+  waits for it.
   Table writes queued in the command FIFO and not yet written are discarded,
   and so is a COMMIT that is queued or held in the core. The core keeps
   beamforming with its current tables, and ``line_start`` keeps working.
@@ -113,7 +116,11 @@ With ``test_mode`` = 1 every flop is clocked by ``test_clk`` through the three
 clock multiplexers, the reset pins and ``lock`` are gated off ahead of their
 synchronizers, and the PLL controls are held at ``pll_en`` = 0,
 ``cp_trim`` = 0 and ``vco_band`` = 0 at the PLL pins. ``scan_en`` = 1 shifts
-the ten chains.
+the ten chains. The six flops of the core and reference reset synchronizers
+and of the forwarded clocks' lock synchronizer are in no chain; in test mode
+their outputs are held inactive. ``sample_clk0`` to ``sample_clk3`` and
+``serial_clk`` stay low throughout test mode, while the data outputs follow
+their shifting registers.
 
 .. list-table::
    :header-rows: 1

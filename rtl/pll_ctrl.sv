@@ -39,20 +39,18 @@ module pll_ctrl (
   logic [5:0] control;
   logic       running;
 
-  // fabric side
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
-    if (!host_rst_n) begin
+  // Fabric side. hclk runs through hresetn, and the controls are kept over
+  // a fabric reset, so the handshake is too: only a reference reset clears
+  // it. Cleared by hresetn, a write in flight handed the reference side the
+  // reset value, and a stale acknowledge showed PLL_BUSY after the release
+  // (bench run reset_fabric).
+  always_ff @(posedge host_clk) begin
+    if (ref_down) begin
       request_toggle <= 1'b0;
       request_value <= RESET_VALUE;
-    end else begin
-      if (ref_down) begin
-        request_toggle <= 1'b0;
-      end else if (write) begin
-        request_toggle <= ~request_toggle;
-      end
-      if (write) begin
-        request_value <= write_value;
-      end
+    end else if (write) begin
+      request_toggle <= ~request_toggle;
+      request_value <= write_value;
     end
   end
 
@@ -60,7 +58,7 @@ module pll_ctrl (
     .STAGES(3)
   ) u_ack_sync (
     .clk  (host_clk),
-    .rst_n(host_rst_n),
+    .rst_n(1'b1),
     .d    (ack_toggle),
     .q    (ack_host)
   );
@@ -113,14 +111,12 @@ module pll_ctrl (
 
   // The acknowledge leaves one cycle after the controls change, so the
   // readback chains settle before the fabric side stops showing request_value.
+  // A request is taken only once the fabric reset's assertion has passed.
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       taken_toggle <= 1'b0;
       ack_toggle <= 1'b0;
-    end else if (host_down) begin
-      taken_toggle <= 1'b0;
-      ack_toggle <= 1'b0;
-    end else begin
+    end else if (!host_down) begin
       taken_toggle <= request_ref;
       ack_toggle <= taken_toggle;
     end

@@ -37,6 +37,15 @@ lef = "views/gubbio_pll/gubbio_pll.lef"
 lib = { slow = "views/gubbio_pll/gubbio_pll__ss_100C_1v60.lib", typical = "views/gubbio_pll/gubbio_pll__tt_025C_1v80.lib", fast = "views/gubbio_pll/gubbio_pll__ff_n40C_1v95.lib" }
 model = ["views/gubbio_pll/gubbio_pll.v"]
 
+# The ADC groups take sample_startK on sample_clkK with the same input stage
+# as the serializer takes the sums on serial_clk (Gubbio-MBF specification,
+# Port budgets).
+[[timing.port]]
+name = "sample_start*"
+modes = ["func"]
+output_ns = [0.0, 5.6]
+against = "pin"
+
 # hresetn is released on an hclk edge by the fabric, so it is a timed input
 # with the AHB inputs' budget (recovery and removal of the AHB slave's flops).
 [[timing.port]]
@@ -122,19 +131,16 @@ reason = "the PLL's lock, asynchronous, into the status synchronizer"
 
 # Resets, functional mode. test_mode gates the reset pins and lock off ahead of every
 # synchronizer, so shift mode has no reset crossing.
+# The PLL's lock also asserts the core reset and clears the forwarded clocks'
+# enable synchronizer. Its Liberty launches it on ref_clk, of which core_clk
+# is now a generated clock, so the check takes those paths as synchronous,
+# and the SDC bounds them and drops their hold checks.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_pll.lock"]
+from = ["core_rst_n"]
 to = ["u_clk_rst.u_core_reset.stage"]
 modes = ["func"]
-reason = "core_rst_n and the raw lock assert the core reset synchronizer at once, released by its two flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_pll.lock"]
-to = ["u_clk_rst.u_forward_lock.stage"]
-modes = ["func"]
-reason = "the raw lock clears the forwarded clocks' enable synchronizer at once, released by its two flops"
+reason = "core_rst_n asserts the core reset synchronizer at once, released by its two flops"
 
 [[crossing]]
 scheme = "reset"

@@ -671,7 +671,7 @@ module gubbio_mbf_tb;
                      $realtime - core_rise));
 
   // ADC start at the ports, at the edge that the ref_clk edge of each line start predicts; the slices take row 0
-  // four edges later, which the ADC rows check
+  // four edges later, which the ADC rows check. Our core clock falls at time zero, before any reset has acted.
   int line_starts_checked;
   int sample_starts_checked;
 
@@ -695,7 +695,7 @@ module gubbio_mbf_tb;
         line_starts_checked++;
       if (start_due)
         sample_starts_checked++;
-    end else if (core_rst_n === 1'b0 || (pll_known && !pll_lock)) begin
+    end else if ((core_rst_n === 1'b0 || (pll_known && !pll_lock)) && $realtime > 0.0) begin
       if (sample_starts !== 4'b0000)
         fail($sformatf("sample_start3..0 are %b while the core is in reset", sample_starts));
     end
@@ -900,6 +900,7 @@ module gubbio_mbf_tb;
 
   ahb_transfer_t ahb_list [$];
   bit ahb_in_use;
+  bit ahb_no_align;
   bit ahb_error;
   logic [31:0] ahb_data;
   int ahb_waits;
@@ -911,6 +912,7 @@ module gubbio_mbf_tb;
 
   initial begin
     ahb_in_use = 1'b0;
+    ahb_no_align = 1'b0;
     dut_data_phase = 1'b0;
     other_phase = 1'b0;
     other_ready = 1'b1;
@@ -924,8 +926,9 @@ module gubbio_mbf_tb;
     ahb_hsize = 3'd2;
   endfunction
 
-  function automatic void ahb_add(bit select, logic [1:0] trans, bit write, logic [15:0] address,
-                                  logic [2:0] size = 3'd2, logic [31:0] wdata = 32'h0, int other_waits = 0);
+  function automatic ahb_transfer_t ahb_transfer(bit select, logic [1:0] trans, bit write, logic [15:0] address,
+                                                 logic [2:0] size = 3'd2, logic [31:0] wdata = 32'h0,
+                                                 int other_waits = 0);
     ahb_transfer_t t;
     t.select = select;
     t.trans = trans;
@@ -941,7 +944,12 @@ module gubbio_mbf_tb;
     t.waits = 0;
     t.accepted = 0.0;
     t.done_edge = 0;
-    ahb_list.push_back(t);
+    return t;
+  endfunction
+
+  function automatic void ahb_add(bit select, logic [1:0] trans, bit write, logic [15:0] address,
+                                  logic [2:0] size = 3'd2, logic [31:0] wdata = 32'h0, int other_waits = 0);
+    ahb_list.push_back(ahb_transfer(select, trans, write, address, size, wdata, other_waits));
   endfunction
 
   task automatic hclk_align();
@@ -951,7 +959,8 @@ module gubbio_mbf_tb;
     end
   endtask
 
-  // Runs ahb_list back to back in the engine below, and returns 1 ns after a rising hclk edge
+  // Runs ahb_list back to back in the engine below, and returns 1 ns after a rising hclk edge. With ahb_no_align
+  // set, the first address phase is driven at once, whatever the hclk phase, and sampled at the next edge.
   int ahb_requests;
   int ahb_completions;
 
@@ -986,7 +995,10 @@ module gubbio_mbf_tb;
     if (ahb_in_use)
       fail("bench: two AHB sequences at once");
     ahb_in_use = 1'b1;
-    hclk_align();
+    if (ahb_no_align)
+      ahb_no_align = 1'b0;
+    else
+      hclk_align();
     next = 0;
     data = -1;
     other_left = 0;
@@ -2537,6 +2549,8 @@ module gubbio_mbf_tb;
     two_lines();
     core_wait(4 * long_plan.frames() + 60);
     expect_status("reset_core end");
+    minimum_reset_sweep(RESET_CORE);
+    closing_line("after the minimum core resets");
   endtask
 
   task automatic test_reset_fabric();
@@ -2595,6 +2609,7 @@ module gubbio_mbf_tb;
     end
     background_stop = 1'b1;
     wait (!background_running);
+    minimum_reset_sweep(RESET_FABRIC);
     core_wait(4 * short_plan.frames() + 60);
     expect_line_count("reset_fabric end");
     expect_status("reset_fabric end");
@@ -2701,6 +2716,8 @@ module gubbio_mbf_tb;
     two_lines();
     core_wait(4 * long_plan.frames() + 60);
     expect_status("reset_ref end");
+    minimum_reset_sweep(RESET_REF);
+    closing_line("after the minimum reference resets");
   endtask
 
   // Register read on test_clk, for test mode
@@ -2834,6 +2851,8 @@ module gubbio_mbf_tb;
       core_wait(4 * plan.frames() + 40);
       expect_status($sformatf("reset_all %0d end", i));
     end
+    minimum_reset_sweep(RESET_ALL);
+    closing_line("after the minimum resets together");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3009,6 +3028,418 @@ module gubbio_mbf_tb;
     closing_line("after the reference reset rounds");
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // Resets of exactly their minimum length across single transfers between clocks
+
+  localparam realtime HCLK_PERIOD = 2.0 * HCLK_HALF;
+  localparam realtime FABRIC_MINIMUM = 100.0;
+  localparam realtime CORE_MINIMUM = 100.0;
+  localparam realtime REF_MINIMUM = 150.0;
+
+  // Assertion steps and how many of them cover each transfer, from the cycle before its address phase to the
+  // return of its handshake or pointer. hresetn steps by half an hclk period, so that it is released 1 ns after
+  // an hclk edge or in the middle of the cycle, and the asynchronous resets step by 12 ns.
+  localparam realtime FABRIC_STEP = HCLK_HALF;
+  localparam realtime ASYNC_STEP = 12.0;
+  localparam int WRITE_STEPS = 18;
+  localparam int READ_STEPS = 24;
+  localparam int PLL_STEPS = 35;
+
+  typedef enum int {RESET_FABRIC, RESET_CORE, RESET_REF, RESET_ALL} reset_kind_t;
+  typedef enum int {CROSS_WRITE, CROSS_READ, CROSS_PLL} crossing_t;
+  typedef enum int {ACCESS_ID, ACCESS_STATUS, ACCESS_WRITE, ACCESS_READ, ACCESS_PLL} access_t;
+
+  logic [31:0] pll_expected;
+  int minimum_rounds;
+  int minimum_queued;
+
+  initial begin
+    pll_expected = PLL_CTRL_RESET;
+    minimum_rounds = 0;
+    minimum_queued = 0;
+  end
+
+  function automatic realtime hclk_edge_after(realtime t);
+    realtime first;
+    first = HCLK_START + HCLK_HALF;
+    return first + HCLK_PERIOD * ($floor((t - first) / HCLK_PERIOD + 0.0001) + 1.0);
+  endfunction
+
+  function automatic logic [31:0] random_pll_value();
+    return 32'(random_range(0, 3) << 8 | random_range(0, 7) << 4 | 1);
+  endfunction
+
+  function automatic string reset_name(reset_kind_t kind);
+    case (kind)
+      RESET_FABRIC: return "hresetn";
+      RESET_CORE: return "core_rst_n";
+      RESET_REF: return "ref_rst_n";
+      default: return "all resets";
+    endcase
+  endfunction
+
+  function automatic void minimum_assert(reset_kind_t kind);
+    case (kind)
+      RESET_FABRIC: begin
+        hresetn = 1'b0;
+        commit_model.fabric_reset();
+      end
+      RESET_CORE: begin
+        core_rst_n = 1'b0;
+        core_reset_begin();
+      end
+      RESET_REF: begin
+        ref_rst_n = 1'b0;
+        core_state = CORE_UNKNOWN;
+        drop_lines();
+      end
+      default: begin
+        hresetn = 1'b0;
+        core_rst_n = 1'b0;
+        ref_rst_n = 1'b0;
+        commit_model.fabric_reset();
+        core_reset_begin();
+      end
+    endcase
+  endfunction
+
+  function automatic ahb_transfer_t minimum_access(access_t access, logic [15:0] word, logic [31:0] data);
+    case (access)
+      ACCESS_ID: return ahb_transfer(1'b1, NONSEQ, 1'b0, REG_ID);
+      ACCESS_STATUS: return ahb_transfer(1'b1, NONSEQ, 1'b0, REG_STATUS);
+      ACCESS_WRITE: return ahb_transfer(1'b1, NONSEQ, 1'b1, word, 3'd2, data);
+      ACCESS_READ: return ahb_transfer(1'b1, NONSEQ, 1'b0, word, 3'd2);
+      default: return ahb_transfer(1'b1, NONSEQ, 1'b1, REG_PLL_CTRL, 3'd2, data);
+    endcase
+  endfunction
+
+  // The response of an access in the first hclk cycle after a reset ends. Table accesses wait for the core side,
+  // PLL_CTRL writes for the reference side, and STATUS shows the fields that the reset sets at once. TABLES_VALID,
+  // PLL_LOCK and LINE_COUNT come through synchronizers that hresetn clears, so they lag a fabric reset.
+  function automatic void minimum_check_access(reset_kind_t kind, access_t access, ahb_transfer_t transfer,
+                                               bit pll_handshake, string where);
+    bit table_down;
+    bit pll_down;
+    logic [31:0] mask;
+    logic [31:0] want;
+    table_down = kind != RESET_FABRIC;
+    pll_down = kind == RESET_REF || kind == RESET_ALL;
+    if (!transfer.done || transfer.aborted) begin
+      fail($sformatf("%s: %s access after the reset never completed", where, access.name()));
+      return;
+    end
+    case (access)
+      ACCESS_ID:
+        check(!transfer.error && transfer.waits == 0 && transfer.rdata == ID_VALUE,
+              $sformatf("%s: ID read gives 0x%08h, error %0d, %0d wait states", where, transfer.rdata, transfer.error,
+                        transfer.waits));
+      ACCESS_STATUS: begin
+        mask = 32'h0000_0301 | (1 << CORE_READY);
+        want = commit_model.status() & 32'h0000_0300;
+        want[CORE_READY] = !table_down;
+        if (kind != RESET_FABRIC) begin
+          mask[TABLES_VALID] = 1'b1;
+          mask[PLL_LOCK] = 1'b1;
+          want[PLL_LOCK] = !pll_down;
+        end
+        if (!pll_handshake || pll_down) begin
+          mask[PLL_BUSY] = 1'b1;
+          want[PLL_BUSY] = 1'b0;
+        end
+        check(!transfer.error && transfer.waits == 0 && (transfer.rdata & mask) == want,
+              $sformatf("%s: STATUS 0x%08h, expected 0x%08h in the bits 0x%08h, error %0d", where, transfer.rdata, want,
+                        mask, transfer.error));
+      end
+      ACCESS_WRITE:
+        check(transfer.error == table_down && (table_down || transfer.waits == 0),
+              $sformatf("%s: table write got %s after %0d wait states", where, transfer.error ? "ERROR" : "OKAY",
+                        transfer.waits));
+      ACCESS_READ:
+        check(transfer.error == table_down,
+              $sformatf("%s: table read got %s", where, transfer.error ? "ERROR" : "OKAY"));
+      // A PLL_CTRL write in flight at a fabric reset completes, and a second one waits for it.
+      default:
+        check(transfer.error == pll_down && (pll_down || kind != RESET_FABRIC || pll_handshake || transfer.waits == 0),
+              $sformatf("%s: PLL_CTRL write got %s after %0d wait states", where, transfer.error ? "ERROR" : "OKAY",
+                        transfer.waits));
+    endcase
+  endfunction
+
+  // Drives the first address phase at once. While the swept transfer still holds the bus in wait states, no
+  // other transfer can be taken, so the accesses then follow it from the next hclk edge.
+  task automatic minimum_launch(ahb_transfer_t accesses [$], ref bit swept_saved, output bit queued);
+    queued = ahb_requests != ahb_completions;
+    wait (ahb_requests == ahb_completions && swept_saved);
+    ahb_list = accesses;
+    ahb_no_align = !queued;
+    ahb_run();
+  endtask
+
+  // Writes a known word, then sends one transfer across its crossing and asserts the reset at the given step from
+  // its address phase. An access is driven in the first hclk cycle after each reset ends.
+  task automatic minimum_reset_round(reset_kind_t kind, crossing_t crossing, int step, access_t access,
+                                     access_t ref_access, int round);
+    string where;
+    int start_cycle;
+    int memory_index;
+    int probe_memory;
+    logic [15:0] sweep_word;
+    logic [15:0] probe_word;
+    logic [31:0] sweep_old;
+    logic [31:0] sweep_new;
+    logic [31:0] probe_old;
+    logic [31:0] probe_new;
+    logic [31:0] pll_before;
+    logic [31:0] pll_value;
+    logic [31:0] data;
+    realtime accept_time;
+    realtime assert_time;
+    realtime release_time;
+    realtime ref_release_time;
+    ahb_transfer_t swept;
+    ahb_transfer_t accesses [$];
+    ahb_transfer_t results [$];
+    int ref_index;
+    bit queued;
+    bit swept_saved;
+    bit pll_handshake;
+    bit error;
+    int waits;
+    int errors_before;
+
+    where = $sformatf("%s round %0d (%s, step %0d)", reset_name(kind), round, crossing.name(), step);
+    errors_before = errors;
+
+    // Random start: a line or its lead in flight, the PLL trims, the hclk phase
+    if (random_range(0, 1) == 1) begin
+      pulse_line_start(random_range(1, 2), start_cycle);
+      core_wait(random_range(20, 60));
+    end
+    if (crossing != CROSS_PLL && random_range(0, 2) == 0) begin
+      pll_expected = random_pll_value();
+      reg_write(REG_PLL_CTRL, pll_expected);
+      wait_status(PLL_BUSY, 1'b0, 40, where);
+    end
+
+    // Known contents of the two words, in the next half
+    memory_index = random_range(0, MEMORIES - 1);
+    sweep_word = window_address(memory_index, memory_index == ZONE_MEMORY ? 4 * 24 + random_range(0, 15) :
+                                8 * 24 + random_range(0, 31));
+    probe_memory = (memory_index + 1) % MEMORIES;
+    probe_word = window_address(probe_memory, probe_memory == ZONE_MEMORY ? 4 * 28 + random_range(0, 15) :
+                                8 * 28 + random_range(0, 15));
+    sweep_old = random32();
+    sweep_new = ~sweep_old;
+    probe_old = random32();
+    probe_new = random32();
+    table_write(sweep_word, sweep_old);
+    table_write(probe_word, probe_old);
+    table_read_check(sweep_word, 3'd2, where);
+    table_read_check(probe_word, 3'd2, where);
+    pll_before = pll_expected;
+    pll_value = random_pll_value();
+    if (pll_value == pll_before)
+      pll_value = pll_value ^ 32'h0000_0010;
+    repeat (random_range(1, 6))
+      @(posedge hclk);
+    #1;
+
+    // The transfer and the reset
+    ahb_list.delete();
+    case (crossing)
+      CROSS_WRITE: ahb_add(1'b1, NONSEQ, 1'b1, sweep_word, 3'd2, sweep_new);
+      CROSS_READ: ahb_add(1'b1, NONSEQ, 1'b0, sweep_word, 3'd2);
+      default: ahb_add(1'b1, NONSEQ, 1'b1, REG_PLL_CTRL, 3'd2, pll_value);
+    endcase
+    accept_time = $realtime + HCLK_PERIOD;
+    if (kind == RESET_FABRIC || kind == RESET_ALL)
+      assert_time = accept_time + FABRIC_STEP * step + 4.0 * HCLK_PERIOD - FABRIC_MINIMUM;
+    else
+      assert_time = accept_time + ASYNC_STEP * step + 0.35 * (round % 7);
+    release_time = assert_time + (kind == RESET_REF ? REF_MINIMUM : kind == RESET_CORE ? CORE_MINIMUM : FABRIC_MINIMUM);
+    ref_release_time = assert_time + REF_MINIMUM;
+    if (kind != RESET_FABRIC && kind != RESET_ALL && hclk_edge_after(release_time) - release_time < 0.3) begin
+      assert_time += 0.5;
+      release_time += 0.5;
+    end
+    pll_handshake = crossing == CROSS_PLL;
+
+    accesses.delete();
+    swept_saved = 1'b0;
+    fork
+      begin
+        ahb_run();
+        swept = ahb_list[0];
+        swept_saved = 1'b1;
+      end
+      begin
+        #(assert_time - $realtime);
+        reset_asserted = $realtime;
+        minimum_assert(kind);
+        #(release_time - $realtime);
+        case (kind)
+          RESET_FABRIC: hresetn = 1'b1;
+          RESET_CORE: core_rst_n = 1'b1;
+          RESET_REF: ref_rst_n = 1'b1;
+          default: begin
+            hresetn = 1'b1;
+            core_rst_n = 1'b1;
+          end
+        endcase
+        reset_released = $realtime;
+
+        // The accesses: after a fabric reset back-to-back register reads follow, which must not show a handshake
+        // that the reset ended. With every reset, the second access falls in the first cycle after ref_rst_n ends.
+        accesses.push_back(minimum_access(access, probe_word, access == ACCESS_PLL ? pll_value ^ 32'h0000_0100 :
+                                          probe_new));
+        if (kind == RESET_FABRIC && access != ACCESS_PLL)
+          for (int i = 0; i < 4; i++) begin
+            accesses.push_back(ahb_transfer(1'b1, NONSEQ, 1'b0, REG_STATUS));
+            accesses.push_back(ahb_transfer(1'b1, NONSEQ, 1'b0, REG_PLL_CTRL));
+          end
+        if (kind == RESET_ALL) begin
+          if (access inside {ACCESS_ID, ACCESS_STATUS})
+            accesses.push_back(ahb_transfer(1'b1, IDLE, 1'b0, REG_ID));
+          accesses.push_back(minimum_access(ref_access, probe_word, ref_access == ACCESS_PLL ? pll_value : probe_new));
+        end
+        fork
+          minimum_launch(accesses, swept_saved, queued);
+          if (kind == RESET_ALL) begin
+            #(ref_release_time - $realtime);
+            ref_rst_n = 1'b1;
+          end
+        join
+        results = ahb_list;
+      end
+    join
+    minimum_rounds++;
+
+    // The accesses after the reset. One that had to wait for the swept transfer may find the crossing up again.
+    if (queued) begin
+      minimum_queued++;
+      check(kind inside {RESET_CORE, RESET_REF}, $sformatf("bench: %s found the bus busy at the release", where));
+      check(results[0].done && !results[0].aborted && (results[0].error ? access inside {ACCESS_WRITE, ACCESS_READ, ACCESS_PLL} :
+            access != ACCESS_ID || results[0].rdata == ID_VALUE),
+            $sformatf("%s: %s access behind the swept transfer: error %0d, data 0x%08h", where, access.name(),
+                      results[0].error, results[0].rdata));
+    end else begin
+      check(same_time(results[0].accepted - 1.0, hclk_edge_after(release_time)),
+            $sformatf("bench: %s first access taken at %0.3f ns, release at %0.3f ns", where, results[0].accepted,
+                      release_time));
+      minimum_check_access(kind, access, results[0], pll_handshake, where);
+    end
+    if (kind == RESET_FABRIC && access != ACCESS_PLL)
+      for (int i = 1; i < results.size(); i++) begin
+        if (results[i].address == REG_STATUS)
+          check(!results[i].error && (pll_handshake || !results[i].rdata[PLL_BUSY]) && !results[i].rdata[COMMIT_PENDING],
+                $sformatf("%s: STATUS 0x%08h in cycle %0d after the release", where, results[i].rdata, i));
+        else
+          check(!results[i].error && (results[i].rdata == pll_before || (pll_handshake && results[i].rdata == pll_value)),
+                $sformatf("%s: PLL_CTRL reads 0x%08h in cycle %0d after the release, expected 0x%08h%s", where,
+                          results[i].rdata, i, pll_before, pll_handshake ? $sformatf(" or 0x%08h", pll_value) : ""));
+      end
+    if (kind == RESET_ALL) begin
+      ref_index = results.size() - 1;
+      check(same_time(results[ref_index].accepted - 1.0, hclk_edge_after(ref_release_time)),
+            $sformatf("bench: %s access after ref_rst_n taken at %0.3f ns, release at %0.3f ns", where,
+                      results[ref_index].accepted, ref_release_time));
+      minimum_check_access(kind, ref_access, results[ref_index], pll_handshake, {where, ", after ref_rst_n"});
+    end
+    if (access == ACCESS_WRITE && !results[0].error)
+      table_written(probe_word, probe_new, 3'd2);
+    if (access == ACCESS_READ && !results[0].error)
+      check_table_data(probe_word, results[0].rdata, where);
+
+    // Back in step with the model
+    if (kind != RESET_FABRIC) begin
+      wait_ready(where);
+      commit_model.core_reset();
+      core_state = CORE_RUNNING;
+    end
+    wait_status(PLL_BUSY, 1'b0, 40, where);
+    expect_status(where);
+    expect_line_count(where);
+
+    // PLL controls: a reference reset restores them, a fabric reset keeps them or takes the write in flight, and
+    // a write after the reset that got OKAY is taken
+    if (kind == RESET_REF || kind == RESET_ALL) begin
+      pll_expected = PLL_CTRL_RESET;
+    end else if (pll_handshake) begin
+      reg_read(REG_PLL_CTRL, data);
+      if (kind == RESET_CORE || data == pll_value)
+        pll_expected = pll_value;
+    end
+    if (access == ACCESS_PLL && !results[0].error)
+      pll_expected = pll_value ^ 32'h0000_0100;
+    if (kind == RESET_ALL && ref_access == ACCESS_PLL && !results[ref_index].error)
+      pll_expected = pll_value;
+    expect_reg(REG_PLL_CTRL, pll_expected);
+
+    // The swept word holds its old value, or the new one unless the write got ERROR
+    if (crossing == CROSS_WRITE) begin
+      ahb_single(1'b0, sweep_word, 32'h0, 3'd2, error, data, waits);
+      check(!error, $sformatf("%s: readback of the swept word got ERROR", where));
+      check(data == sweep_old || (data == sweep_new && !(swept.done && swept.error)),
+            $sformatf("%s: swept word reads 0x%08h, old 0x%08h, written 0x%08h (write done %0d, error %0d, aborted %0d)",
+                      where, data, sweep_old, sweep_new, swept.done, swept.error, swept.aborted));
+      if (!error)
+        table_written(sweep_word, data, 3'd2);
+    end
+    if (crossing == CROSS_READ && swept.done && !swept.error && !swept.aborted)
+      check_table_data(sweep_word, swept.rdata, where);
+    table_read_check(probe_word, 3'd2, where);
+
+    if (errors > errors_before) begin
+      $display("  %s: asserted at %0.3f ns, released at %0.3f ns%s", where, assert_time, release_time,
+               queued ? ", accesses queued behind the swept transfer" : "");
+      $display("  swept: %s 0x%04h data %08h accepted %0.3f done %0d error %0d aborted %0d waits %0d",
+               swept.write ? "write" : "read ", swept.address, swept.write ? swept.wdata : swept.rdata, swept.accepted,
+               swept.done, swept.error, swept.aborted, swept.waits);
+      foreach (results[i])
+        $display("  after: %s 0x%04h data %08h accepted %0.3f done %0d error %0d aborted %0d waits %0d",
+                 results[i].write ? "write" : "read ", results[i].address,
+                 results[i].write ? results[i].wdata : results[i].rdata, results[i].accepted, results[i].done,
+                 results[i].error, results[i].aborted, results[i].waits);
+    end
+  endtask
+
+  task automatic minimum_reset_sweep(reset_kind_t kind);
+    int steps [3];
+    int round;
+    int rounds_before;
+    int queued_before;
+    crossing_t crossing;
+
+    steps = '{WRITE_STEPS, READ_STEPS, PLL_STEPS};
+    if (kind == RESET_FABRIC || kind == RESET_ALL)
+      foreach (steps[c])
+        steps[c] = int'($ceil(steps[c] * ASYNC_STEP / FABRIC_STEP));
+    // The table windows must stay on one half through the rounds, which hold no commit, and a core reset sets
+    // the current half to 0
+    if (kind != RESET_FABRIC && commit_model.current_half != 0) begin
+      core_rst_n = 1'b0;
+      core_reset_begin();
+      #(CORE_MINIMUM);
+      core_rst_n = 1'b1;
+      wait_ready("before the minimum resets");
+      core_state = CORE_RUNNING;
+    end
+    wait_status(PLL_BUSY, 1'b0, 40, "before the minimum resets");
+    reg_read(REG_PLL_CTRL, pll_expected);
+    rounds_before = minimum_rounds;
+    queued_before = minimum_queued;
+    round = 0;
+    for (int c = 0; c < 3; c++) begin
+      crossing = crossing_t'(c);
+      for (int step = -1; step < steps[c] - 1; step++) begin
+        minimum_reset_round(kind, crossing, step, access_t'(round % 5), access_t'((round / 5 + round) % 5), round);
+        round++;
+      end
+    end
+    $display("%s of minimum length: %0d rounds, %0d with the first access queued behind the swept transfer",
+             reset_name(kind), minimum_rounds - rounds_before, minimum_queued - queued_before);
+  endtask
+
   // A zone of 8192 frames, whose count starts with only bit 13 set and borrows through it at the first frame
   task automatic test_long_zone();
     int lengths [$];
@@ -3131,15 +3562,15 @@ module gubbio_mbf_tb;
     check(forward_running_edges > 0 && line_starts_checked > 0 && sample_starts_checked > 0,
           $sformatf("checked only %0d forwarded core edges, %0d line starts and %0d ADC starts", forward_running_edges,
                     line_starts_checked, sample_starts_checked));
-    if (test_name inside {"reset_core", "reset_waits", "reset_all", "forwarded_clocks"})
+    if (test_name inside {"reset_core", "reset_waits", "reset_all", "reset_pll_wait", "forwarded_clocks"})
       check(forward_core_reset_edges > 0, "no forwarded clock edge was checked with core_rst_n asserted");
-    if (test_name inside {"reset_fabric", "reset_all", "forwarded_clocks"})
+    if (test_name inside {"reset_fabric", "reset_all", "reset_pll_wait", "forwarded_clocks"})
       check(forward_fabric_reset_edges > 0, "no forwarded clock edge was checked with hresetn asserted");
     if (test_name inside {"reset_ref", "reset_all", "reset_pll_wait", "forwarded_clocks"})
       check(forward_stopped_edges > 0 && forward_restarts > 0,
             $sformatf("forwarded clocks: %0d stopped core edges and %0d restarts after a loss of lock",
                       forward_stopped_edges, forward_restarts));
-    if (test_name inside {"reset_all", "forwarded_clocks"})
+    if (test_name inside {"reset_all", "reset_pll_wait", "forwarded_clocks"})
       check(forward_test_mode_samples > 0, "forwarded clocks were not sampled in test mode");
   endfunction
 
@@ -3175,7 +3606,12 @@ module gubbio_mbf_tb;
       "reset_ref": test_reset_ref();
       "reset_all": test_reset_all();
       "reset_waits": test_reset_waits();
-      "reset_pll_wait": test_reset_pll_wait();
+      // The sign-off configuration takes at most twelve runs, so this run
+      // also carries the forwarded clocks' test.
+      "reset_pll_wait": begin
+        test_reset_pll_wait();
+        test_forwarded_clocks();
+      end
       "long_zone": test_long_zone();
       "forwarded_clocks": test_forwarded_clocks();
       default: fail($sformatf("unknown test %s", test_name));

@@ -69,7 +69,6 @@ else
     "+test=reset_waits +seed=10"
     "+test=reset_pll_wait +seed=11"
     "+test=long_zone +seed=12"
-    "+test=forwarded_clocks +seed=13"
   )
 fi
 

@@ -172,6 +172,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan: chain $chain ends on [[lindex $moved 0] getName] in place of a synchronizer first stage"
   }
 
+  # Nor does a first stage come last before the chain passes to another
+  # tree, where it would also drive a lockup latch (crossings, run 017): it
+  # trades places with the flop before it on its own tree.
+  for {set k 1} {$k < [llength $order] - 1} {incr k} {
+    lassign [lindex $order $k] inst tree
+    if {![first_stage $inst] || [lindex $order [expr {$k + 1}] 1] eq $tree} continue
+    lassign [lindex $order [expr {$k - 1}]] before before_tree
+    if {$before_tree ne $tree || [first_stage $before]} {
+      error "scan: chain $chain passes to another tree after [$inst getName], with no flop of its tree to put there"
+    }
+    set order [lreplace $order [expr {$k - 1}] $k [lindex $order $k] [lindex $order [expr {$k - 1}]]]
+    puts "scan: chain $chain leaves its tree after [$before getName] in place of [$inst getName]"
+  }
+
   # scan_in, flop, flop, ..., scan_out, with a lockup latch wherever the
   # chain passes to another clock tree. The latch is open while the launching
   # flop's clock is low, so the bit reaches the capturing flop half a period

@@ -1,0 +1,104 @@
+Run 017: forwarded clocks and line start, scan treatment, zone SRAM inputs
+==========================================================================
+
+The top was rebuilt on the RTL change for review case C3 (commit 5ef00b4 and
+after): ``sample_clk0`` to ``sample_clk3`` and ``serial_clk`` leave the chip
+through clock gates, ``line_start`` is registered on ``ref_clk`` and
+``core_clk`` is generated from it, and ``sample_start0`` to ``sample_start3``
+start the ADC groups (Gubbio-MBF specification, Forwarded clocks and line
+start). The slice did not change. All runs at 8 threads.
+
+The slice, unchanged
+--------------------
+
+The slice was built again from an empty build folder on commit 5ef00b4, in a
+worktree of its own (``make mbf_slice-gds mbf_slice-abstract-final``, 8
+threads): ``final.odb``, ``12_eco.odb``, the LEF, the three Liberty views,
+``final.v`` and ``final.def`` came out byte for byte the same as run 016's
+(``md5sum``, ``b010a512...`` for ``final.odb``). Commits after 5ef00b4 change
+``flow/common/repair_design.tcl`` and ``flow/common/global_route.tcl``,
+which the slice also reads, only on paths that the slice does not take (a
+setting that only the top has, and a report after antenna repair); the slice
+was not built again on them.
+
+The slice's own clock report on that database: ss insertion 2.435 ns, skew
+0.355 ns (2.080 to 2.435 ns); ff 0.925 ns, 0.164 ns; clock pin slew at tt
+0.118 ns. Its skew share is 0.25 ns.
+
+Slice trial F, one attempt at the skew share: leaves of 16 sinks within 60 um
+in place of 30 within 100 (the top's change of run 016), from the clock tree
+stage of the same build on, in a worktree of its own. The tree's balancing
+on placement parasitics reached 0.240 ns as before, and the routed slice read
+0.401 ns at ss (2.069 to 2.470 ns) and 0.175 ns at ff: worse. Smaller leaves
+are not the cause; the growth lies between placement parasitics and the
+routed maximum-RC extraction across the whole tree. The trial was not taken
+into the flow.
+
+The top: first builds
+---------------------
+
+Each first build stopped at a cause, which was fixed before the next:
+
+- 017a: global route overflowed by 36 (met3 31) at (2,843, 966) um, under
+  the zone SRAM's south edge among u_tgc and u_out_stage. The stage that was
+  meant to buffer the SRAM's inputs had put in none (below); the next builds'
+  placement, on the changed constraints, routed with no overflow there.
+- 017b: with the five forwarded-clock gates and their buffer chains set
+  ``dont_touch``, global route's repair stopped (RSZ-3006) on the enable's
+  net into a gate, and antenna repair (ODB-0373) on a chain net. Only the
+  chain buffers are held now. The serializer's gate drove 900 um to its first
+  buffer at 0.95 ns of slew: a buffer now stands beside each gate.
+- The flow's sessions load ss and ff together, which gives a generated clock
+  the slow corner's latency at the fast one: the forwarded clocks' ports read
+  -8 ns of setup and -3.7 ns of hold there, on a layout whose ports meet both
+  one corner at a time. The flow-only SDC now leaves those clocks' ports out
+  of repair; the tree script sets their arrival and sign-off times them.
+- The lockup latches' links between trees missed functional-mode hold by
+  0.23 ns at ff (``scan_lockup_0_1`` into ``u_out_stage/transport_valid``),
+  and with time borrowing through the latch a set_max_delay on them read
+  -7.98 ns. In functional mode their D-to-Q arc is disabled (nothing reads
+  their data with ``scan_en`` at 0), the links are bounded like the
+  crossings and their hold check dropped; shift mode times them on test_clk.
+- 017d: the antenna repair's incremental route ended with GRT-0116 after a
+  first pass with no overflow; it now reports the congestion left and lets
+  the detailed route decide.
+
+Placed timing, one corner a session as sign-off reads it (functional SDC,
+propagated clocks, placement parasitics, 017b after the tree's repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ff hold slack
+     - ss setup slack
+   * - ``adcK_data`` against ``sample_clkK``
+     - +1.298 to +1.454 ns
+     - +1.575 to +1.994 ns
+   * - ``sample_startK`` against ``sample_clkK``
+     - +0.247 to +0.520 ns
+     - +3.870 to +4.573 ns
+   * - sums against ``serial_clk``
+     - +0.446 ns
+     - +3.740 ns
+   * - ``line_start_ref`` to ``zone_seq``, with 0.5 ns more uncertainty
+     - +0.526 ns
+     - +5.842 ns
+
+The tree script set each forwarded clock's arrival at its pin at ff against
+the registers it serves (target +0.3 ns for the ADC groups, -0.3 ns for the
+serializer), with placement parasitics: ``sample_clk0`` to ``sample_clk3``
++0.238 to +0.251 ns after slice K's registers at ff (+0.684 to +0.715 ns at
+ss), with four delay cells each; ``serial_clk`` -0.372 ns before
+``out_stage``'s registers at ff (-0.882 ns at ss), three delay cells.
+
+017e (flow of commit ff9cf20) routed with 0 markers and 7 antenna
+violations after two antenna rounds; its ECO ran six passes (85, 20, 10, 6,
+4 and fewer new or resized cells), final figures of the flow ss setup
++0.344 ns, hold +0.419 ns, ff setup +3.801 ns, hold +0.052 ns. Its zone SRAM
+input buffers were missing: the pattern that looked up each pin's timing pin
+matched nothing (RSZ-3015), so no buffer went in, and the ECO's passes were
+again repairing ``din0`` slew (``din0[19]`` 1.03 ns, ``din0[12]`` 0.93 ns in
+its fifth pass, 12 diodes on one of those nets). The stage now finds the pin
+by its full name and stops if the buffers in the database differ from the
+pins buffered; 017g rebuilt the top from that stage with 32 buffers.
