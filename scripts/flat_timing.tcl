@@ -37,10 +37,25 @@ set table_sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $table_sram
 set_timing_derate -late 1.10 -cell_delay $table_sram
 
-# every endpoint constrained
+# every endpoint constrained. An output port that a generated clock starts
+# from (the forwarded clocks) is that clock's source, not a data endpoint.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 tee -quiet -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-set endpoints [regexp -all -line {^\s+\S} $unconstrained]
-result [expr {$endpoints == 0}] "$mode $corner: unconstrained endpoints $endpoints"
+set endpoints 0
+set clock_sources 0
+foreach {- name} [regexp -all -inline -line {^\s+(\S+)} $unconstrained] {
+  if {$name in $clock_ports} {
+    incr clock_sources
+  } else {
+    incr endpoints
+  }
+}
+result [expr {$endpoints == 0}] "$mode $corner: unconstrained endpoints $endpoints (clock source ports left out: $clock_sources)"
 
 # worst slack and total negative slack
 foreach {check side} {setup max hold min} {
