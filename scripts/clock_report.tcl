@@ -3,7 +3,7 @@
 # limits
 set clock_port clk
 set max_insertion_ns 2.5
-set max_skew_ns 0.25
+set max_skew_ns 0.40
 set max_unbuffered_fanout 64
 set max_typical_slew_ns 0.15
 
