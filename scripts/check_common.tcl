@@ -29,9 +29,12 @@ proc buffer_tree {net {max_nets 200}} {
   return $nets
 }
 
-proc check_chains {block chain_ports scan_enable} {
+# unscanned: instance name patterns of flops that the level's settings keep
+# out of the chains
+proc check_chains {block chain_ports scan_enable {unscanned {}}} {
   set flops 0
   set plain {}
+  set kept {}
   set disabled 0
   # The enable reaches the flops through the buffers that repair puts on it
   # (the top's flow leaves scan_en free, and 1,916 SCE pins sat behind them).
@@ -44,10 +47,25 @@ proc check_chains {block chain_ports scan_enable} {
         incr disabled
       }
     } elseif {[regexp {__e?df} $master]} {
-      lappend plain [$inst getName]
+      set name [string map {\\ {}} [$inst getName]]
+      set listed 0
+      foreach pattern $unscanned {
+        if {[string match $pattern $name]} {
+          set listed 1
+        }
+      }
+      if {$listed} {
+        lappend kept $name
+      } else {
+        lappend plain [$inst getName]
+      }
     }
   }
   result [expr {![llength $plain]}] "flops without scan: [llength $plain] [lrange $plain 0 4]"
+  foreach pattern $unscanned {
+    set count [llength [lsearch -all -glob $kept $pattern]]
+    result [expr {$count > 0}] "flops left out of the chains by the settings, $pattern: $count"
+  }
   result [expr {$disabled == 0}] "scan flops whose SCE is not $scan_enable: $disabled"
   set lengths {}
   set seen [dict create]

@@ -194,7 +194,7 @@ source $::env(SETTINGS)
 set top [lindex [split $routing_layers -] end]
 result [expr {[[[ord::get_db_tech] findLayer $top] getRoutingLevel] <= $top_level}] "flow's routing_layers $routing_layers"
 
-check_chains $block $chain_ports $scan_enable
+check_chains $block $chain_ports $scan_enable [expr {[info exists scan_unscanned] ? $scan_unscanned : {}}]
 
 if {$failures} {
   puts "top floorplan check: $failures failed"
