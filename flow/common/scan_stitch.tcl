@@ -77,6 +77,21 @@ proc first_stage {inst} {
   dict exists $synchronizers [string map {/ .} $path]
 }
 
+# A synchronizer stage that another stage follows, which must drive only
+# that stage: the first, and the second of three (crossings, run 017h)
+proc inner_stage {inst} {
+  global synchronizers
+  set name [$inst getName]
+  if {![regexp {^(.*)/stage\\\[([0-9]+)\\\]\$} $name -> path index]} {
+    return 0
+  }
+  if {![dict exists $synchronizers [string map {/ .} $path]]} {
+    return 0
+  }
+  set next "$path/stage\\\[[expr {$index + 1}]\\\]\$[lindex [split $name \$] end]"
+  expr {[[ord::get_db_block] findInst $next] ne "NULL"}
+}
+
 # scan flops, west to east, then grouped by clock tree, the trees in the
 # order of their mean x
 set flops {}
@@ -157,10 +172,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr band_count $bands
   }
 
-  # No chain ends on a synchronizer's first stage, which must drive only its
-  # second stage. The last other flop of the chain is moved to the end.
+  # No chain ends on a synchronizer stage that another stage follows, which
+  # must drive only that stage. The last other flop of the chain is moved to
+  # the end.
   set end [expr {[llength $order] - 1}]
-  while {$end >= 0 && [first_stage [lindex $order $end 0]]} {
+  while {$end >= 0 && [inner_stage [lindex $order $end 0]]} {
     incr end -1
   }
   if {$end < 0} {
@@ -169,21 +185,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$end < [llength $order] - 1} {
     set moved [lindex $order $end]
     set order [linsert [lreplace $order $end $end] end $moved]
-    puts "scan: chain $chain ends on [[lindex $moved 0] getName] in place of a synchronizer first stage"
+    puts "scan: chain $chain ends on [[lindex $moved 0] getName] in place of a synchronizer stage"
   }
 
-  # Nor does a first stage come last before the chain passes to another
-  # tree, where it would also drive a lockup latch (crossings, run 017): it
-  # trades places with the flop before it on its own tree.
-  for {set k 1} {$k < [llength $order] - 1} {incr k} {
+  # Nor does such a stage come last before the chain passes to another
+  # tree, where it would also drive a lockup latch (crossings, runs 017g and
+  # 017h): the nearest earlier flop of its tree that is no such stage moves
+  # to the end of that tree's part.
+  for {set k 0} {$k < [llength $order] - 1} {incr k} {
     lassign [lindex $order $k] inst tree
-    if {![first_stage $inst] || [lindex $order [expr {$k + 1}] 1] eq $tree} continue
-    lassign [lindex $order [expr {$k - 1}]] before before_tree
-    if {$before_tree ne $tree || [first_stage $before]} {
+    if {![inner_stage $inst] || [lindex $order [expr {$k + 1}] 1] eq $tree} continue
+    set j [expr {$k - 1}]
+    while {$j >= 0 && [lindex $order $j 1] eq $tree && [inner_stage [lindex $order $j 0]]} {
+      incr j -1
+    }
+    if {$j < 0 || [lindex $order $j 1] ne $tree} {
       error "scan: chain $chain passes to another tree after [$inst getName], with no flop of its tree to put there"
     }
-    set order [lreplace $order [expr {$k - 1}] $k [lindex $order $k] [lindex $order [expr {$k - 1}]]]
-    puts "scan: chain $chain leaves its tree after [$before getName] in place of [$inst getName]"
+    set moved [lindex $order $j]
+    set order [linsert [lreplace $order $j $j] $k $moved]
+    puts "scan: chain $chain leaves its tree after [[lindex $moved 0] getName] in place of [$inst getName]"
   }
 
   # scan_in, flop, flop, ..., scan_out, with a lockup latch wherever the
