@@ -182,7 +182,7 @@ their results are kept with the targets in the README.
        (Gubbio-MBF specification, Forwarded clocks and line start; rows A1 to
        A5 and F1 to F9 below).
      - top sign-off timing of every forwarded-clock port at ss and ff (run
-       017)
+       017h, met)
    * - C4
      - high
      - An AHB transfer in the first cycles after ``hresetn`` was released got
@@ -235,7 +235,7 @@ specification, before the RTL was changed, and asked to break it.
        the PLL's phase in its views, so the transfer into ``zone_seq`` is a
        timed path.
      - top sign-off setup at ss and hold at ff of ``line_start_ref`` to
-       ``u_zone_seq`` (run 017); bench check of the core edge that takes
+       ``u_zone_seq`` (run 017h); bench check of the core edge that takes
        each line start (every bench run)
    * - A2
      - high
@@ -246,7 +246,7 @@ specification, before the RTL was changed, and asked to break it.
        ``sample_startK``, registered and timed against ``sample_clkK``, four
        cycles before row 0.
      - bench: the ADC model starts a line only from ``sample_startK``;
-       sign-off timing of ``sample_start*`` against ``sample_clk*`` (run 017)
+       sign-off timing of ``sample_start*`` against ``sample_clk*`` (run 017h)
    * - A3
      - medium
      - ``ref_rst_n`` or a loss of lock stops or unsettles the PLL output,
@@ -262,7 +262,7 @@ specification, before the RTL was changed, and asked to break it.
      - The die-area goal was thought to fail the built die.
      - No change: the die is 3,232.00 x 1,406.87 um = 4,547,004 um2, under
        the goal of 4,547,100 um2.
-     - top sign-off goals (run 017)
+     - top sign-off goals (run 017h)
    * - A5
      - low
      - Switching ``test_mode`` makes the core clock mux put out a short
@@ -306,7 +306,7 @@ specification, before the RTL was changed, and asked to break it.
        0.1 ns, and the PLL's phase bound is stated in the integration notes
        for the analog team to confirm.
      - top sign-off setup and hold of that transfer with the extra
-       uncertainty (run 017)
+       uncertainty (run 017h)
    * - F4
      - high
      - A loss of lock in the middle of a line leaves the core running on an
@@ -359,5 +359,5 @@ specification, before the RTL was changed, and asked to break it.
        insertion, and the duty cycle at the pins is not stated.
      - Stated in the integration notes, with the arrival at each pin from
        the sign-off run.
-     - top sign-off timing (run 017)
+     - top sign-off timing (run 017h)
 

@@ -102,3 +102,53 @@ again repairing ``din0`` slew (``din0[19]`` 1.03 ns, ``din0[12]`` 0.93 ns in
 its fifth pass, 12 diodes on one of those nets). The stage now finds the pin
 by its full name and stops if the buffers in the database differ from the
 pins buffered; 017g rebuilt the top from that stage with 32 buffers.
+
+017g: the layout with the SRAM's inputs buffered
+------------------------------------------------
+
+017g (flow of commit 21db31e, from the repair stage on 017e's placement)
+put 32 buffers at ``din0``. Its ECO's first pass stopped once on DRT-1231 and
+ran again with that pin's net routed again; six passes (95, 35, 20, 8 and
+fewer cells), the last changing nothing. The flow's final figures: ss setup
++0.228 ns, hold +0.402 ns; ff setup +3.810 ns, hold +0.063 ns.
+
+Its whole ``signoff run`` was made with the RTL and bench of commit 1f6c259
+except ``rtl/pll_ctrl.sv``, which was taken from 21db31e to match the
+layout: 23 of 27 checks passed, among them electrical (19 of 19), slack
+(42 of 42), clocks, sdc, lvs, ir and power. It failed crossings (the first
+stage of the PLL request synchronizer drove ``scan_lockup_0_0``), antenna
+(one clock leaf net, ``clknet_leaf_101_clock_tap_regs``, ratio 748.71 on met1
+against 400), bench and gatesim (``test=reset_fabric`` on the PLL handshake
+before its fix, below), and mutants could not run with a bench run failing.
+
+Its own checks (``make flat-timing clock-tree ir-split scan-sim``): flat
+timing met hold at ff in both modes (+0.050 ns) and counted the five
+forwarded-clock ports as unconstrained endpoints (the script now leaves
+clock source ports out); insertion 4.938 ns and flat skew 0.453 ns at ss
+(1.834 ns, 0.173 ns at ff); IR 0.244% and 0.232% on the top, 0.155% on VDDA;
+the scan shift simulation passed through all ten chains, with the forwarded
+clocks low in all 3,142 samples in test mode.
+
+The PLL control handshake
+-------------------------
+
+The bench's new reset runs, at each reset's minimum length and across a
+PLL_CTRL write, found two misses in ``pll_ctrl``: a 100 ns ``hresetn``
+during a write's handshake left the controls at the reset value, neither the
+old nor the written one, and a stale acknowledge showed PLL_BUSY for a few
+cycles after the release. ``hresetn`` cleared the fabric side of the
+handshake while the reference side still held it. The fabric side now keeps
+its toggle, value and acknowledge synchronizer over a fabric reset (hclk runs
+through it), only a reference reset clears them, and a write in flight
+completes (commit 1f6c259; Gubbio-MBF interface, Clocks and resets). All
+twelve bench runs and the four-state reset simulation pass on it.
+
+017h: the top on the final RTL
+------------------------------
+
+017h (flow of commit 1f6c259) rebuilt the top from synthesis in a build
+folder of its own, with the slice's routed database and views of 5ef00b4.
+Global route: overflow 0, no congestion after antenna repair. Detailed
+route: 0 markers, 1 antenna violation after two rounds. ECO: 84, 27, 10, 1
+and 0 new or resized cells. Flow's final figures: ss setup -0.178 ns (the
+path below), hold +0.394 ns; ff setup +3.921 ns, hold +0.022 ns.

@@ -180,6 +180,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0 both
      - slice drc, lvs, antenna pass; top 016a drc, lvs pass, antenna 1 net
      - slice SIGNOFF PASS, 29 passed; top 016a SIGNOFF FAIL, 26 passed (antenna, record; open slack, clocks, electrical); top 016c SIGNOFF FAIL, 23 passed (stale pending rows, lvs and levels without the slice's report, record; open slack -0.020 ns ff on one scan path, electrical 3 SRAM pins), lvs passed alone
+   * - 017 forwarded clocks and line start, PLL handshake, zone SRAM inputs
+     - 5ef00b4 (slice), 21db31e (017g), 1f6c259 (017h)
+     - both
+     - slice rebuilt from empty, byte for byte run 016's, signed off; top 017g and 017h to GDS and whole runs
+     - slice +1.293 (signoff); top 017g +0.228, 017h -0.178 (one functional-mode scan_out bound)
+     - 017h -0.178
+     - slice +0.036; top 017h met (+0.022 ff, flat)
+     - 0 (017a overflowed by 36 before the fixes)
+     - drc and lvs pass at both levels; 017g antenna 1 net, 017h antenna passes
+     - slice SIGNOFF PASS, 27 passed; top 017h SIGNOFF FAIL (crossings, slack, electrical; see run record)
 
 .. toctree::
    :maxdepth: 1
@@ -200,3 +210,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    014-top-routed
    015-top-signoff
    016-rebuild-and-top-tree
+   017-forwarded-clocks

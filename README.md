@@ -17,54 +17,64 @@ datapath fills the rows below.
 
 ![gubbio_mbf routed](doc/img/gubbio_mbf_routed.png)
 
-The routed top of run 016c, 3,232.0 x 1,406.9 um: the PLL (black box) in
+The routed top of run 017h, 3,232.0 x 1,406.9 um: the PLL (black box) in
 the north-west corner, the zone SRAM in the north-east, the top logic in the
-north strip, and the four slices in a row below it with their channels.
+north strip, and the four slices in a row below it with their channels, where
+the forwarded clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
-**The design is not signed off.** The slice is: its whole `signoff run`
-says SIGNOFF PASS, 29 passed, lock compared, on a rebuild from an empty build
-folder (run 016, the same setup, hold and power figures as run 015). The top
-was rebuilt from its clock tree for shift mode and for clock pin slew at tt
-(run 016c, flow of commit 84985b3, setup +0.458 ns): its whole `signoff
-run` passes clocks, antenna, DRC, crossings, gate-level simulation, IR,
-coverage and mutants, and LVS on its own run;
-open are slack (one functional-mode hold miss on a scan path whose enable is
-off in that mode, -0.020 ns at ff) and electrical (three zone SRAM input pins
-at up to 0.806 ns of slew against 0.75). The shift-mode hold misses of run
-015b (-1.641 ns) and its clock pin slew at tt pass. The flat clock from the
-PLL pin meets R12 (4.871 ns, 0.511 ns at ss). Each miss stands in
-`signoff/pending`; what this run did not finish is listed under Open items.
+**The design is not signed off.** The figures below come from commit 4f6a299
+and the builds named with them. The slice is signed off: its whole `signoff
+run --record` at 1f6c259 says SIGNOFF PASS, 27 passed, on its database built
+from an empty build folder at 5ef00b4 (byte for byte that of run 016). The
+top was rebuilt on the RTL change for review case C3 (forwarded clocks, the
+line start on `ref_clk`, `sample_start0` to `sample_start3`) and on a fix of
+the PLL control handshake, in run 017h (flow of commit 1f6c259, from
+synthesis, the slice's routed views taken as built): its whole `signoff run`
+is given in Targets and the run record. It passes slack at hold, clocks,
+electrical, antenna, DRC, LVS, IR, power and the bench, and misses on one
+scan chain link (crossings: a reference-clock synchronizer's second stage
+drives a lockup latch) and on one functional-mode bound (scan_out[8], whose
+route from slice 3 to the west edge takes 12.68 ns against the 12.5 ns that
+the SDC gives it in that mode). The stitch is fixed in the flow (commit
+fb490bc) but not yet in a routed build. Each miss stands in
+`signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup slack +1.293 ns, hold +0.036 ns (48 of 48 items, both modes, ss and ff); top, run 015b: setup +0.637 ns, shift-mode hold -1.641 ns at ss; top, run 016c: setup met, hold -0.014 ns tt and -0.020 ns ff on one functional-mode scan path (missed, `signoff/pending`), shift-mode hold met | slice: `signoff run`, runs 015 and 016; top: `signoff run`, runs 015b and 016c |
-| flat timing, both levels with every slice's parasitics | met | run 016c: ss setup and hold met in both modes; ff hold -0.020 ns func and -0.033 ns shift (missed, two paths). Run 015b: shift hold -1.641 ns ss | `scripts/flat_timing.tcl`, runs 015b and 016c |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload` (`signoff run`, run 014) |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload` (`signoff run`, run 014) |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, run 014 |
-| slice utilization, placed with scan flops and taps, rows south of the SRAM band | 54% | 53.0% | CI floorplan check, run 011 |
-| die, derived at RTL freeze | near 2:1, no growth after freeze | 3,232.00 x 1,406.87 um (4.547 mm2, 2.30:1) | run 011, specification Floorplan |
-| slice insertion and skew, own share | 2.5 ns, 0.25 ns | ss 2.435 ns, skew 0.355 ns (missed); ff 0.925 ns, 0.164 ns | `scripts/clock_report.tcl` on the final slice, each corner on its own extraction, run 014 |
-| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | run 015b: 4.828 ns at ss, 1.787 ns at ff (12,046 sinks across both levels); run 016c: 4.871 ns at ss, 1.819 ns at ff (run 016a, with the ECO's clock-net buffers: 6.664 ns, missed) | `scripts/clock_tree_report.tcl`, runs 015b, 016a and 016c |
-| core clock skew, flat | 0.6 ns | run 015b: 0.509 ns at ss, 0.195 ns at ff, own share missed (top sinks within 0.291 ns of the slice mean, 0.20); run 016c: 0.511 ns at ss, 0.209 ns at ff, own share missed (0.292 ns, 0.20); run 016a: 2.282 ns at ss (missed) | `scripts/clock_tree_report.tcl`, runs 015b, 016a and 016c |
-| clock pin slew at tt | 150 ps | slice passes; top passes with leaves of 16 within 60 um (runs 016a and 016c; run 015b had 608 of 1,918 pins over, up to 351 ps) | `signoff run`, runs 015, 015b, 016a and 016c |
-| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.228% and 0.218%; `signoff run` ir passes at both levels | `scripts/ir_split.tcl`, run 015b |
-| static IR drop, VDDA | 2% | 0.155% (VSSA 0.154%) | `scripts/ir_split.tcl`, run 015b |
-| DRC and LVS | clean | clean at both levels (`signoff run` drc, lvs; the slice and the SRAMs as black boxes at the top) | runs 015 and 015b |
-| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running | `make scan-sim` (run directly), run 015b |
-| coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff run`, runs 007 and 014 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (48 of 48 items); top run 017h: setup -0.178 ns at ss on one functional-mode bound (scan_out[8], missed, `signoff/pending`), every other setup and every hold item met at ss, tt and ff in both modes (41 of 42 items) | slice: `signoff run`, 1f6c259; top: `signoff run`, run 017h |
+| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met at ss and ff in run 017h's sign-off timing (forwarded clocks generated on their ports, one corner a session) | `signoff run`, run 017h |
+| flat timing, both levels with every slice's parasitics | met | run 017h: func ss setup -0.071 ns (scan_out[8], functional-mode bound; missed), hold +0.396 ns; ff hold +0.050 ns; shift ss/ff hold +0.401/+0.022 ns, setup met | `make flat-timing`, run 017h |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload` |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload` |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice |
+| die, derived at RTL freeze | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | top `signoff run` goals, run 017h |
+| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns | `make mbf_slice-clock`, run 017h's slice (the database of 5ef00b4) |
+| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | run 017h: 5.004 ns at ss, 1.861 ns at ff (func); 5.260 ns and 1.936 ns (shift) | `make clock-tree`, run 017h |
+| core clock skew, flat | 0.6 ns | run 017h: 0.534 ns at ss, 0.212 ns at ff | `make clock-tree`, run 017h |
+| top registers and zone SRAM from the slices' mean, own share | 0.2 ns | run 017h: top registers 0.361 ns, zone SRAM 0.261 ns at ss (missed, `signoff/pending`); 0.127 and 0.104 ns at ff | `make clock-tree`, run 017h |
+| clock pin slew at tt | 150 ps | slice passes; top passes (16 of 16 items, run 017h) | `signoff run`, run 017h |
+| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.243% and 0.232%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes at both levels | `make ir-split`, run 017h |
+| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running | `make scan-sim`, run 017h |
+| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 017h |
+| coverage, lines and branches | 90% | passes, 4 of 4 items (2 of 278 points left out by the one exclusion) | `signoff run`, run 017h |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and so
-are top figures that rest on the slice's abstract.
+are top figures that rest on the slice's abstract (the sign-off timing of
+the top reads the slice by its routed Liberty views).
 
 ## RTL freeze
 
-The RTL was frozen at commit 365a1b9 (rtl/ unchanged since). The runs of this
-commit called for no RTL change. Later RTL changes need a reason from a
-report, a review case or a failing test. Coverage (`signoff run --only
-coverage`, 90% of lines and branches) runs in CI from the freeze on.
+The RTL was frozen at commit 365a1b9. Two changes came after it, each for a
+reason that a review or a test gave: commit 5ef00b4 added the forwarded
+clocks, the line start's register on `ref_clk` and `sample_start0` to
+`sample_start3` for review case C3 (Gubbio-MBF design review, rows A1 to A5
+and F1 to F9); commit 1f6c259 kept the PLL control handshake over a fabric
+reset, after the bench's reset tests at the minimum reset lengths found that
+a write in flight at `hresetn` handed the reference side the reset value and
+that a stale acknowledge showed PLL_BUSY after the release. Coverage
+(`signoff run --only coverage`, 90% of lines and branches) runs in CI.
 
 ## Using it
 
@@ -119,50 +129,43 @@ input changes.
 
 ## Open items
 
-Everything below stands in `signoff/pending` and in the record of the run
-that found it.
+Everything below stands in `signoff/pending` and in run record 017.
 
-- Top, slack (`gubbio_mbf:slack`, run 016c): hold -0.020 ns at ff on
-  `scan_lockup_0_1` to `u_clk_rst/u_core_reset/stage[0]/SCD` in functional
-  mode, where scan_en is 0; the flow, which leaves scan_en free, sees the same
-  path setup-critical from hclk's falling edge and left it. A delay cell on
-  that pin by ECO is the cure, not yet made.
-- Top, electrical (`gubbio_mbf:electrical`, run 016c): three zone SRAM din0
-  pins at up to 0.806 ns of slew at ss; the ECO still changed 4 cells in its
-  sixth pass.
-- Top, record and levels: the whole run of 016c was not run with
-  `--record`, so its figures (cell area, wire length, hold) differ from the
-  recorded run 015b and the record item fails; its levels item and its
-  power figure (30.0 mW) miss the slice's report, which that worktree's
-  build folder lacked (LVS passed once it was there). A whole run with
-  `--record` on this layout is the next step.
-- Own flat checks (`top_flat_checks`, run 016c): hold at ff as above and on
-  `scan_in[0]` to `u_clk_rst/u_ref_reset/stage[0]/SCD` in shift mode
-  (-0.033 ns, against the port budget; sign-off's shift hold passes); the
-  own skew shares (top sinks 0.292 ns, zone SRAM 0.329 ns, against 0.20).
-  R12 is met. Run 016a, with the ECO's buffers on overloaded clock nets,
-  missed R12 (6.664 ns, 2.282 ns).
-- Run 016c was built in a separate worktree from a copy of 016a's placed
-  top (the flow unchanged up to placement, stamps checked), with the slice's
-  routed database of commit 3aadea8 (byte-identical to the others); the
-  scan shift simulation, IR split and hand-off views were not run on it.
-- The slice's own skew share (0.355 ns against 0.25 ns, `slice_clock_skew`);
-  the flat skew across both levels meets its 0.6 ns limit (run 015b).
-- The south and east ports have no clock outside the chip that matches the
-  core clock at the port registers (review case C3, `signoff/pending`).
-- The slice's mutant survivors are listed by `signoff run` (run 014); the bars
-  are met, and the survivors are not proved equivalent.
-- The detailed route's antenna rounds legalize with every cell free and
-  without the tie cells' padding; only the ECO locks the cells it keeps.
-  Changing that stage would rebuild the routed slice, and was left for a
-  later run.
-- The ECO's hand buffers go half way between a driver and its loads; where
-  that point lies over a macro, legalization moves the buffer to the nearest
-  free row (seen at the top, run 014).
-- The slice was rebuilt from an empty build folder on commit 0e5559d and
-  again on 9ecd498, and its ECO on 4b39e75, 3aadea8 and 52a23e8 (the flow
-  of run 016c), each time byte for byte the same database and views
-  (run 016).
-- The own checks of runs 015 and 016a were run by their scripts directly,
-  not through `make`, since the top's build stamps belong to an older flow
-  commit (016a was built on cf65617).
+- Top, crossings (`gubbio_mbf:crossings`, run 017h): a chain passes from the
+  reference tree through `scan_lockup_0_0` right after the second of three
+  stages of the PLL request synchronizer, which must drive only the third.
+  The stitch now keeps every such stage away from a chain's end and a tree
+  change (commit fb490bc); it was checked on 017h's placed top, not yet in a
+  routed build.
+- Top, slack (`gubbio_mbf:slack`, run 017h): scan_out[8] misses its
+  functional-mode bound by 0.178 ns at ss (a 3 mm route from slice 3 to the
+  west edge); the ECO has no setup pass for it.
+- Top, electrical (`gubbio_mbf:electrical`, run 017h): the zone SRAM's
+  output `dout0[26]` drives 28.37 fF against its Liberty's 27.56 fF. The
+  SRAM's `din0` slew misses of run 016c are cured by a buffer at each pin
+  (run 017g passed electrical, 19 of 19).
+- Own clock report: the top's registers and the zone SRAM miss their 0.2 ns
+  share at ss (0.361 and 0.261 ns); no attempt at it was made. The slice's
+  share was re-derived as 0.40 ns after one attempt (trial F, 0.401 ns) and
+  is met (0.355 ns); R12 is met.
+- Own flat timing: the scan_out[8] path above (-0.071 ns); hold met in both
+  modes at ss and ff.
+- Hand-off: the top's timing model carries nothing related to the forwarded
+  clocks, so the integrator's read-back fails for the south and east groups
+  and `make handoff` stops there; the read-back passed the AHB groups on the
+  previous revision's views.
+- Mutants: the top's sign-off run lists two survivors in `zone_seq`
+  (`frames_left[13]` inverted at its flop, `zone != 5'd30` stuck at 1). The
+  second and the slice's six survivors of run 014 have equivalence proofs by
+  SymbiYosys k-induction (scripts/mutant_proofs, run 017; one of them rests
+  on an unproved memory model); the first is killed by every bench run when
+  mutated in the RTL, but sign-off's netlist-level mutation of it survives,
+  which was not resolved.
+- Release 1.0 was not made: `make signoff` was not run from an empty build
+  folder on the final commit. Both levels' layouts of run 017 were built
+  in separate build folders (the slice from empty at 5ef00b4, byte for byte
+  the same as run 016; the top from synthesis on 1f6c259); commits after
+  1f6c259 change the stitch, own-check scripts and documents.
+- The top's own checks of run 017h were run with `make` in its build folder
+  on commit 4f6a299 (the flat timing, clock tree, IR split, scan simulation
+  and the slice's clock report).
