@@ -152,3 +152,61 @@ Global route: overflow 0, no congestion after antenna repair. Detailed
 route: 0 markers, 1 antenna violation after two rounds. ECO: 84, 27, 10, 1
 and 0 new or resized cells. Flow's final figures: ss setup -0.178 ns (the
 path below), hold +0.394 ns; ff setup +3.921 ns, hold +0.022 ns.
+
+Its whole ``signoff run --record`` (commit 4f6a299, 4 cores, the slice's
+report of the same build folder present)::
+
+    SIGNOFF FAIL gubbio_mbf (not signed off): 26 passed; failed: crossings, slack, electrical; not applicable: lock, frozen, rebuilt, faults, record
+    figures: bench_latency_cycles=14 bench_element_ksps=20000 synth_cells=10667 die_area_um2=4.547e+06 ... power_mw=136.78 period_ns=50 setup_slack_ns=-0.17803 hold_slack_ns=0.021879 timed_endpoints=10130 exceptions=46 excepted_endpoints=477
+
+Passed among others: slack of every hold item and every forwarded-clock
+port at ss, tt and ff; clocks (16 of 16, clock pin slew at tt and port skew);
+sdc (22 of 22, with ``sample_start*`` given its 5.6 ns output budget against
+its pin); antenna; drc; lvs (11 of 11); ir; power; bench (12 runs); gatesim
+(24 of 24); coverage; mutants (two survivors listed in ``zone_seq``); levels
+and goals (die 4,547,004 um2). Failed:
+
+- crossings: ``u_pll_ctrl/u_request_sync/stage[1]``, the second of three
+  stages, drives ``scan_lockup_0_0``. The stitch of 1f6c259 kept only first
+  stages away from a tree change; commit fb490bc keeps every stage that
+  another follows away, checked on this build's placed top in a trial
+  folder (the segment now ends on ``stage[2]``).
+- slack: ``output_setup/func/ss``, -0.178 ns, ``u_slice3/scan_out[0]`` to
+  ``scan_out[8]``, the functional-mode bound of 12.5 ns on a 3 mm route
+  through 11 buffers (017g met it by +0.489 ns in the flat check).
+- electrical: ``u_zone_ram/u_macro/dout0[26]`` drives 28.37 fF at ss and
+  27.57 fF at tt against 27.56 fF.
+
+Own checks on 017h, by ``make`` in its build folder at commit 4f6a299:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - func ss setup -0.071 ns (the scan_out[8] path), hold +0.396 ns; func
+       ff hold +0.050 ns; shift ss hold +0.401 ns, ff +0.022 ns; no
+       unconstrained endpoint (the five forwarded-clock ports left out as
+       clock sources)
+   * - clock tree (func)
+     - insertion 5.004 ns at ss, 1.861 ns at ff; flat skew 0.534 ns, 0.212
+       ns; each slice 0.355 ns (share 0.40); slice entries within 0.067 ns;
+       top registers 0.361 ns and zone SRAM 0.261 ns from the slices' mean
+       at ss (share 0.2, missed), 0.127 and 0.104 ns at ff
+   * - slice clock report
+     - ss 2.435 ns, skew 0.355 ns; ff 0.925 ns, 0.164 ns; tt pin slew
+       0.118 ns; passes at the 0.40 ns share
+   * - IR split
+     - slice 0.103% and 0.097%; top 0.243% and 0.232%; VDDA 0.155%, VSSA
+       0.154%
+   * - scan shift simulation
+     - all ten chains (958, 957 and eight of 1,314 to 1,315 flops), the
+       forwarded clocks low in all 3,142 samples in test mode
+
+The hand-off target was not run on 017h: its read-back fails on the south and
+east groups until the top's timing model relates them to ``ref_clk``
+(Gubbio-MBF integration notes, Hand-off views).
+
+CI (``.ci/run`` in a clean clone, empty HOME) passed 7 of 7 on commit
+4f6a299.
