@@ -29,15 +29,17 @@ from an empty build folder at 5ef00b4 (byte for byte that of run 016). The
 top was rebuilt on the RTL change for review case C3 (forwarded clocks, the
 line start on `ref_clk`, `sample_start0` to `sample_start3`) and on a fix of
 the PLL control handshake, in run 017h (flow of commit 1f6c259, from
-synthesis, the slice's routed views taken as built): its whole `signoff run`
-is given in Targets and the run record. It passes slack at hold, clocks,
-electrical, antenna, DRC, LVS, IR, power and the bench, and misses on one
-scan chain link (crossings: a reference-clock synchronizer's second stage
-drives a lockup latch) and on one functional-mode bound (scan_out[8], whose
-route from slice 3 to the west edge takes 12.68 ns against the 12.5 ns that
-the SDC gives it in that mode). The stitch is fixed in the flow (commit
-fb490bc) but not yet in a routed build. Each miss stands in
-`signoff/pending`.
+synthesis, the slice's routed views taken as built): its whole `signoff run
+--record` says SIGNOFF FAIL, 26 passed. It passes every hold item, every
+forwarded-clock port at ss, tt and ff, clocks, sdc, antenna, DRC, LVS, IR,
+power, the bench, gate-level simulation, coverage, mutants, levels and
+goals, and misses crossings (a reference-clock synchronizer's second stage
+drives a scan lockup latch), slack (scan_out[8], whose route from slice 3
+to the west edge takes 12.68 ns against the 12.5 ns that the SDC gives it in
+functional mode) and electrical (the zone SRAM's `dout0[26]` drives 28.37 fF
+against 27.56 fF). The stitch is fixed in the flow (commit fb490bc) but not
+yet in a routed build. Each miss stands in `signoff/pending`. CI passed 7 of
+7 on commit 4f6a299.
 
 ## Targets
 
@@ -56,6 +58,7 @@ fb490bc) but not yet in a routed build. Each miss stands in
 | top registers and zone SRAM from the slices' mean, own share | 0.2 ns | run 017h: top registers 0.361 ns, zone SRAM 0.261 ns at ss (missed, `signoff/pending`); 0.127 and 0.104 ns at ff | `make clock-tree`, run 017h |
 | clock pin slew at tt | 150 ps | slice passes; top passes (16 of 16 items, run 017h) | `signoff run`, run 017h |
 | static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.243% and 0.232%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes at both levels | `make ir-split`, run 017h |
+| DRC, LVS and antenna | clean | both levels pass `signoff run` drc, lvs and antenna (top run 017h: lvs 11 of 11; the slice and the SRAMs as black boxes at the top) | `signoff run`, 1f6c259 (slice) and run 017h |
 | scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running | `make scan-sim`, run 017h |
 | forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 017h |
 | coverage, lines and branches | 90% | passes, 4 of 4 items (2 of 278 points left out by the one exclusion) | `signoff run`, run 017h |
