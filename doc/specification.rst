@@ -647,7 +647,10 @@ the clock edge.
 
 ``sample_startK`` has no budget of its own among the limits. It takes that of
 the sums, 5.6 ns out, since the ADC controller samples it with the same kind
-of input stage as the serializer samples the sums.
+of input stage as the serializer samples the sums. The project's sign-off
+configuration gives that budget with the default reference, since only the
+locked limits may say what a budget counts from; the functional SDC sets the
+output delays against the ``sample_clkK`` pins, and sign-off times them there.
 
 Each slice port gets a budget derived from the top's paths, written with the
 slice's SDC and delivered with it.

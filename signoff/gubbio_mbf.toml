@@ -39,12 +39,13 @@ model = ["views/gubbio_pll/gubbio_pll.v"]
 
 # The ADC groups take sample_startK on sample_clkK with the same input stage
 # as the serializer takes the sums on serial_clk (Gubbio-MBF specification,
-# Port budgets).
+# Port budgets). Only the locked limits may say what a budget counts from,
+# so this entry keeps the default; the functional SDC gives these ports their
+# output delays against the sample_clkK pins, as it does the sums'.
 [[timing.port]]
 name = "sample_start*"
 modes = ["func"]
 output_ns = [0.0, 5.6]
-against = "pin"
 
 # hresetn is released on an hclk edge by the fabric, so it is a timed input
 # with the AHB inputs' budget (recovery and removal of the AHB slave's flops).

@@ -69,6 +69,40 @@ proc eco_buffer_misses {buffer_cell clock_buffer_cell} {
       }
     }
   }
+  # Macro outputs near their capacitance limit (eco_macro_outputs: instance,
+  # limit in pF, margin in percent). The violators list leaves them out: on
+  # run 017h's fifth pass it named nothing while the report of the worst pin
+  # gave u_zone_ram/u_macro/dout0[26] at 0.0284 pF against the SRAM bus's
+  # 0.02756 pF, and sign-off failed it (28.37 fF at ss).
+  if {[info exists ::eco_macro_outputs]} {
+    lassign $::eco_macro_outputs macro_name limit margin
+    set bound [expr {$limit * (1.0 - $margin / 100.0)}]
+    set macro [[ord::get_db_block] findInst $macro_name]
+    if {$macro eq "NULL"} {
+      error "eco: no macro $macro_name"
+    }
+    set checked 0
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set key [[$iterm getNet] getName]
+      tee -quiet -variable report [list report_net -digits 5 $key]
+      if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?} $report -> low high]} {
+        error "eco: no total capacitance for net $key in: $report"
+      }
+      if {$high eq ""} {
+        set high $low
+      }
+      incr checked
+      if {$high > $bound} {
+        puts [format "eco: %s drives %.4f pF, over %.4f pF (%s%% under its limit)" [$iterm getName /] $high $bound $margin]
+        dict set nets $key driver
+      }
+    }
+    if {$checked == 0} {
+      error "eco: no connected output of $macro_name checked"
+    }
+    puts "eco: $checked outputs of $macro_name checked against [format %.4f $bound] pF"
+  }
   set count 0
   dict for {key where} $nets {
     set net [get_nets $key]

@@ -78,6 +78,16 @@ repair_design
 if {[info exists eco_dont_use]} {
   unset_dont_use $eco_dont_use
 }
+# Setup is mended only where the routed wires left it negative: scan_out[8]
+# read -0.178 ns at ss after six passes, on a 3 mm route from slice 3 to the
+# west edge that the repair at global route had met (run 017h). A level may
+# give the ECO a margin of its own (eco_setup_margin): on 017h's fourth pass
+# the repair's estimate of +0.100 ns read -0.034 ns once routed and extracted
+# (run 018, a trial of this pass on 017h).
+if {[worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}] \
+    -max_utilization $max_utilization
+}
 repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization \
   -max_buffer_percent $max_hold_buffer_percent
 eco_buffer_misses sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_8

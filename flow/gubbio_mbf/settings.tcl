@@ -102,10 +102,17 @@ set delay_cells {
 # repair after the tree
 set setup_margin 0.05
 set hold_margin 0.05
+# The ECO mends setup only where the routed level misses it, to this margin:
+# the next endpoints after scan_out[8] had 0.7 ns to spare at ss (run 017h),
+# so the margin reaches that path alone.
+set eco_setup_margin 0.3
 set max_utilization 90
 set max_hold_buffer_percent 20
 # The ECO's repair_design may not use these: on the top's long nets the
 # weakest buffers it picked kept the slew misses coming back (run 015b).
+# The zone SRAM's outputs are held 5% under the bus's capacitance limit in
+# its Liberty (0.02756 pF); each one over gets a buffer beside its pin.
+set eco_macro_outputs {u_zone_ram/u_macro 0.02756 5}
 set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
 
 # global route
