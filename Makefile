@@ -297,7 +297,8 @@ pictures: build/mbf_slice/picture.png build/gubbio_mbf/picture.png
 #
 # Hand-off views of both levels: GDS with the black boxes outlined, abstract
 # LEF, Liberty at ss, tt and ff, netlist without and with supplies, extracted
-# SPEF at each corner and the SDC of each mode, with the PLL's own views. The
+# SPEF at each corner and the SDC of each mode, with the PLL's own views (the
+# top's Liberty from scripts/handoff/forwarded_liberty.tcl). The
 # PLL merge check and the read-back of the top's abstract and Liberty at ss
 # and ff run first, and the views are written only if both pass.
 #
@@ -307,8 +308,23 @@ handoff_files = $(foreach level,$(levels),build/$(level)/handoff.gds build/$(lev
   build/$(level)/final.v build/$(level)/final.spef build/$(level)/final_ss.spef \
   build/$(level)/final_ff.spef $($(level)_abstract_final)) build/gubbio_mbf/black_boxes.txt
 
+# The top's Liberty for the chip: the timing model with the forwarded clocks
+# related to ref_clk and the south and east ports to the forwarded clocks,
+# from the routed top's timing at each corner
+top_handoff_libs := $(foreach corner,ss tt ff,build/gubbio_mbf/handoff_lib/gubbio_mbf_$(corner).lib)
+$(top_handoff_libs) &: $(gubbio_mbf_abstract_final) build/gubbio_mbf/final.odb build/gubbio_mbf/final.spef \
+  build/gubbio_mbf/final_ss.spef build/gubbio_mbf/final_ff.spef scripts/handoff/forwarded_liberty.tcl \
+  flow/common/util.tcl constraints/gubbio_mbf_func.sdc
+	mkdir -p build/gubbio_mbf/handoff_lib
+	for corner in ss tt ff; do \
+	  LEVEL=gubbio_mbf STAGE=final CORNER=$$corner IN_LIB=build/gubbio_mbf/abstract_final/gubbio_mbf_$$corner.lib \
+	    OUT_LIB=build/gubbio_mbf/handoff_lib/gubbio_mbf_$$corner.lib $(OPENROAD) scripts/handoff/forwarded_liberty.tcl \
+	    > build/gubbio_mbf/logs/handoff_lib_$$corner.log 2>&1 || { tail -20 build/gubbio_mbf/logs/handoff_lib_$$corner.log; exit 1; }; \
+	  grep '^forwarded_liberty' build/gubbio_mbf/logs/handoff_lib_$$corner.log; \
+	done
+
 .PHONY: handoff
-handoff: $(handoff_files)
+handoff: $(handoff_files) $(top_handoff_libs)
 	rm -rf build/handoff $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
@@ -316,7 +332,7 @@ handoff: $(handoff_files)
 	  -rd tech=build/gubbio_mbf/klayout.lyt -rd cell=gubbio_pll -rd instance=u_pll \
 	  -r scripts/handoff/check_pll.py 2>&1 | tee $(HANDOFF_CHECKS)/check_pll.log || status=1; \
 	for corner in ss ff; do \
-	  LEF=build/gubbio_mbf/abstract_final/gubbio_mbf.lef LIB=build/gubbio_mbf/abstract_final/gubbio_mbf_$$corner.lib \
+	  LEF=build/gubbio_mbf/abstract_final/gubbio_mbf.lef LIB=build/gubbio_mbf/handoff_lib/gubbio_mbf_$$corner.lib \
 	    CORNER=$$corner OUT_DIR=$(HANDOFF_CHECKS) $(OPENROAD) scripts/handoff/readback.tcl 2>&1 \
 	    | tee $(HANDOFF_CHECKS)/readback_$$corner.log | grep -v '^\[INFO' || status=1; \
 	done; \
@@ -334,6 +350,8 @@ handoff: $(handoff_files)
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc build/handoff/$$level/; \
 	done
 	mkdir -p build/handoff/gubbio_pll build/handoff/checks
+	cp build/gubbio_mbf/handoff_lib/*.lib build/handoff/gubbio_mbf/
+	cp build/gubbio_mbf/logs/handoff_lib_*.log build/handoff/checks/
 	cp views/gubbio_pll/* build/handoff/gubbio_pll/
 	cp $(HANDOFF_CHECKS)/check_pll.log $(HANDOFF_CHECKS)/readback_ss.log $(HANDOFF_CHECKS)/readback_ff.log \
 	  build/handoff/checks/

@@ -144,7 +144,9 @@ of the PLL; each must hold for the analog team's design.
    * - stop
      - when ``pll_en`` falls, ``clk_out`` ends its high phase and stays low;
        no pulse shorter than a normal high phase
-     - forwarded clocks stop without a short pulse The chip's GDS holds the PLL as a black box, and LVS is run
+     - forwarded clocks stop without a short pulse
+
+The chip's GDS holds the PLL as a black box, and LVS is run
 that way with ``VDDA`` and ``VSSA`` separate, so the analog team merges its
 layout into the cell. The LEF's pins and obstructions must match that layout
 exactly, because the routing to the PLL was made against the LEF.
@@ -235,7 +237,9 @@ and the target fails. The README states whether the databases are signed off.
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - OpenROAD's timing model of the routed level, one corner a session,
        each on that corner's extracted parasitics and the level's functional
-       SDC.
+       SDC. The chip's model then gets the forwarded clocks' arcs and the
+       south and east ports' arcs from ``scripts/handoff/forwarded_liberty.tcl``
+       (see Read-back of the chip's views).
    * - netlist
      - ``LEVEL.v``, ``LEVEL_pg.v``
      - The final netlist, without supplies and, for LVS and power tools,
@@ -382,12 +386,62 @@ no ``sample_startK`` pins, so it fails at both corners. The AHB groups pass.
      - no arcs
      - no arcs
 
-The timing model cannot yet express the forwarded clocks. In a trial model
-of run 017b's top after clock tree repair, each of ``sample_clk0`` to
-``sample_clk3`` and ``serial_clk`` carries arcs only from itself, and
-``adcK_data``, ``sample_startK`` and the sums carry none, because the model
-has no input clock pin to relate them to. ``line_start`` and the AHB groups
-pass there. Until the model gives each forwarded clock an arc from
-``ref_clk``, and the south and east ports setup, hold and output arcs
-related to ``ref_clk``, ``make handoff`` fails on the read-back, and the
-south and east budgets are proved only by the chip's own sign-off timing.
+OpenROAD's timing model cannot express the forwarded clocks by itself: each
+of ``sample_clk0`` to ``sample_clk3`` and ``serial_clk`` carries arcs only
+from itself, and ``adcK_data``, ``sample_startK`` and the sums carry none,
+because the model has no input clock pin to relate them to. On those views
+the read-back fails for the five forwarded clocks and the south and east
+groups (run 017h's top; ``line_start`` and the AHB groups pass).
+
+``scripts/handoff/forwarded_liberty.tcl`` therefore completes the chip's
+Liberty, one corner a session, from the routed chip's own timing at that
+corner (its extraction and functional SDC, the clock ports driven ideally as
+in the model):
+
+- each forwarded clock's pin gets one combinational arc from ``ref_clk``,
+  the clock's late propagated arrival at its pin. The PLL multiplies by
+  four, so the integrator creates the clock on the chip's pin with
+  ``create_generated_clock -source ref_clk -multiply_by 4``;
+- each ``adcK_data`` bit gets setup and hold arcs against ``sample_clkK``;
+- ``sample_startK`` and each sum bit get one clock-to-output arc from
+  ``sample_clkK`` or ``serial_clk``, with the longest path as its rise and the
+  shortest as its fall, so that setup reads the first and hold the second
+  (two arcs of one kind from one pin were merged by OpenSTA, which then timed
+  hold on the longest).
+
+Each figure counts from the clock's pin and is chosen so that the port budget,
+applied at the pin, gives the slack that the chip's own timing gives. The
+chip's clock uncertainty stays in the figures, so an integrator who adds
+their own counts it twice. The arcs are scalars: they hold for the 10 fF
+load and the ``buf_4`` driver of the port budgets, not for other loads.
+
+On run 017h's routed top, with views written by hand from its final database
+(the same scripts as ``make handoff``; the release run's figures replace
+these), the read-back passes every group at ss and ff, and its slacks equal
+the chip's own sign-off timing of those ports (at ff, ``sample_start0`` hold
+0.445 ns in both).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (run 017h, completed Liberty)
+     - ss setup / hold slack (ns)
+     - ff setup / hold slack (ns)
+   * - ``adc0_data`` to ``adc3_data``, 80 bits each
+     - 3.986 / 2.203 (worst of the four)
+     - 6.475 / 0.709
+   * - ``sample_start0`` to ``sample_start3``
+     - 3.839 / 0.762
+     - 5.579 / 0.158
+   * - sums and ``sum_valid``, 129 bits
+     - 4.302 / 0.887
+     - 5.766 / 0.281
+   * - ``line_start``
+     - 42.522 / 1.726
+     - 44.337 / 0.576
+   * - ``ahb_*`` in, 55 bits
+     - 6.179 / 0.468
+     - 10.575 / 0.109
+   * - ``ahb_*`` out, 34 bits
+     - 10.565 / 0.952
+     - 11.829 / 0.302

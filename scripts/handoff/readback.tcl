@@ -201,7 +201,8 @@ foreach clock $forwarded {
     }
   }
   if {$from_ref} {
-    create_generated_clock -name $clock -source [get_ports ref_clk] -multiply_by 4 [get_ports $clock]
+    # on the top's pin, where the Liberty's checks and output arcs start
+    create_generated_clock -name $clock -source [get_ports ref_clk] -multiply_by 4 [get_pins u_top/$clock]
     lappend usable $clock
     result 1 "forwarded clock $clock" "[join $described {; }]"
   } elseif {[llength $described]} {
