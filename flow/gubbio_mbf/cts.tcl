@@ -117,14 +117,27 @@ proc buffer_chain {net points prefix} {
 }
 
 # Slice insertion
+# The rise of the min and the max clock tree path of a slice view. A Tcl
+# regular expression takes its greed from its first quantifier, so a
+# non-greedy '.*?' between the two arcs matched greedily: one match spanned
+# both and gave the max alone (2.435 ns in place of the mean 2.258 ns at ss),
+# and the top's sinks were balanced 0.18 ns after the slices' mean, which the
+# own clock report read as 0.361 ns of the top share (run 017h).
+proc slice_tree_arcs {text} {
+  set tree_arcs [regexp -all -inline {timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $text]
+  set values [lmap {- value} $tree_arcs {set value}]
+  if {[llength $values] ni {0 2}} {
+    error "cts: [llength $values] clock tree arcs in a slice view, expected a min and a max"
+  }
+  return $values
+}
 # The clock tree arcs of the slice view give the delay from its clock pin to
 # its registers, the mean of the shortest and the longest rise.
 set slice_lib $build/macros/$slice_cell.lib
 set file [open $slice_lib]
 set text [read $file]
 close $file
-set tree_arcs [regexp -all -inline {timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;.*?cell_rise[^\{]*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $text]
-set arc_values [lmap {- value} $tree_arcs {set value}]
+set arc_values [slice_tree_arcs $text]
 if {[llength $arc_values] && [tcl::mathfunc::max {*}$arc_values] > 0} {
   set insertion [expr {([tcl::mathfunc::min {*}$arc_values] + [tcl::mathfunc::max {*}$arc_values]) / 2.0}]
   puts [format "cts: slice insertion %.3f ns, from the clock tree arcs of %s" $insertion $slice_lib]
@@ -681,8 +694,7 @@ set ff_lib $build/macros/${slice_cell}_ff.lib
 set file [open $ff_lib]
 set text [read $file]
 close $file
-set tree_arcs [regexp -all -inline {timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;.*?cell_rise[^\{]*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $text]
-set arc_values [lmap {- value} $tree_arcs {set value}]
+set arc_values [slice_tree_arcs $text]
 if {![llength $arc_values] || [tcl::mathfunc::max {*}$arc_values] <= 0} {
   error "cts: no clock tree arcs in $ff_lib for the forwarded clocks"
 }

@@ -125,10 +125,18 @@ set liberty [read $file]
 close $file
 
 proc tree_path {liberty pin type} {
-  set pattern [string map [list PIN $pin] {pin\("?PIN"?\) \{(.*?)\n    \}}]
-  if {![regexp $pattern $liberty -> body]} {
+  # The pin's group, to its closing brace. (A Tcl regular expression takes
+  # its greed from its first quantifier, so a non-greedy body after a '"?'
+  # would run to the file's last pin.)
+  set start [string first "pin(\"$pin\") \{" $liberty]
+  if {$start < 0} {
+    set start [string first "pin($pin) \{" $liberty]
+  }
+  if {$start < 0} {
     return ""
   }
+  set end [string first "\n    \}" $liberty $start]
+  set body [string range $liberty $start [expr {$end < 0 ? "end" : $end}]]
   set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)}]
   if {![regexp $pattern $body -> value]} {
     return ""
