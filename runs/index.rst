@@ -190,6 +190,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0 (017a overflowed by 36 before the fixes)
      - drc and lvs pass at both levels; 017g antenna 1 net, 017h antenna passes
      - slice SIGNOFF PASS, 27 passed; top 017h SIGNOFF FAIL (crossings, slack, electrical; see run record)
+   * - 018 builds from empty, ECO setup and SRAM output passes, the top tree's insertion fault
+     - 8485fca (018a), f05cd4d (018b, stopped in the ECO)
+     - both
+     - 018a both levels from empty to GDS and whole runs; 018b stopped at the top's ECO pass 2
+     - slice +1.293 (signoff); top 018a -0.552 (signoff, half-cycle SRAM read path)
+     - 018a -0.552
+     - top 018a +0.020 (signoff)
+     - 0 both
+     - 018a drc and lvs pass at both levels, antenna passes
+     - slice SIGNOFF PASS, 27 passed; top 018a SIGNOFF FAIL, 26 passed (crossings only for its stale pending row; slack, electrical open)
 
 .. toctree::
    :maxdepth: 1
@@ -211,3 +221,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    015-top-signoff
    016-rebuild-and-top-tree
    017-forwarded-clocks
+   018-clean-runs

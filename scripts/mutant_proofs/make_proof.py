@@ -56,6 +56,11 @@ mutants = {
               exclude=['shadow_write', 'u_table.u_macro.csb1_reg'] + [f'u_tables.g_shadow[{w}].data' for w in range(8)],
               fresh=fresh_assume, sram='sram_consistent.sv', rename={'fetch_enable_q': 'fetch_enable_r'}),
  't109': dict(checks=t109_checks, exclude=seq_exclude, harness='seq', module='zone_seq', pairs=seq_pairs, fresh=fresh_assume),
+ # Top survivor 102: bit 13 of zone_seq's frames_left read inverted, its own hold path included, so the stored bit
+ # flips on every edge that does not load it. Once a line has begun, the mutant's flop equals the gold's with bit 13
+ # flipped in odd phases, and frames_left is read only while a frame is valid.
+ 't102': dict(checks=["if (u_seq_gold.seq_frame_valid) assert (u_seq_mut.frames_left_q == (u_seq_gold.frames_left ^ (u_seq_gold.seq_phase[0] ? 16'h2000 : 16'h0000)));"],
+              exclude=['frames_left'], rename={'frames_left': 'frames_left_q'}, harness='seq', module='zone_seq', pairs=seq_pairs),
  'pfresh': dict(checks=[], exclude=[], fresh=fresh_assert, lockstep=False),
  's109': dict(checks=[outputs, "assert (mut_zone_start == gold_zone_start);",
                       "assert (u_mut.u_tables.current == u_gold.u_tables.current);",

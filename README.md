@@ -22,24 +22,21 @@ the north-west corner, the zone SRAM in the north-east, the top logic in the
 north strip, and the four slices in a row below it with their channels, where
 the forwarded clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
-**The design is not signed off.** The figures below come from commit 4f6a299
-and the builds named with them. The slice is signed off: its whole `signoff
-run --record` at 1f6c259 says SIGNOFF PASS, 27 passed, on its database built
-from an empty build folder at 5ef00b4 (byte for byte that of run 016). The
-top was rebuilt on the RTL change for review case C3 (forwarded clocks, the
-line start on `ref_clk`, `sample_start0` to `sample_start3`) and on a fix of
-the PLL control handshake, in run 017h (flow of commit 1f6c259, from
-synthesis, the slice's routed views taken as built): its whole `signoff run
---record` says SIGNOFF FAIL, 26 passed. It passes every hold item, every
-forwarded-clock port at ss, tt and ff, clocks, sdc, antenna, DRC, LVS, IR,
-power, the bench, gate-level simulation, coverage, mutants, levels and
-goals, and misses crossings (a reference-clock synchronizer's second stage
-drives a scan lockup latch), slack (scan_out[8], whose route from slice 3
-to the west edge takes 12.68 ns against the 12.5 ns that the SDC gives it in
-functional mode) and electrical (the zone SRAM's `dout0[26]` drives 28.37 fF
-against 27.56 fF). The stitch is fixed in the flow (commit fb490bc) but not
-yet in a routed build. Each miss stands in `signoff/pending`. CI passed 7 of
-7 on commit 4f6a299.
+**The design is not signed off.** The latest whole runs are those of run
+018a: `make signoff` in a fresh clone of commit 8485fca with an empty build
+folder, eight threads, both levels from empty to GDS with their ECOs. The
+slice's whole `signoff run --record` says SIGNOFF PASS, 27 passed. The top's
+says SIGNOFF FAIL, 26 passed: it passes every hold item (+0.020 ns),
+crossings on the design (the stitch fix; the run failed the check only for
+its stale pending row, now removed), clocks, sdc, antenna, DRC, LVS, IR,
+power, the bench, gate-level simulation, coverage, mutants, levels and goals,
+and misses slack (-0.552 ns at ss on a half-cycle read path from the zone
+SRAM's port 1 whose net detours to the slice row and back) and electrical
+(one 784 um net between two ECO buffers at 1.027 ns of slew). Run 018b, on
+commit f05cd4d with the top tree's insertion fix, was stopped in the top's
+ECO when the session ended. The own checks and `make handoff` did not run on
+a build of run 018. The layout picture above is run 017h's. CI passed 7 of 7
+on commit 8485fca.
 
 ## Targets
 
@@ -132,43 +129,43 @@ input changes.
 
 ## Open items
 
-Everything below stands in `signoff/pending` and in run record 017.
+Everything below stands in `signoff/pending` and in run records 017 and 018.
 
-- Top, crossings (`gubbio_mbf:crossings`, run 017h): a chain passes from the
-  reference tree through `scan_lockup_0_0` right after the second of three
-  stages of the PLL request synchronizer, which must drive only the third.
-  The stitch now keeps every such stage away from a chain's end and a tree
-  change (commit fb490bc); it was checked on 017h's placed top, not yet in a
-  routed build.
-- Top, slack (`gubbio_mbf:slack`, run 017h): scan_out[8] misses its
-  functional-mode bound by 0.178 ns at ss (a 3 mm route from slice 3 to the
-  west edge); the ECO has no setup pass for it.
-- Top, electrical (`gubbio_mbf:electrical`, run 017h): the zone SRAM's
-  output `dout0[26]` drives 28.37 fF against its Liberty's 27.56 fF. The
-  SRAM's `din0` slew misses of run 016c are cured by a buffer at each pin
-  (run 017g passed electrical, 19 of 19).
-- Own clock report: the top's registers and the zone SRAM miss their 0.2 ns
-  share at ss (0.361 and 0.261 ns); no attempt at it was made. The slice's
-  share was re-derived as 0.40 ns after one attempt (trial F, 0.401 ns) and
-  is met (0.355 ns); R12 is met.
-- Own flat timing: the scan_out[8] path above (-0.071 ns); hold met in both
-  modes at ss and ff.
-- Hand-off: the top's timing model carries nothing related to the forwarded
-  clocks, so the integrator's read-back fails for the south and east groups
-  and `make handoff` stops there; the read-back passed the AHB groups on the
-  previous revision's views.
+- Top, slack (`gubbio_mbf:slack`, run 018a): -0.552 ns at ss from
+  `u_zone_ram/u_macro/dout1[26]` to `u_table_fetch/next_gains[58]`. The
+  SRAM's port 1 gives its data after the falling edge, so the path has half
+  a cycle, and its buffered net runs from the SRAM's north edge round to the
+  slice row and back. Global route read -1.514 ns (-0.624 ns after repair)
+  and detailed routing went ahead. The ECO's setup repair (commit 8485fca)
+  did not converge, since it judges the wires it changes as free. Next: the
+  gain registers placed by the SRAM's north edge, and no detailed route while
+  global route misses setup.
+- Top, electrical (`gubbio_mbf:electrical`, run 018a): 1.027 ns of slew on
+  a net between two ECO buffers on the scan_out[8] route, left by the ECO's
+  last pass. The zone SRAM's outputs no longer miss.
+- Own clock report (`top_skew_share`): the top's registers and the zone SRAM
+  missed their 0.2 ns share in run 017h (0.361 and 0.261 ns at ss). The cause
+  was a fault in the top tree's slice insertion (the max clock tree path in
+  place of the mean, 0.18 ns late), fixed in commit f05cd4d and not yet
+  measured on a finished build. The slice's share was re-derived as 0.40 ns
+  after one attempt and is met (0.355 ns); R12 is met.
+- Own flat timing (`top_flat_timing`): last run on 017h.
+- Hand-off (`top_liberty_forwarded`): the top's Liberty now carries the
+  forwarded clocks and the south and east ports' arcs
+  (scripts/handoff/forwarded_liberty.tcl), and the integrator's read-back
+  passes every group at ss and ff on 017h's views; `make handoff` has not run
+  on a build of that commit.
 - Mutants: the top's sign-off run lists two survivors in `zone_seq`
   (`frames_left[13]` inverted at its flop, `zone != 5'd30` stuck at 1). The
   second and the slice's six survivors of run 014 have equivalence proofs by
   SymbiYosys k-induction (scripts/mutant_proofs, run 017; one of them rests
   on an unproved memory model); the first is killed by every bench run when
   mutated in the RTL, but sign-off's netlist-level mutation of it survives,
-  which was not resolved.
-- Release 1.0 was not made: `make signoff` was not run from an empty build
-  folder on the final commit. Both levels' layouts of run 017 were built
-  in separate build folders (the slice from empty at 5ef00b4, byte for byte
-  the same as run 016; the top from synthesis on 1f6c259); commits after
-  1f6c259 change the stitch, own-check scripts and documents.
-- The top's own checks of run 017h were run with `make` in its build folder
-  on commit 4f6a299 (the flat timing, clock tree, IR split, scan simulation
-  and the slice's clock report).
+  which was not resolved. Run 018 has a k-induction proof of it (entry t102,
+  passed), but its sanity run has not yet been seen to fail, so it stays
+  listed as unresolved.
+- Release 1.0 was not made. `make signoff` from an empty build folder ran
+  on commit 8485fca (run 018a) up to the top's sign-off and failed there;
+  the final commit's build (018b) was stopped in the ECO.
+- The top's own checks were last run on 017h, with `make` in its build
+  folder on commit 4f6a299.
