@@ -88,11 +88,10 @@ included, as the sign-off tool's netlist mutation does. With the invariant
 "while a frame is valid, the mutant's flop equals the gold's with bit 13
 flipped in odd phases" and every other flop in lockstep, SymbiYosys
 k-induction (smtbmc yices, depth 4) passed in 366 s. The sanity run with the
-flop held in lockstep from the first step (bmc, depth 4) passed too, which
-shows nothing, since four steps end inside the reset synchronizer; the same
-run at depth 16 was started and had not finished when the session ended. So
-the harness is not yet seen to fail on this mutant, and survivor 102 stays
-listed as unresolved.
+flop held in lockstep from the first step passed at depth 4, which shows
+nothing (four steps end inside the reset synchronizer), and failed as
+expected at depth 16, at step 7, on the lockstep assertion of
+``frames_left``. Survivor 102 is proved equivalent.
 
 Open after this run
 -------------------

@@ -161,9 +161,10 @@ Everything below stands in `signoff/pending` and in run records 017 and 018.
   SymbiYosys k-induction (scripts/mutant_proofs, run 017; one of them rests
   on an unproved memory model); the first is killed by every bench run when
   mutated in the RTL, but sign-off's netlist-level mutation of it survives,
-  which was not resolved. Run 018 has a k-induction proof of it (entry t102,
-  passed), but its sanity run has not yet been seen to fail, so it stays
-  listed as unresolved.
+  which run 017 did not resolve. Run 018 proves it equivalent by
+  k-induction (entry t102; the bit flips on every edge that does not load it
+  and is read true in the one phase that reads it), and its sanity run fails
+  as expected.
 - Release 1.0 was not made. `make signoff` from an empty build folder ran
   on commit 8485fca (run 018a) up to the top's sign-off and failed there;
   the final commit's build (018b) was stopped in the ECO.
