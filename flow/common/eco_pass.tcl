@@ -14,6 +14,14 @@ source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set ::clock_tree_built 1
+# Placement estimates first, then the extraction over them: every net keeps
+# its extracted parasitics, and a net that repair changes is estimated again
+# from its placement. With the extraction alone the repair saw such nets as
+# bare (EST-0027, wire load models): a buffer it put 200 um off a routed net
+# read 0.009 pF where the estimate reads 0.067 pF, 0.18 ns apart at ss (a
+# probe on run 018b's routed top), and the setup repair's gains of +0.07 to
+# +0.24 ns read -0.24 to -0.70 ns once routed (run 018a).
+estimate_parasitics -placement
 read_spef -corner ss $build/${eco_in}_ss.spef
 read_spef -corner ff $build/${eco_in}_ff.spef
 read_constraints

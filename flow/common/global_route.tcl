@@ -59,4 +59,17 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format end
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Detailed routing starts only with setup nearly met on the repaired global
+# routes: the ECO's setup repair cannot close a path that misses here (run
+# 018a: -0.624 ns at global route, -0.552 ns in sign-off). A level may set
+# route_setup_limit, in ns; else it is zero.
+set limit [expr {[info exists route_setup_limit] ? $route_setup_limit : 0.0}]
+set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+if {$wns < $limit} {
+  write_db $build/${stage}_setup.odb
+  error [format "global route: worst setup slack %.3f ns at ss, under %.3f ns; see the paths above and %s" \
+    $wns $limit $build/${stage}_setup.odb]
+}
+puts [format "global route: worst setup slack %.3f ns at ss, limit %.3f ns" $wns $limit]
+
 save_stage

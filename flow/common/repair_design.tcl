@@ -65,6 +65,45 @@ if {[info exists macro_pin_buffers]} {
   estimate_parasitics -placement
 }
 
+# Pin branches (pin_branches: a list of pin patterns and a cell)
+# The listed pins leave their net for one of their own, driven by a buffer
+# beside the net's driver, so that repair gives them a repeater line of their
+# own rather than the end of a wide net's buffer tree.
+if {[info exists pin_branches]} {
+  foreach {patterns branch_buffer} $pin_branches {
+    set pins [get_pins $patterns]
+    set nets [lsort -unique [lmap pin $pins {get_full_name [get_nets -of_objects $pin]}]]
+    if {[llength $pins] == 0 || [llength $nets] != 1} {
+      error "repair: pin branch $patterns: [llength $pins] pins on [llength $nets] nets, one net wanted"
+    }
+    set driver [get_pins -of_objects [get_nets $nets] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "repair: pin branch $patterns: net $nets has [llength $driver] drivers"
+    }
+    set driver_inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$driver_inst eq "NULL"} {
+      error "repair: pin branch $patterns: net $nets has no cell driving it"
+    }
+    set driver_box [$driver_inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
+    set name [string map {* {} / _ [ {} ] {}} [lindex $patterns 0]]
+    insert_buffer -buffer_cell $branch_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name ${name}_branch -net_name ${name}_branch_net
+    set buffers [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] ${name}_branch*]
+    if {[llength $buffers] != 1} {
+      error "repair: pin branch $patterns: [llength $buffers] buffers ${name}_branch* in the database, one wanted"
+    }
+    set branch_pins [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $buffers 0]/X]] -filter "direction == input"]
+    if {[llength $branch_pins] != [llength $pins]} {
+      error "repair: pin branch $patterns: [llength $branch_pins] pins on the branch, [llength $pins] wanted"
+    }
+    puts "repair: [llength $pins] pins of $nets on a branch from [lindex $buffers 0]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO

@@ -37,8 +37,26 @@ set scan_unscanned {u_clk_rst/u_core_reset/* u_clk_rst/u_ref_reset/* u_clk_rst/u
 # the SRAM overflowed at global route (36, met3, run 017).
 set macro_pin_buffers {u_zone_ram/u_macro {din0*} sky130_fd_sc_hd__buf_2}
 
+# The slices' resets leave the core reset's net, which reaches every
+# register of the top through a buffer tree that repair built as a chain:
+# u_slice3/rst_n, at its end, was reached 9.6 ns after the synchronizer and
+# missed setup by 0.697 ns at ss at global route and 0.548 ns routed (run
+# 018b). A branch of their own from beside the synchronizer gets a repeater
+# line of its own.
+set pin_branches {{u_slice*/rst_n} sky130_fd_sc_hd__buf_16}
+
 # placement
 set place_density 0.55
+# The fetch buffer's registers and their enable multiplexers are set in a
+# block west of the zone SRAM, below its top edge, near the dout1 pins they
+# read half a period after the macro's falling edge
+# (flow/gubbio_mbf/legalize.tcl). Sixteen rows hold the 112 registers in
+# seven columns twice as far apart as the widest pair, some 220 um wide.
+set read_strip_macro u_zone_ram/u_macro
+set read_strip_pins dout1*
+set read_strip_registers {u_table_fetch/next_gains* u_table_fetch/next_length*}
+set read_strip_rows 16
+set read_strip_spread 2.0
 set routing_layers met1-met5
 set clock_routing_layers met3-met5
 
@@ -117,8 +135,13 @@ set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_
 
 # global route
 # The top is sparse outside the band under the zone SRAM, so its adjustments
-# are lighter than the slice's.
-set layer_adjustments {met1 0.25 met2 0.2 met3 0.1 met4 0.1 met5 0.0}
+# are lighter than the slice's. With the fetch buffer's block west of the
+# zone SRAM, {met1 0.25 met2 0.2 met3 0.1 met4 0.1} left 75 overflows, all
+# in the corner where the channel between slices 2 and 3 meets the band
+# under the SRAM (x 2,400 to 2,500 um, y 850 to 1,000 um), and with met1 0.2,
+# met2 0.15, met3 0.05 and met4 0.05 still 15 there, 14 of them on met3
+# (run 019, trials). met3 carries no cell pins and is left whole.
+set layer_adjustments {met1 0.2 met2 0.15 met3 0.0 met4 0.05 met5 0.0}
 # Antennas are repaired at global route. Left to the detailed route's rounds,
 # 1,595 diodes went in after the first route and its second pass did not
 # converge (17,249 violations, run 013). An earlier try at global route
