@@ -14,14 +14,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set ::clock_tree_built 1
-# Placement estimates first, then the extraction over them: every net keeps
-# its extracted parasitics, and a net that repair changes is estimated again
-# from its placement. With the extraction alone the repair saw such nets as
-# bare (EST-0027, wire load models): a buffer it put 200 um off a routed net
-# read 0.009 pF where the estimate reads 0.067 pF, 0.18 ns apart at ss (a
-# probe on run 018b's routed top), and the setup repair's gains of +0.07 to
-# +0.24 ns read -0.24 to -0.70 ns once routed (run 018a).
-estimate_parasitics -placement
 read_spef -corner ss $build/${eco_in}_ss.spef
 read_spef -corner ff $build/${eco_in}_ff.spef
 read_constraints
@@ -92,6 +84,12 @@ if {[info exists eco_dont_use]} {
 # give the ECO a margin of its own (eco_setup_margin): on 017h's fourth pass
 # the repair's estimate of +0.100 ns read -0.034 ns once routed and extracted
 # (run 018, a trial of this pass on 017h).
+# The repair sees the nets that it changes as bare (EST-0027, wire load
+# models): a buffer put 200 um off a routed net read 0.009 pF, where the
+# placement estimate reads 0.067 pF (0.18 ns at ss, a probe on run 018b's
+# top). Placement estimates under the extraction would cure that, but
+# repair_design then stops with EST-0104, inconsistent parasitics state (run
+# 019, the slice's first pass), so the margin stands in.
 if {[worst_slack -max] < 0.0} {
   repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}] \
     -max_utilization $max_utilization
