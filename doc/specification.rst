@@ -453,6 +453,20 @@ height set by the zone SRAM, the top strip holds its 12,000 cells at about 13%
 of its free area, which leaves room for the trunk, the write buses and
 repair.
 
+**Zone SRAM port 1.** The zone SRAM drives ``dout1`` after the falling
+edge, so the fetch buffer that takes it (``u_table_fetch``'s 112 gain and
+length registers with their enable multiplexers) has half a cycle. The pins
+are on the macro's north edge. The flow sets the registers in a block west of
+the macro, its top level with the macro's top edge (16 rows, seven columns at
+twice the width of a register and its multiplexer, about 220 um), before
+global placement, so the ``dout1`` nets run west along the band above the
+SRAM and the buffer's outputs have the whole cycle to reach ``tgc``. Left to
+the placer, the registers went west of the SRAM at mid-height beside
+``tgc``, the nets ran round the macro, and the path missed by 0.552 ns at ss
+(run 018a). In the band above the SRAM the buffer's outputs could not leave
+it (run 019, trial: global route overflow 7,702), and packed at the corner
+the block blocked the band (overflow 635).
+
 **PLL.** The PLL is placed at the northwest corner, 30 um inside the north and
 west edges on the row grid, at x = 30.4 to 180.4 um and y = 1,226.7 to
 1,376.7 um. Its 30 um jitter guard reaches both edges, so the PLL and its guard

@@ -200,6 +200,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0 both
      - 018a drc and lvs pass at both levels, antenna passes
      - slice SIGNOFF PASS, 27 passed; top 018a SIGNOFF FAIL, 26 passed (crossings only for its stale pending row; slack, electrical open)
+   * - 019 the fetch buffer beside the zone SRAM, the slices' reset branch, the global route gate
+     - 0f27dd7 (019a, stopped at the slice's ECO), fcf4fea (019b)
+     - both
+     - 019b slice from empty to GDS and its release run; top through global route, detailed route unfinished
+     - slice +1.293 (signoff); top +0.364 at global route after repair (018a -0.624)
+     - 0
+     - slice +0.036 (signoff); top +0.048 at ff after the tree
+     - 0 both (trials 7,702, 665, 75, 15 before the fixes)
+     - slice drc and lvs pass
+     - slice SIGNOFF PASS, 29 passed (--release); top not judged
 
 .. toctree::
    :maxdepth: 1
@@ -222,3 +232,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    016-rebuild-and-top-tree
    017-forwarded-clocks
    018-clean-runs
+   019-fetch-block-and-reset-branch

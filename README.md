@@ -22,21 +22,22 @@ the north-west corner, the zone SRAM in the north-east, the top logic in the
 north strip, and the four slices in a row below it with their channels, where
 the forwarded clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
-**The design is not signed off.** The latest whole runs are those of run
-018a: `make signoff` in a fresh clone of commit 8485fca with an empty build
-folder, eight threads, both levels from empty to GDS with their ECOs. The
-slice's whole `signoff run --record` says SIGNOFF PASS, 27 passed. The top's
-says SIGNOFF FAIL, 26 passed: it passes every hold item (+0.020 ns),
-crossings on the design (the stitch fix; the run failed the check only for
-its stale pending row, now removed), clocks, sdc, antenna, DRC, LVS, IR,
-power, the bench, gate-level simulation, coverage, mutants, levels and goals,
-and misses slack (-0.552 ns at ss on a half-cycle read path from the zone
-SRAM's port 1 whose net detours to the slice row and back) and electrical
-(one 784 um net between two ECO buffers at 1.027 ns of slew). Run 018b, on
-commit f05cd4d with the top tree's insertion fix, was stopped in the top's
-ECO when the session ended. The own checks and `make handoff` did not run on
-a build of run 018. The layout picture above is run 017h's. CI passed 7 of 7
-on commit 8485fca.
+**The design is not signed off.** The latest run is run 019b: `make
+signoff` in a fresh clone of commit fcf4fea with an empty build folder,
+eight threads. The slice rebuilt from empty to GDS with its ECO, and its
+`signoff run --release` says SIGNOFF PASS, 29 passed (setup +1.293 ns, hold
++0.036 ns, 26.57 mW; its layout picture is byte-identical to run 018a's).
+The top was rebuilt with the fixes of commits 0f27dd7 and fcf4fea: the zone
+SRAM's half-cycle read path and the slices' reset, which missed in run 018a,
+read +1.176 ns at ss after the clock tree and +0.364 ns after global route's
+repair, with no overflow (018a: -1.514 ns and -0.624 ns). Its detailed route
+was still converging when these records were written: after the first
+antenna repair (337 diodes) the router held 34 violations from its 12th
+iteration and 13 at its 21st, and the top's ECO, sign-off run, own checks and
+`make handoff` of run 019b had not run. The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed
+(slack -0.552 ns on the read path now moved, electrical 1.027 ns on one ECO
+net). The top layout picture above is run 017h's. CI passed 7 of 7 on commit
+fcf4fea.
 
 ## Targets
 
@@ -129,20 +130,26 @@ input changes.
 
 ## Open items
 
-Everything below stands in `signoff/pending` and in run records 017 and 018.
+Everything below stands in `signoff/pending` and in run records 017 to 019.
 
-- Top, slack (`gubbio_mbf:slack`, run 018a): -0.552 ns at ss from
-  `u_zone_ram/u_macro/dout1[26]` to `u_table_fetch/next_gains[58]`. The
-  SRAM's port 1 gives its data after the falling edge, so the path has half
-  a cycle, and its buffered net runs from the SRAM's north edge round to the
-  slice row and back. Global route read -1.514 ns (-0.624 ns after repair)
-  and detailed routing went ahead. The ECO's setup repair (commit 8485fca)
-  did not converge, since it judges the wires it changes as free. Next: the
-  gain registers placed by the SRAM's north edge, and no detailed route while
-  global route misses setup.
-- Top, electrical (`gubbio_mbf:electrical`, run 018a): 1.027 ns of slew on
-  a net between two ECO buffers on the scan_out[8] route, left by the ECO's
-  last pass. The zone SRAM's outputs no longer miss.
+- Top layout of the final commit: run 019b's top detailed route held 34
+  violations (met1 and met2 shorts) after the first antenna repair, from its
+  12th iteration on, and the session ended before it, the ECO and the top's
+  sign-off finished. Its trial at four threads (019-t3a) stood at the same 34.
+  The change that came with it is met3 left whole at global route (needed for
+  no overflow in the SRAM's southwest corner); the first route converged at
+  its 27th iteration (018a's at its 8th) and left 74 antenna nets, for 337
+  diodes. Next: read the router's markers and the antenna nets, and route
+  with the antenna repair at global route holding more margin, before any
+  change of placement.
+- Top, slack and electrical: their causes in run 018a are fixed (run 019:
+  the fetch buffer's block beside the zone SRAM, the slices' reset branch,
+  the gate that stops before detailed routing while global route misses
+  setup); the rows `gubbio_mbf:slack` and `gubbio_mbf:electrical` are
+  removed, since a routed top has not yet judged them. The ECO's setup repair
+  still sees the nets it changes as bare (EST-0027); estimating them from
+  placement under the extraction stops repair_design with EST-0104 (run
+  019a), so the 0.3 ns margin stands in.
 - Own clock report (`top_skew_share`): the top's registers and the zone SRAM
   missed their 0.2 ns share in run 017h (0.361 and 0.261 ns at ss). The cause
   was a fault in the top tree's slice insertion (the max clock tree path in
@@ -155,18 +162,11 @@ Everything below stands in `signoff/pending` and in run records 017 and 018.
   (scripts/handoff/forwarded_liberty.tcl), and the integrator's read-back
   passes every group at ss and ff on 017h's views; `make handoff` has not run
   on a build of that commit.
-- Mutants: the top's sign-off run lists two survivors in `zone_seq`
-  (`frames_left[13]` inverted at its flop, `zone != 5'd30` stuck at 1). The
-  second and the slice's six survivors of run 014 have equivalence proofs by
-  SymbiYosys k-induction (scripts/mutant_proofs, run 017; one of them rests
-  on an unproved memory model); the first is killed by every bench run when
-  mutated in the RTL, but sign-off's netlist-level mutation of it survives,
-  which run 017 did not resolve. Run 018 proves it equivalent by
-  k-induction (entry t102; the bit flips on every edge that does not load it
-  and is read true in the one phase that reads it), and its sanity run fails
-  as expected.
-- Release 1.0 was not made. `make signoff` from an empty build folder ran
-  on commit 8485fca (run 018a) up to the top's sign-off and failed there;
-  the final commit's build (018b) was stopped in the ECO.
+- Mutants: every survivor of both levels has an equivalence proof by
+  SymbiYosys k-induction (scripts/mutant_proofs, runs 017 and 018); one of
+  them rests on an unproved memory model.
+- Release 1.0 was not made and `v1.0` is not tagged: the slice passes the
+  release bars (run 019b), the top has no routed database of the final
+  commit.
 - The top's own checks were last run on 017h, with `make` in its build
   folder on commit 4f6a299.
