@@ -132,7 +132,8 @@ repaired to +0.296 ns at ss and +0.048 ns at ff; global route overflow 0,
 figures as trial t3a. In detailed routing the first route reached 0
 violations at its 27th iteration and left 74 antenna nets; the repair put in
 337 diodes, and the second route held 34 violations (met1 and met2 shorts)
-from its 12th iteration, each iteration taking some 3.5 minutes on one
-core, and 25, 15 and 13 at the 19th to 21st. The top's ECO, sign-off
-run, own checks and ``make handoff`` had not run when this record was
-written.
+from its 12th to its 16th iteration, each taking some 3.5 minutes on one
+core, then 25, 15, 13, 3 and 0 at its 35th. The second antenna repair took
+19 nets (119 diodes; 018a: 54 nets and 351 diodes, then 16 and 88). The
+third route was running, and the top's ECO, sign-off run, own checks and
+``make handoff`` had not run, when this record was written.

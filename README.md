@@ -31,10 +31,12 @@ The top was rebuilt with the fixes of commits 0f27dd7 and fcf4fea: the zone
 SRAM's half-cycle read path and the slices' reset, which missed in run 018a,
 read +1.176 ns at ss after the clock tree and +0.364 ns after global route's
 repair, with no overflow (018a: -1.514 ns and -0.624 ns). Its detailed route
-was still converging when these records were written: after the first
-antenna repair (337 diodes) the router held 34 violations from its 12th
-iteration and 13 at its 21st, and the top's ECO, sign-off run, own checks and
-`make handoff` of run 019b had not run. The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed
+converges slowly: the first route reached 0 violations at its 27th
+iteration (018a's at its 8th), the route after the first antenna repair (74
+nets, 337 diodes) at its 35th, after holding 34 violations from its 12th to
+its 16th, and the route after the second repair (19 nets, 119 diodes) was
+running when these records were written. The top's ECO, sign-off run, own
+checks and `make handoff` of run 019b had not run then. The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed
 (slack -0.552 ns on the read path now moved, electrical 1.027 ns on one ECO
 net). The top layout picture above is run 017h's. CI passed 7 of 7 on commit
 fcf4fea.
@@ -132,16 +134,14 @@ input changes.
 
 Everything below stands in `signoff/pending` and in run records 017 to 019.
 
-- Top layout of the final commit: run 019b's top detailed route held 34
-  violations (met1 and met2 shorts) after the first antenna repair, from its
-  12th iteration on, and the session ended before it, the ECO and the top's
-  sign-off finished. Its trial at four threads (019-t3a) stood at the same 34.
-  The change that came with it is met3 left whole at global route (needed for
-  no overflow in the SRAM's southwest corner); the first route converged at
-  its 27th iteration (018a's at its 8th) and left 74 antenna nets, for 337
-  diodes. Next: read the router's markers and the antenna nets, and route
-  with the antenna repair at global route holding more margin, before any
-  change of placement.
+- Top layout of the final commit: run 019b's top detailed route needed 27
+  and 35 iterations for its first two routes (018a's first: 8), holding 34
+  violations (met1 and met2 shorts) from the 12th to the 16th iteration of
+  the second, and the top's ECO, sign-off run, own checks and `make handoff`
+  had not run when these records were written. The change that came with it
+  is met3 left whole at global route (needed for no overflow in the SRAM's
+  southwest corner). Next: read the router's markers of the slow iterations
+  before any change of placement or of the layer adjustments.
 - Top, slack and electrical: their causes in run 018a are fixed (run 019:
   the fetch buffer's block beside the zone SRAM, the slices' reset branch,
   the gate that stops before detailed routing while global route misses
