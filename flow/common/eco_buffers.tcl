@@ -119,6 +119,22 @@ proc eco_buffer_misses {buffer_cell clock_buffer_cell} {
       puts "eco: net $key has no driving cell pin or no load, not buffered"
       continue
     }
+    # The top's forwarded clock chains are held as built (dont_touch), since
+    # their delays are set against the ports' budgets; the resizer refuses to
+    # buffer their nets (RSZ-3003 stopped the top's first pass of run 019b on
+    # u_serial_clk_0_net, 2.50 ns at u_serial_clk_1/A). Such a miss is named
+    # here and left to sign-off to judge.
+    set held {}
+    foreach pin [concat [list $driver] $loads] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+        lappend held [$inst getName]
+      }
+    }
+    if {[llength $held]} {
+      puts "eco: net $key joins cells held as built ([join $held {, }]), not buffered"
+      continue
+    }
     lassign [eco_location $driver] x y
     if {$where eq "loads"} {
       set sx 0.0
