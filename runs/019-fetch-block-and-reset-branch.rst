@@ -134,6 +134,24 @@ violations at its 27th iteration and left 74 antenna nets; the repair put in
 337 diodes, and the second route held 34 violations (met1 and met2 shorts)
 from its 12th to its 16th iteration, each taking some 3.5 minutes on one
 core, then 25, 15, 13, 3 and 0 at its 35th. The second antenna repair took
-19 nets (119 diodes; 018a: 54 nets and 351 diodes, then 16 and 88). The
-third route was running, and the top's ECO, sign-off run, own checks and
-``make handoff`` had not run, when this record was written.
+19 nets (119 diodes; 018a: 54 nets and 351 diodes, then 16 and 88), and the
+third route ended with 0 router markers and 4 antenna violations; ss setup
++1.094 ns and ff hold +0.051 ns on placement parasitics.
+
+The top's ECO stopped in its first pass: its hand buffering of slew misses
+tried the forwarded serial clock's chain net ``u_serial_clk_0_net``, 2.50 ns
+at ``u_serial_clk_1/A`` (a 900 um net from beside the gate at the trunk's
+split, x = 1,642 um, to x = 2,544 um, y = 922 um, in the zone SRAM's
+southwest corner), and the resizer refused it (RSZ-3003), since the chain's
+buffers are held as built (dont_touch) to keep their delays against the
+ports' budgets. ``make signoff`` went on: the slice's whole run passed again
+(550 s, SIGNOFF PASS), the top's had no database, and the run was stopped in
+its own checks, where ``make mbf_slice-clock`` had begun to rebuild the
+slice's ECO on the commit below (its databases are untouched; its
+``12_eco.log`` was emptied).
+
+**019c** (commit 29045fd): the ECO names such a miss and leaves it to
+sign-off. ``make gubbio_mbf-gds`` in 019b's folder, the slice's database held
+(``-o build/mbf_slice/final.odb``), reran the top from its ECO. At its first pass the routed, extracted top read ss setup
++0.528 ns (so the setup repair did not run) and ff hold -0.088 ns before the
+hold repair; the pass was still routing when this record was written.

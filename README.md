@@ -30,16 +30,20 @@ eight threads. The slice rebuilt from empty to GDS with its ECO, and its
 The top was rebuilt with the fixes of commits 0f27dd7 and fcf4fea: the zone
 SRAM's half-cycle read path and the slices' reset, which missed in run 018a,
 read +1.176 ns at ss after the clock tree and +0.364 ns after global route's
-repair, with no overflow (018a: -1.514 ns and -0.624 ns). Its detailed route
-converges slowly: the first route reached 0 violations at its 27th
-iteration (018a's at its 8th), the route after the first antenna repair (74
-nets, 337 diodes) at its 35th, after holding 34 violations from its 12th to
-its 16th, and the route after the second repair (19 nets, 119 diodes) was
-running when these records were written. The top's ECO, sign-off run, own
-checks and `make handoff` of run 019b had not run then. The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed
-(slack -0.552 ns on the read path now moved, electrical 1.027 ns on one ECO
-net). The top layout picture above is run 017h's. CI passed 7 of 7 on commit
-fcf4fea.
+repair, with no overflow (018a: -1.514 ns and -0.624 ns), and the routed,
+extracted top at the ECO's first pass read ss setup +0.528 ns and ff hold
+-0.088 ns before its hold repair. Its detailed route converges slowly (27 and
+35 iterations for its first two routes; 018a's first took 8). Its ECO then
+stopped (RSZ-3003) on a slew miss of the forwarded serial clock's chain
+(2.50 ns, a net that the resizer may not buffer), so run 019b has no top
+database and no top sign-off. Commit 29045fd lets the ECO name such a miss
+and go on; run 019c reruns the top from its ECO in 019b's folder, and was
+still in the ECO's first pass when these records were written. The top's own
+checks and `make handoff` have not run on the final commit. The last top
+sign-off is run 018a's, SIGNOFF FAIL, 26 passed (slack -0.552 ns on the read
+path now moved, electrical 1.027 ns on one ECO net). The top layout picture
+above is run 017h's. CI passed 7 of 7 on commit fcf4fea, whose code differs
+from the final commit only in the ECO's buffering step.
 
 ## Targets
 
@@ -134,14 +138,17 @@ input changes.
 
 Everything below stands in `signoff/pending` and in run records 017 to 019.
 
-- Top layout of the final commit: run 019b's top detailed route needed 27
-  and 35 iterations for its first two routes (018a's first: 8), holding 34
-  violations (met1 and met2 shorts) from the 12th to the 16th iteration of
-  the second, and the top's ECO, sign-off run, own checks and `make handoff`
-  had not run when these records were written. The change that came with it
-  is met3 left whole at global route (needed for no overflow in the SRAM's
-  southwest corner). Next: read the router's markers of the slow iterations
-  before any change of placement or of the layer adjustments.
+- Top layout of the final commit: run 019b's top ECO stopped on the
+  forwarded serial clock's chain net `u_serial_clk_0_net` (2.50 ns of slew at
+  `u_serial_clk_1/A`; 900 um from beside the gate at the trunk's split into
+  the zone SRAM's southwest corner), which the resizer may not buffer. The
+  ECO now names such a miss and leaves it to sign-off (commit 29045fd), and
+  sign-off's electrical check will fail on it until the chain gets a
+  repeater on that stretch in the tree script (flow/gubbio_mbf/cts.tcl,
+  `forward_chain`, spaced by the trunk's 800 um). Run 019c (the top from its
+  ECO on 29045fd) was running when these records were written. The top's
+  detailed route is slow to converge since met3 was left whole at global
+  route (27 and 35 iterations against 018a's 8).
 - Top, slack and electrical: their causes in run 018a are fixed (run 019:
   the fetch buffer's block beside the zone SRAM, the slices' reset branch,
   the gate that stops before detailed routing while global route misses
