@@ -154,4 +154,8 @@ slice's ECO on the commit below (its databases are untouched; its
 sign-off. ``make gubbio_mbf-gds`` in 019b's folder, the slice's database held
 (``-o build/mbf_slice/final.odb``), reran the top from its ECO. At its first pass the routed, extracted top read ss setup
 +0.528 ns (so the setup repair did not run) and ff hold -0.088 ns before the
-hold repair; the pass was still routing when this record was written.
+hold repair; the pass's detailed route stood at 254 violations, still
+converging, when this record was written.
+
+CI (``.ci/run`` in a clean clone, empty HOME): 7 of 7 passed on fcf4fea
+(23 minutes) and on 324ce87 (21 minutes).

@@ -42,8 +42,8 @@ still in the ECO's first pass when these records were written. The top's own
 checks and `make handoff` have not run on the final commit. The last top
 sign-off is run 018a's, SIGNOFF FAIL, 26 passed (slack -0.552 ns on the read
 path now moved, electrical 1.027 ns on one ECO net). The top layout picture
-above is run 017h's. CI passed 7 of 7 on commit fcf4fea, whose code differs
-from the final commit only in the ECO's buffering step.
+above is run 017h's. CI passed 7 of 7 on commit fcf4fea and on commit 324ce87
+(21 minutes), whose code is the final commit's.
 
 ## Targets
 
