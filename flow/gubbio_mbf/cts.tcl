@@ -301,8 +301,14 @@ proc port_point {bterm} {
   list $x $y
 }
 set forward_chains {}
+# A forwarded clock's chain has a buffer every 300 um, not every trunk
+# spacing: the serial clock's chain ran its 900 um from the split to its
+# second buffer along the channel between the slices and the zone SRAM, beside
+# the long nets there, and its routed net read 0.70 pF and 2.50 ns of slew at
+# u_serial_clk_1/A (run 019b), where a trunk leg of 800 um reads 0.19 pF.
+set forward_spacing [expr {round(300 * $dbu)}]
 proc forward_chain {gate_name tree_net gate_point prefix} {
-  global block forward_pins spacing dbu forward_chains
+  global block forward_pins forward_spacing dbu forward_chains
   set gate [$block findInst $gate_name]
   $gate setLocation [expr {[lindex $gate_point 0] - [[$gate getMaster] getWidth] / 2}] [lindex $gate_point 1]
   $gate setPlacementStatus PLACED
@@ -315,11 +321,11 @@ proc forward_chain {gate_name tree_net gate_point prefix} {
   if {abs($port_x - $gate_x) < abs($port_y - $gate_y)} {
     set path [list [list $gate_x $gate_y] [list $gate_x $port_y] [list $port_x $port_y]]
   }
-  # a buffer beside the gate, then one every trunk spacing, the last at the
+  # a buffer beside the gate, then one every forward spacing, the last at the
   # port: the gate alone drove 900 um to the first at 0.95 ns of slew (run
   # 017, first build)
   set length [path_length $path]
-  set count [expr {max(1, round(double($length) / $spacing))}]
+  set count [expr {max(1, round(double($length) / $forward_spacing))}]
   set distances [list [expr {min(10 * $dbu, $length / 2)}]]
   for {set k 1} {$k <= $count} {incr k} {
     lappend distances [expr {$length * $k / $count}]
