@@ -1,14 +1,17 @@
 Gubbio-MBF design review
 ========================
 
-Before design work the plan was given, with the requirements alone, to
-reviewers who had no part in it. They worked concrete cases through it,
-recomputed its budgets and reported only faults that they could show. Rows R1
-to R14 are their findings. Rows C1 to C6 come from a second review of the
-resets, the commit path, the ports and the gain path, made after the interface
-was written. Gubbio-MBF specification and Gubbio-MBF interface carry every fix
-below. The last column names the run or check that covers each case, and
-their results are kept with the targets in the README.
+Before design work the plan was put to a helper review that was given only
+the requirements and the plan and had no part in writing it. The review
+worked concrete cases through the plan, recomputed its budgets and reported
+only faults that it could show. Rows R1 to R14 are its findings. Rows C1 to
+C6 come from a second review of the resets, the commit path, the ports and
+the gain path, made after the interface was written. Neither review has a run
+record; the rows below, committed with the first specification, interface and
+integration notes, are their only record. Gubbio-MBF specification and
+Gubbio-MBF interface carry every fix below. The last column names the run or
+check that covers each case, and their results are kept in the project
+overview (Gubbio-MBF, section Targets).
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +184,8 @@ their results are kept with the targets in the README.
        its port, and the south and east budgets count from those pins
        (Gubbio-MBF specification, Forwarded clocks and line start; rows A1 to
        A5 and F1 to F9 below).
-     - top sign-off timing of every forwarded-clock port at ss and ff (run
-       017h, met)
+     - top sign-off timing of every forwarded-clock port at ss and ff (met in
+       run 017h, not yet judged on the final commit)
    * - C4
      - high
      - An AHB transfer in the first cycles after ``hresetn`` was released got
@@ -211,9 +214,11 @@ Forwarded clocks and line start
 
 The forwarded clocks and the line start's new path (Gubbio-MBF
 specification, Forwarded clocks and line start) were reviewed twice. Rows A1
-to A5 come from the review of the plan's amendment; rows F1 to F9 from a
-reviewer who was given only the requirements and that section of the
-specification, before the RTL was changed, and asked to break it.
+to A5 come from the review of the plan's amendment. Rows F1 to F9 come from a
+helper review that was given only the requirements and that section of the
+specification, before the RTL was changed, and set to break it. Neither
+review has a run record; the rows below were committed with the change
+itself (commit 5ef00b4).
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +240,9 @@ specification, before the RTL was changed, and asked to break it.
        the PLL's phase in its views, so the transfer into ``zone_seq`` is a
        timed path.
      - top sign-off setup at ss and hold at ff of ``line_start_ref`` to
-       ``u_zone_seq`` (run 017h); bench check of the core edge that takes
-       each line start (every bench run)
+       ``u_zone_seq`` (met in run 017h, not yet judged on the final commit);
+       bench check of the core edge that takes each line start (every bench
+       run)
    * - A2
      - high
      - The ADC controller and the block both sampled ``line_start``; at ff
@@ -246,7 +252,8 @@ specification, before the RTL was changed, and asked to break it.
        ``sample_startK``, registered and timed against ``sample_clkK``, four
        cycles before row 0.
      - bench: the ADC model starts a line only from ``sample_startK``;
-       sign-off timing of ``sample_start*`` against ``sample_clk*`` (run 017h)
+       sign-off timing of ``sample_start*`` against ``sample_clk*`` (met in
+       run 017h, not yet judged on the final commit)
    * - A3
      - medium
      - ``ref_rst_n`` or a loss of lock stops or unsettles the PLL output,
@@ -306,7 +313,7 @@ specification, before the RTL was changed, and asked to break it.
        0.1 ns, and the PLL's phase bound is stated in the integration notes
        for the analog team to confirm.
      - top sign-off setup and hold of that transfer with the extra
-       uncertainty (run 017h)
+       uncertainty (met in run 017h, not yet judged on the final commit)
    * - F4
      - high
      - A loss of lock in the middle of a line leaves the core running on an
@@ -357,7 +364,11 @@ specification, before the RTL was changed, and asked to break it.
      - low
      - The ADC sampling phase differs between ASICs by their clock
        insertion, and the duty cycle at the pins is not stated.
-     - Stated in the integration notes, with the arrival at each pin from
-       the sign-off run.
-     - top sign-off timing (run 017h)
+     - Stated in Gubbio-MBF integration notes, ADCs and line start: the
+       phase follows each chip's clock insertion and the duty cycle is the
+       core clock's. No arrival figure is given there, because run 017h's
+       records do not give the arrival at each pin; the hand-off Liberty
+       carries it as each forwarded clock's arc from ``ref_clk``.
+     - top sign-off timing of the forwarded-clock ports (met in run 017h,
+       not yet judged on the final commit)
 

@@ -15,9 +15,10 @@ The host launches ``line_start`` on ``ref_clk``, the same 20 MHz reference
 that it gives all eight chips, and the chip registers it on the next
 ``ref_clk`` edge R. ``core_clk`` is four times ``ref_clk`` and locked to it by
 the PLL, so every chip takes the line start at the same core edge L, one core
-period after R, at every corner. Keep ``line_start`` high for at least one
-``ref_clk`` period; it must be stable from 5.0 ns after the ``ref_clk`` edge
-at the chip's pin.
+period after R, at every corner. That holds only while the PLL keeps the
+phase in the assumptions under PLL below. Keep ``line_start`` high for at
+least one ``ref_clk`` period; it must be stable from 5.0 ns after the
+``ref_clk`` edge at the chip's pin.
 
 The ADC controller does not see ``line_start``. Each ADC group K runs on
 ``sample_clkK``, which leaves the chip on the south edge in the channel beside
@@ -32,7 +33,7 @@ from 4.4 ns after that edge at the chip's pin until the next edge. The
 forwarded clocks' arrival at the pins is set against the registers behind
 them (Gubbio-MBF specification, Forwarded clocks and line start), so the
 phase between ADC groups, and between chips, follows each chip's clock
-insertion; the duty cycle is that of the core clock.
+insertion; the duty cycle is that of the core clock (PLL, below).
 
 The example shows the first two frames of a line on one partition's bus and
 the first sums on the east edge.
@@ -102,14 +103,16 @@ PLL
 
 The PLL (``u_pll``, cell ``gubbio_pll``, 150 x 150 um) is placed 30 um inside
 the north and west edges with a 30 um jitter guard all round, in which only
-PLL nets run. Its signal pins are on its east edge. ``VDDA`` and ``VSSA``
-(1.8 V, 3 mA) are its only supplies and run on their own met4 and met5 straps
-to north pins directly above it. They must stay separate from VPWR and VGND
-outside the chip as well.
+PLL nets run. Its signal pins are on met3 at its east edge. ``VDDA`` and
+``VSSA`` (1.8 V, 3 mA) are its only supplies. Each is a 5 um met4 bar in the
+PLL that reaches its north edge, and each runs on its own met4 strap to a
+north pin directly above it, where met4 and met5 are stacked. They must stay
+separate from VPWR and VGND outside the chip as well.
 
 This project delivers the PLL's LEF, its Liberty for the slow, typical and
 fast corners and a behavioural model. The digital side assumes the following
-of the PLL; each must hold for the analog team's design.
+of the PLL; each must hold for the analog team's design. Where the PLL's
+views or the specification do not give an item, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +121,10 @@ of the PLL; each must hold for the analog team's design.
      - assumed
      - relied on by
    * - pins
-     - all signal pins on the east edge; ``VDDA`` and ``VSSA`` on the north
-       edge
-     - floorplan, pin script
+     - all signal pins on met3 at the east edge (x = 148.6 to 150 um in the
+       cell); ``VDDA`` and ``VSSA`` as 5 um met4 bars at x = 40 to 45 um and
+       105 to 110 um, from y = 10 um to the north edge (PLL LEF)
+     - floorplan, pin script, power grid
    * - supply
      - ``VDDA`` and ``VSSA`` at 1.8 V, 3 mA
      - power grid, IR drop of ``VDDA``
@@ -128,23 +132,64 @@ of the PLL; each must hold for the analog team's design.
      - ``pll_en``, ``cp_trim[2:0]``, ``vco_band[1:0]``: 2.0 ns setup and
        0.5 ns hold to ``ref_clk``
      - ``pll_ctrl``, sign-off timing
+   * - ``ref_clk``
+     - 20 MHz from the host (specification); at the PLL pin at most 0.5 ns
+       of transition and 0.012 pF of load (PLL Liberty). The reference
+       jitter and duty cycle that the PLL tolerates are not stated: assumed
+       by the digital side, for the analog team to confirm.
+     - ``ref_clk``'s tree to the PLL pin, sign-off timing
    * - lock
-     - asynchronous; falls when the output leaves its specification
+     - asynchronous; rises once ``clk_out`` meets its specification and falls
+       when it leaves it
+     - core reset, forwarded clocks' enable
+   * - lock time
+     - 64 ``ref_clk`` edges after ``pll_en`` rises (3.2 us) in the model;
+       the analog design's lock time is not stated: assumed by the digital
+       side, for the analog team to confirm. Nothing in the chip depends on
+       its length, because the core is held in reset while ``lock`` is low
+       and the host polls ``STATUS.PLL_LOCK``.
+     - host bring-up, bench run times
+   * - lock pulses
+     - no short pulse either way: assumed by the digital side, for the
+       analog team to confirm. Any low level on ``lock`` clears the core
+       reset synchronizer and the forwarded clocks' enable at once, so a
+       short low pulse resets the core and stops the forwarded clocks. Both
+       are released by two-flop synchronizers on the core clock, on the
+       second core edge after ``lock`` rises, so a high pulse shorter than
+       that releases nothing. A ``lock`` that stays high while ``clk_out``
+       is out of specification is not detected.
      - core reset, forwarded clocks' enable
    * - jitter
-     - 150 ps, in the core clock's setup uncertainty
+     - 150 ps, in the core clock's setup uncertainty (specification), taken
+       as period jitter: no core period shorter than 12.5 ns by more than
+       150 ps. The views do not state the jitter's type: assumed by the
+       digital side, for the analog team to confirm.
      - sign-off timing
    * - phase
-     - ``clk_out``'s rising edge 0.0 ns (ss) to 0.1 ns (ff) after
-       ``ref_clk``'s at the PLL's pins, every fourth output edge on a
-       reference edge; the SDC adds 0.5 ns of uncertainty each way to the
-       reference-to-core transfer for error and drift beyond that
+     - ``clk_out``'s rising edge 0.0 ns (ss), 0.05 ns (tt) and 0.1 ns (ff)
+       after ``ref_clk``'s at the PLL's pins (PLL Liberty), every fourth
+       output edge on a reference edge; the SDC adds 0.5 ns of uncertainty
+       each way to the reference-to-core transfer for error and drift beyond
+       that
      - ``line_start`` capture on one core edge (Gubbio-MBF specification,
        Forwarded clocks and line start)
+   * - duty cycle
+     - 50% on ``clk_out``, 6.25 ns high, as the model gives it and the SDC's
+       generated clock takes it; the Liberty does not state it, nor any
+       tolerance: assumed by the digital side, for the analog team to
+       confirm
+     - half-cycle paths (the SRAMs' port 1 reads), duty cycle of the
+       forwarded clocks at the pins
    * - stop
      - when ``pll_en`` falls, ``clk_out`` ends its high phase and stays low;
        no pulse shorter than a normal high phase
      - forwarded clocks stop without a short pulse
+
+The PLL's LEF, Liberty and model are written by this project from these
+assumptions, not from the analog design. Its pin capacitances (0.012 pF on
+``ref_clk``, 0.004 pF on each control) and the drive of ``clk_out`` (0.1 ns
+of transition at every corner, up to 0.15 pF) therefore need the analog
+team's confirmation.
 
 The chip's GDS holds the PLL as a black box, and LVS is run
 that way with ``VDDA`` and ``VSSA`` separate, so the analog team merges its
@@ -214,7 +259,10 @@ checkout and writes them to ``build/handoff``, one folder for each level and
 one for the PLL, with a SHA256SUMS file over all of them. Before it writes
 anything it runs the PLL merge check on the chip's GDS and reads the chip's
 abstract and Liberty back at ss and ff. If either fails, nothing is written
-and the target fails. The README states whether the databases are signed off.
+and the target fails. The project overview (Gubbio-MBF) states at its head
+whether the databases are signed off, and its section Targets gives their
+figures. ``make handoff`` has not yet run on the final commit, so no views of
+it exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +294,11 @@ and the target fails. The README states whether the databases are signed off.
        with every supply connection (``VPWR``, ``VGND``, ``VDDA``, ``VSSA``).
    * - SPEF
      - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - Extracted from the final database with each corner's rules.
+     - Written by the flow's final stage and copied by ``make handoff``:
+       OpenROAD's ``extract_parasitics`` (OpenRCX) on the final database with
+       the kit's RC rules for each corner, the maximum rules at ss, the
+       nominal at tt and the minimum at ff, and the via resistances that
+       sign-off's extraction uses.
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of the functional and the scan shift mode. Those of
@@ -254,7 +306,9 @@ and the target fails. The README states whether the databases are signed off.
    * - PLL
      - ``gubbio_pll/``
      - The PLL's LEF, its Liberty at the slow, typical and fast corners and
-       its behavioural model.
+       its behavioural model, as this project wrote them from the
+       assumptions under PLL, not from the analog design. Pin capacitances
+       and the drive of ``clk_out`` need the analog team's confirmation.
    * - checks
      - ``checks/``
      - The logs of the PLL merge check and of the read-back at ss and ff.
@@ -272,15 +326,18 @@ cell contains its boundary and one text label for each pin of the PLL's LEF,
 on the label layer of the pin's metal at the centre of the pin, and nothing
 else. The analog team replaces the cell's contents with its layout and keeps
 the cell's name and origin, so the instance stays where the routing expects
-its pins. The figures below are those of the previous revision's build
-(run 016c). The current revision places the PLL by the same floorplan rule,
-and its placed database after clock tree synthesis (run 017b) gives the same
-origin and pins.
+its pins. The PLL's LEF is the authority for each pin's position and
+layer, and the labels follow it. The figures below are those of the previous
+revision's build (run 016c). The current revision places the PLL by the same
+floorplan rule, and its placed database after clock tree synthesis (run 017b)
+gives the same origin and pins. ``make handoff`` on the final commit writes
+these figures and the merge check's again; it has not run on the final
+commit yet.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - item (run 016c)
      - value
    * - cell, instance
      - ``gubbio_pll``, ``u_pll``
@@ -361,6 +418,12 @@ the end that is worse for each check. ``ahb_htrans[0]`` is read by no
 register (IDLE and BUSY get the same answer, as do NONSEQ and SEQ), so it has
 no arc and is left out.
 
+Every slack of the read-back is an estimate: the chip's Liberty comes from
+its routed timing, which reads the slices by their Liberty views and the
+SRAMs by their typical-only Liberty with its derate. ``make handoff`` on the
+final commit runs the read-back again; it has not run on the final commit
+yet, so the tables below are those of earlier builds.
+
 The views of run 016c predate the forwarded clocks, and in that revision
 ``line_start`` was registered on the core clock. Their read-back finds no
 forwarded clock pin, no arc on ``adcK_data``, the sums or ``line_start``, and
@@ -369,7 +432,7 @@ no ``sample_startK`` pins, so it fails at both corners. The AHB groups pass.
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - group (run 016c's views)
      - budget
      - ss setup / hold slack (ns)
      - ff setup / hold slack (ns)
@@ -415,11 +478,14 @@ chip's clock uncertainty stays in the figures, so an integrator who adds
 their own counts it twice. The arcs are scalars: they hold for the 10 fF
 load and the ``buf_4`` driver of the port budgets, not for other loads.
 
-On run 017h's routed top, with views written by hand from its final database
-(the same scripts as ``make handoff``; the release run's figures replace
-these), the read-back passes every group at ss and ff, and its slacks equal
-the chip's own sign-off timing of those ports (at ff, ``sample_start0`` hold
-0.445 ns in both).
+On run 017h's routed top the views were not made by ``make handoff``. The
+timing model was written one corner a session by the flow's abstract script
+on its final database, ``scripts/handoff/forwarded_liberty.tcl`` completed
+it, and the read-back ran on the completed Liberty (Run records, run 018,
+Hand-off Liberty). The read-back passes every group at ss and ff. Its slacks
+were compared with the chip's own sign-off timing for one port only,
+``sample_start0`` hold at ff, 0.445 ns in both; no other group was compared
+port by port. The release run's figures replace these.
 
 .. list-table::
    :header-rows: 1

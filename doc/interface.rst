@@ -74,8 +74,10 @@ taken from the PLL, so it runs only while the PLL is enabled and locked.
 The core reset is also asserted, asynchronously, while the PLL's ``lock``
 output is low. After ``lock`` rises, the core leaves reset two core clock
 cycles later. A reset of ``ref_rst_n`` therefore also resets the core until
-the PLL has locked again (``LOCK_CYCLES`` reference periods, see the PLL
-section).
+the PLL has locked again. The PLL's behavioural model locks on the 64th
+``ref_clk`` edge after ``pll_en`` rises (3.2 us); the lock time of the analog
+design is not stated and is listed for the analog team to confirm in
+Gubbio-MBF integration notes, PLL.
 
 A reset of one domain alone is seen as follows.
 

@@ -428,7 +428,9 @@ before the clock tree and repair, over the rows south of that band. The
 synthesized slice with scan flops is 161,205 um2, and with taps (one site in
 28) it needs 307,900 um2 at 54%, which at 763.1 um is 403.5 um of rows. The
 core is therefore 862.24 um tall on whole rows, and the slice 873.1 um. The
-clock tree and repair added about 8 points.
+clock tree and repair added about 8 points. The run behind the 161,205 um2
+and the 8 points is not recorded. The placed slice's 53.0% on this outline
+is run 011's.
 
 **Die width.** Four slices with three 30 um channels take 4 x 770.5 + 3 x 30
 = 3,172 um. A channel may be up to 50 um, and 30 um holds the clock trunk and
@@ -463,9 +465,10 @@ global placement, so the ``dout1`` nets run west along the band above the
 SRAM and the buffer's outputs have the whole cycle to reach ``tgc``. Left to
 the placer, the registers went west of the SRAM at mid-height beside
 ``tgc``, the nets ran round the macro, and the path missed by 0.552 ns at ss
-(run 018a). In the band above the SRAM the buffer's outputs could not leave
-it (run 019, trial: global route overflow 7,702), and packed at the corner
-the block blocked the band (overflow 635).
+(run 018a). That slack is an estimate, because it rests on the SRAM's
+typical-only Liberty with its 10% derate. In the band above the SRAM the
+buffer's outputs could not leave it (run 019, trial: global route overflow
+7,702), and packed at the corner the block blocked the band (overflow 665).
 
 **PLL.** The PLL is placed at the northwest corner, 30 um inside the north and
 west edges on the row grid, at x = 30.4 to 180.4 um and y = 1,226.7 to
@@ -517,8 +520,9 @@ the top's straps continue the slices' across the channels, and mirroring P1
 and P3 about y leaves their straps where they were. VPWR and VGND shapes stop
 at the PLL guard.
 
-``VDDA`` and ``VSSA`` have their own met4 and met5 straps from the PLL to the
-north pins directly above it. Each strap is at least 5 um wide. Even over the
+``VDDA`` and ``VSSA`` each have their own met4 strap from the PLL's met4
+supply bar straight north to a pin at the die edge, where met4 and met5 are
+stacked. Each strap is 5 um wide, the width of its bar. Even over the
 full 180 um from the north edge to the PLL's south side that is 36 squares of
 met4 at 0.047 ohm, 1.7 ohm, and 3 mA drops 5 mV, which is 0.3% of 1.8 V.
 
@@ -598,15 +602,26 @@ The derates are carried in the setup and hold checks.
      - 0.6 ns
 
 The share inside a slice was 0.25 ns. The slice's tree script balances it to
-0.240 ns on placement parasitics, and the routed slice reads 0.355 ns at ss
-on its maximum-RC extraction (0.164 ns at ff), on every build since run 014.
-One attempt, leaves of 16 sinks within 60 um in place of 30 within 100, read
-0.401 ns (run 017, trial F). With the flat skew across both levels at
-0.453 ns at ss and 0.173 ns at ff (run 017g, every slice's parasitics), the
-share was re-derived from those figures as 0.40 ns; the 0.6 ns and 6.0 ns
-limits are unchanged, and the flat figure is judged on its own. The share of
-the top's registers and the zone SRAM stays at 0.2 ns and is missed at ss
-(0.301 ns and 0.282 ns, run 017g); no attempt at it was made in run 017.
+0.240 ns on placement parasitics (run 011), and the routed slice reads
+0.355 ns at ss on its maximum-RC extraction (0.164 ns at ff) in every slice
+clock report from run 014 to run 017h. One attempt, leaves of 16 sinks within
+60 um in place of 30 within 100, read 0.401 ns (run 017, trial F). With the
+flat skew across both levels at 0.453 ns at ss and 0.173 ns at ff (run 017g,
+every slice's parasitics), the share was re-derived from those figures as
+0.40 ns; the 0.6 ns and 6.0 ns limits are unchanged, and the flat figure is
+judged on its own. Run 017h read 0.534 ns at ss and 0.212 ns at ff, not yet
+judged on the final commit.
+
+The share of the top's registers and the zone SRAM stays at 0.2 ns. In run
+017h it was missed at ss, with the top registers 0.361 ns and the zone SRAM
+0.261 ns from the slices' mean (0.127 ns and 0.104 ns at ff). Part of that
+was a fault in the top's tree script: a regular expression took the slice
+view's maximum clock tree path (2.435 ns at ss) for the mean of its minimum
+and maximum (2.258 ns), so the top's sinks were balanced late and their mean
+sat 0.153 ns after the slices' mean. Commit f05cd4d fixes the lookup. No
+build with the fix has reached its clock report yet (runs 018b and 019b
+stopped in the top's ECO), so the share is not yet judged on the final
+commit.
 
 The trunk's 3.0 ns over 3.1 mm is about 1 ns a millimetre with the mux, at
 the slow corner, a planning estimate. A slice's registers are clocked about
@@ -674,7 +689,8 @@ Forwarded clocks and line start
 
 The ADCs and the serializer take the core clock from the block, because the
 PLL has no feedback pin and the tree adds 1.8 ns at ff to 4.9 ns at ss between
-the PLL and the port registers, a phase that nothing outside could know.
+the PLL and the port registers (run 017g's flat clock report), a phase that
+nothing outside could know.
 
 Each ADC group K gets ``sample_clkK`` on the south edge beside its bus, and
 the serializer gets ``serial_clk`` on the east edge beside the sums. Each is
@@ -736,10 +752,10 @@ pins. The transfer from ``line_start_ref`` into ``zone_seq`` is then a
 synchronous path, launched on a reference edge and captured one core period
 later, and setup at ss and hold at ff prove the one core edge that takes it on
 every die and at every corner. Hold is the case to design for: the core tree
-is 1.8 ns at ff and the reference tree shorter, so the flow's hold repair
-pads this path. Both checks of this transfer carry 0.5 ns of uncertainty
-beyond the core clock's, for a PLL phase error or drift beyond its views and
-its jitter. A line start launched before reference edge R is registered
+is 1.8 ns at ff (run 017g; 1.861 ns in run 017h) and the reference tree
+shorter, so the flow's hold repair pads this path. Both checks of this
+transfer carry 0.5 ns of uncertainty beyond the core clock's, for a PLL phase
+error or drift beyond its views and its jitter. A line start launched before reference edge R is registered
 at R, sampled by ``zone_seq`` at the core edge one core period after R (edge
 L) and taken at L+1, whatever the corner.
 
