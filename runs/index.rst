@@ -203,12 +203,22 @@ named. Hold before the clock tree is not meaningful and is left out.
    * - 019 the fetch buffer beside the zone SRAM, the slices' reset branch, the global route gate
      - 0f27dd7 (019a, stopped at the slice's ECO), fcf4fea (019b)
      - both
-     - 019b slice from empty to GDS and its release run; top through global route, detailed route unfinished
+     - 019b slice from empty to GDS and its release run; top through detailed route, its ECO stopped (RSZ-3003); 019c, the ECO rerun, unfinished
      - slice +1.293 (signoff); top +0.364 at global route after repair (018a -0.624)
      - 0
      - slice +0.036 (signoff); top +0.048 at ff after the tree
      - 0 both (trials 7,702, 665, 75, 15 before the fixes)
      - slice drc and lvs pass
+     - slice SIGNOFF PASS, 29 passed (--release); top not judged
+   * - 020 the serial clock's chain, the release run of 0fdccd9
+     - 0fdccd9
+     - both
+     - 020 slice from empty to GDS and its release run; top from empty through detailed route, its ECO's first pass still routing at the landing (020t, the same database in 019b's folder, ahead of it)
+     - slice +1.293 (signoff); top +0.377 at global route after repair, -0.048 routed and extracted before the ECO (scan_out[8])
+     - top -0.048 routed and extracted
+     - slice +0.036 (signoff); top -0.028 at ff routed and extracted before the ECO
+     - 0
+     - slice drc and lvs pass; top detailed route 0 markers, 12 antenna nets left to the ECO
      - slice SIGNOFF PASS, 29 passed (--release); top not judged
 
 .. toctree::
@@ -233,3 +243,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    017-forwarded-clocks
    018-clean-runs
    019-fetch-block-and-reset-branch
+   020-serial-chain-and-release

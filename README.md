@@ -10,7 +10,8 @@ slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
 
 ![mbf_slice routed](doc/img/mbf_slice_routed.png)
 
-The routed slice of run 014 (second build), 770.5 x 873.1 um. The table SRAM lies along the
+The routed slice of run 020 (commit 0fdccd9, built from empty; the picture is
+byte-identical to those of runs 014, 018a and 019b), 770.5 x 873.1 um. The table SRAM lies along the
 north edge, mirrored about x, with 40 um columns beside it for the port nets
 and its side pins; port 0's registers sit in the strip above it, and the
 datapath fills the rows below.
@@ -22,39 +23,39 @@ the north-west corner, the zone SRAM in the north-east, the top logic in the
 north strip, and the four slices in a row below it with their channels, where
 the forwarded clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
-**The design is not signed off.** The latest run is run 019b: `make
-signoff` in a fresh clone of commit fcf4fea with an empty build folder,
-eight threads. The slice rebuilt from empty to GDS with its ECO, and its
-`signoff run --release` says SIGNOFF PASS, 29 passed (setup +1.293 ns, hold
-+0.036 ns, 26.57 mW; its layout picture is byte-identical to run 018a's).
-The top was rebuilt with the fixes of commits 0f27dd7 and fcf4fea: the zone
-SRAM's half-cycle read path and the slices' reset, which missed in run 018a,
-read +1.176 ns at ss after the clock tree and +0.364 ns after global route's
-repair, with no overflow (018a: -1.514 ns and -0.624 ns), and the routed,
-extracted top at the ECO's first pass read ss setup +0.528 ns and ff hold
--0.088 ns before its hold repair. Its detailed route converges slowly (27 and
-35 iterations for its first two routes; 018a's first took 8). Its ECO then
-stopped (RSZ-3003) on a slew miss of the forwarded serial clock's chain
-(2.50 ns, a net that the resizer may not buffer), so run 019b has no top
-database and no top sign-off. Commit 29045fd lets the ECO name such a miss
-and go on; run 019c reruns the top from its ECO in 019b's folder, and was
-still in the ECO's first pass when these records were written. The top's own
-checks and `make handoff` have not run on the final commit. The last top
-sign-off is run 018a's, SIGNOFF FAIL, 26 passed (slack -0.552 ns on the read
-path now moved, electrical 1.027 ns on one ECO net). The top layout picture
-above is run 017h's. CI passed 7 of 7 on commit fcf4fea and on commit 324ce87
-(21 minutes), whose code is the final commit's.
+**The design is not signed off.** The latest run is run 020: `make
+signoff` in a fresh clone of commit 0fdccd9 with an empty build folder,
+eight threads. Its slice rebuilt from empty to GDS with its ECO, and
+`signoff run signoff/mbf_slice.toml --release` on it says SIGNOFF PASS, 29
+passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, the same figures as run
+019b; these rest on the table SRAM's typical-only Liberty and its assumed
+power, so they are estimates there). Its top carries the fix of the
+forwarded serial clock's chain (a buffer every 300 um, commit 0fdccd9),
+which had stopped run 019b's ECO: after the tree ss setup +1.176 ns, global
+route +0.377 ns after repair with no overflow, detailed route 0 router
+markers and 12 antenna nets left to the ECO, and the routed, extracted top at
+the ECO's first pass read ss setup -0.048 ns (scan_out[8], the 3 mm route
+from slice 3 to the west edge) and ff hold -0.028 ns before the ECO's
+repairs. The top's ECO had not finished when these records were written: its first
+pass changed 111 cells and routed 236 nets again, and its route was at 6
+violations after 48 iterations and over two hours, with its markers where the
+channels between the slices open into the band under the top's logic and the
+zone SRAM (run 020, ECO probe). Run 020 therefore has no final top database,
+and no top sign-off, own top checks or `make handoff` ran on commit 0fdccd9.
+The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed. The top layout
+picture above is run 017h's. CI passed 7 of 7 on commit 10562f0 (21
+minutes), whose code is the final commit's.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (48 of 48 items); top run 017h: setup -0.178 ns at ss on one functional-mode bound (scan_out[8], missed, `signoff/pending`), every other setup and every hold item met at ss, tt and ff in both modes (41 of 42 items) | slice: `signoff run`, 1f6c259; top: `signoff run`, run 017h |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top run 017h: setup -0.178 ns at ss on one functional-mode bound (scan_out[8], missed), every other setup and every hold item met at ss, tt and ff in both modes (41 of 42 items); not yet judged on the final commit's top | slice: `signoff run --release`, run 020; top: `signoff run`, run 017h |
 | south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met at ss and ff in run 017h's sign-off timing (forwarded clocks generated on their ports, one corner a session) | `signoff run`, run 017h |
 | flat timing, both levels with every slice's parasitics | met | run 017h: func ss setup -0.071 ns (scan_out[8], functional-mode bound; missed), hold +0.396 ns; ff hold +0.050 ns; shift ss/ff hold +0.401/+0.022 ns, setup met | `make flat-timing`, run 017h |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload` |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload` |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 020 (slice release run) |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 020 (slice release run) |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run --release`, slice, run 020 |
 | die, derived at RTL freeze | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | top `signoff run` goals, run 017h |
 | slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns | `make mbf_slice-clock`, run 017h's slice (the database of 5ef00b4) |
 | core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | run 017h: 5.004 ns at ss, 1.861 ns at ff (func); 5.260 ns and 1.936 ns (shift) | `make clock-tree`, run 017h |
@@ -62,7 +63,7 @@ above is run 017h's. CI passed 7 of 7 on commit fcf4fea and on commit 324ce87
 | top registers and zone SRAM from the slices' mean, own share | 0.2 ns | run 017h: top registers 0.361 ns, zone SRAM 0.261 ns at ss (missed, `signoff/pending`); 0.127 and 0.104 ns at ff | `make clock-tree`, run 017h |
 | clock pin slew at tt | 150 ps | slice passes; top passes (16 of 16 items, run 017h) | `signoff run`, run 017h |
 | static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.243% and 0.232%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes at both levels | `make ir-split`, run 017h |
-| DRC, LVS and antenna | clean | both levels pass `signoff run` drc, lvs and antenna (top run 017h: lvs 11 of 11; the slice and the SRAMs as black boxes at the top) | `signoff run`, 1f6c259 (slice) and run 017h |
+| DRC, LVS and antenna | clean | both levels pass `signoff run` drc, lvs and antenna (top run 017h: lvs 11 of 11; the slice and the SRAMs as black boxes at the top) | `signoff run --release`, run 020 (slice), and run 017h (top) |
 | scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running | `make scan-sim`, run 017h |
 | forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 017h |
 | coverage, lines and branches | 90% | passes, 4 of 4 items (2 of 278 points left out by the one exclusion) | `signoff run`, run 017h |
@@ -136,27 +137,27 @@ input changes.
 
 ## Open items
 
-Everything below stands in `signoff/pending` and in run records 017 to 019.
+Each item below is in the pending list of the sign-off configuration
+(`signoff/pending`) or in the run records 017 to 020.
 
-- Top layout of the final commit: run 019b's top ECO stopped on the
-  forwarded serial clock's chain net `u_serial_clk_0_net` (2.50 ns of slew at
-  `u_serial_clk_1/A`; 900 um from beside the gate at the trunk's split into
-  the zone SRAM's southwest corner), which the resizer may not buffer. The
-  ECO now names such a miss and leaves it to sign-off (commit 29045fd), and
-  sign-off's electrical check will fail on it until the chain gets a
-  repeater on that stretch in the tree script (flow/gubbio_mbf/cts.tcl,
-  `forward_chain`, spaced by the trunk's 800 um). Run 019c (the top from its
-  ECO on 29045fd) was running when these records were written. The top's
-  detailed route is slow to converge since met3 was left whole at global
-  route (27 and 35 iterations against 018a's 8).
-- Top, slack and electrical: their causes in run 018a are fixed (run 019:
-  the fetch buffer's block beside the zone SRAM, the slices' reset branch,
-  the gate that stops before detailed routing while global route misses
-  setup); the rows `gubbio_mbf:slack` and `gubbio_mbf:electrical` are
-  removed, since a routed top has not yet judged them. The ECO's setup repair
-  still sees the nets it changes as bare (EST-0027); estimating them from
-  placement under the extraction stops repair_design with EST-0104 (run
-  019a), so the 0.3 ns margin stands in.
+- Top layout of the final commit (`top_routed_final`): run 020 rebuilt the
+  top from empty on commit 0fdccd9. The forwarded serial clock's chain, which
+  stopped 019b's ECO, now has a buffer every 300 um, and no chain net missed
+  slew in the ECO's first pass. The ECO's detailed routing is the open cause:
+  its first pass changed 111 cells and routed 236 nets again, and its route
+  took over two hours to come down to 6 violations. The markers sit where
+  the channels between the slices open into the band under the top's logic
+  and the zone SRAM (x 1,600 to 1,800 um and 2,400 to 2,500 um, y 900 to
+  1,000 um), on wires rather than dense cells. The next step is to keep the
+  top's logic and the ECO's new cells out of those two mouths (placement
+  blockages there, judged at global route and by the ECO's route time). A
+  trial that padded the ECO's new cells by two sites did not change the
+  route's first iterations (run 020, ECO probe).
+- Top, slack and electrical: the routed, extracted top read ss setup
+  -0.048 ns on scan_out[8] (the 3 mm route from slice 3 to the west edge)
+  and ff hold -0.028 ns before the ECO's repairs (run 020); the ECO's setup
+  repair still sees the nets it changes as bare (EST-0027), and its 0.3 ns
+  margin stands in.
 - Own clock report (`top_skew_share`): the top's registers and the zone SRAM
   missed their 0.2 ns share in run 017h (0.361 and 0.261 ns at ss). The cause
   was a fault in the top tree's slice insertion (the max clock tree path in
@@ -164,16 +165,15 @@ Everything below stands in `signoff/pending` and in run records 017 to 019.
   measured on a finished build. The slice's share was re-derived as 0.40 ns
   after one attempt and is met (0.355 ns); R12 is met.
 - Own flat timing (`top_flat_timing`): last run on 017h.
-- Hand-off (`top_liberty_forwarded`): the top's Liberty now carries the
-  forwarded clocks and the south and east ports' arcs
-  (scripts/handoff/forwarded_liberty.tcl), and the integrator's read-back
-  passes every group at ss and ff on 017h's views; `make handoff` has not run
-  on a build of that commit.
+- Hand-off (`top_liberty_forwarded`): the top's Liberty carries the
+  forwarded clocks and the south and east ports' arcs (the hand-off Liberty
+  script), and the integrator's read-back passed every group at ss and ff on
+  017h's views; `make handoff` has not run on a build of the final commit.
 - Mutants: every survivor of both levels has an equivalence proof by
-  SymbiYosys k-induction (scripts/mutant_proofs, runs 017 and 018); one of
-  them rests on an unproved memory model.
+  SymbiYosys k-induction (the mutant proofs, runs 017 and 018); one of them
+  rests on an unproved memory model.
 - Release 1.0 was not made and `v1.0` is not tagged: the slice passes the
-  release bars (run 019b), the top has no routed database of the final
-  commit.
+  release bars (run 020), and the top has no routed database of the final
+  commit that finished its ECO.
 - The top's own checks were last run on 017h, with `make` in its build
   folder on commit 4f6a299.
