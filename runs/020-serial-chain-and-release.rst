@@ -124,9 +124,9 @@ and are not in the repository.
 State at the landing
 --------------------
 
-At 02:26 on the session's clock, 020t's first ECO pass was at its 51st
+At 02:56 on the session's clock, 020t's first ECO pass was at its 53rd
 router iteration with 6 violations, and 020's (about 30 minutes behind it,
-the same database) at its 48th with 6. Neither had reached its antenna
+the same database) at its 51st with 6. Both builds were then stopped. Neither had reached its antenna
 rounds or its second pass, so run 020 has no final top database: no top
 sign-off, no own checks on the top and no ``make handoff`` ran on commit
 0fdccd9. ``make signoff`` had passed its ``slice_layout`` step (2,068 s)

@@ -43,8 +43,8 @@ channels between the slices open into the band under the top's logic and the
 zone SRAM (run 020, ECO probe). Run 020 therefore has no final top database,
 and no top sign-off, own top checks or `make handoff` ran on commit 0fdccd9.
 The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed. The top layout
-picture above is run 017h's. CI passed 7 of 7 on commit 10562f0 (21
-minutes), whose code is the final commit's.
+picture above is run 017h's. CI passed 7 of 7 on commits 10562f0 and
+03a22ce (21 minutes), whose code is the final commit's.
 
 ## Targets
 
