@@ -48,7 +48,12 @@ proc eco_location {pin} {
 }
 
 # Inserts the buffers and returns how many went in.
-proc eco_buffer_misses {buffer_cell clock_buffer_cell} {
+# prefix names the new buffers; with skip_clocks set, clock nets are named
+# and left alone (before the detailed route, the clock tree's own nets are
+# the tree's business: two buffers on top register leaves moved their
+# clocks and left -1.719 ns of hold at ss, a trial of the global route's
+# rounds on run 020).
+proc eco_buffer_misses {buffer_cell clock_buffer_cell {prefix eco_buffer} {skip_clocks 0}} {
   # net name -> "driver" or "loads"
   set nets {}
   set drivers {}
@@ -84,7 +89,11 @@ proc eco_buffer_misses {buffer_cell clock_buffer_cell} {
     set checked 0
     foreach iterm [$macro getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set key [[$iterm getNet] getName]
+      # The net by its timing name, as the violators above are named: the
+      # database's name escapes the brackets, and zone_load_rdata[10] went
+      # into the list twice and got two buffers in a row (run 020, the top's
+      # first ECO pass).
+      set key [get_full_name [get_nets -of_objects [eco_pin [$iterm getName /]]]]
       tee -quiet -variable report [list report_net -digits 5 $key]
       if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?} $report -> low high]} {
         error "eco: no total capacitance for net $key in: $report"
@@ -150,10 +159,14 @@ proc eco_buffer_misses {buffer_cell clock_buffer_cell} {
     # A clock net gets a clock buffer (the hclk mux's output, run 014).
     set cell $buffer_cell
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      if {$skip_clocks} {
+        puts "eco: clock net $key is over a limit, left to the tree"
+        continue
+      }
       set cell $clock_buffer_cell
     }
     insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
-      -buffer_name eco_buffer -net_name eco_buffer_net
+      -buffer_name $prefix -net_name ${prefix}_net
     puts [format "eco: %s on %s at (%.1f, %.1f), beside its %s" $cell $key $x $y \
       [expr {$where eq "driver" ? "driver" : "driver and loads, half way"}]]
     incr count

@@ -50,6 +50,38 @@ if {![info exists antenna_at_global_route] || $antenna_at_global_route} {
     -congestion_report_file [report_file congestion_antenna.rpt]]
   puts "global route: after antenna repair, [expr {[regexp {GRT-0115} $log] ? {congestion left} : {no congestion}}]"
 }
+# Nets that the router takes the long way leave the repair above with slew
+# and capacitance misses: at the top, congestion where the channels between
+# the slices open into the band under the zone SRAM sent 55 nets around
+# slice 3 through the south strip, up to 1.6 mm past their pins (fetch_addr[5]
+# read 0.61 pF and 2.48 ns here), and repair, which places its buffers on the
+# pins' Steiner trees, left them. The ECO then buffered them on the routed
+# database, and its route did not settle in two hours (run 020). A level may
+# buffer them here by hand, on the routes' parasitics, as the ECO does
+# (flow/common/eco_buffers.tcl), so that the detailed route takes them with
+# every other net: route_buffer_rounds rounds, with route_buffer_cells
+# {buffer clock_buffer}, and macro outputs checked with route_macro_margin
+# percent (eco_macro_outputs) in place of the ECO's.
+if {[info exists route_buffer_rounds]} {
+  source flow/common/eco_buffers.tcl
+  if {[info exists eco_macro_outputs] && [info exists route_macro_margin]} {
+    set eco_macro_outputs [lreplace $eco_macro_outputs 2 2 $route_macro_margin]
+  }
+  for {set round 1} {$round <= $route_buffer_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set count [eco_buffer_misses {*}$route_buffer_cells route_buffer 1]
+    if {$count > 0} {
+      detailed_placement
+    }
+    tee -variable log [list global_route -end_incremental -allow_congestion \
+      -congestion_report_file [report_file congestion_buffers$round.rpt]]
+    puts "global route: buffer round $round, $count buffers by hand, [expr {[regexp {GRT-0115} $log] ? {congestion left} : {no congestion}}]"
+    if {$count == 0} {
+      break
+    }
+  }
+}
 check_placement -verbose
 check_antennas -report_file [report_file global_route_antennas.rpt]
 

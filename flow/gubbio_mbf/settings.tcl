@@ -142,6 +142,18 @@ set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_
 # met2 0.15, met3 0.05 and met4 0.05 still 15 there, 14 of them on met3
 # (run 019, trials). met3 carries no cell pins and is left whole.
 set layer_adjustments {met1 0.2 met2 0.15 met3 0.0 met4 0.05 met5 0.0}
+# Slew and capacitance misses that are left on the repaired global routes
+# get buffers by hand before the detailed route (flow/common/global_route.tcl):
+# the 55 nets that the router took around slice 3 (run 020). The zone SRAM's
+# outputs are held 15% under their limit there, since the routed wires read
+# up to 0.0386 pF where the ECO's 5% bound is 0.0262 pF (run 020, first ECO
+# pass). On run 020's tree (trial 021a) the rounds put in 35 and 7 buffers,
+# and the stage ended with 11 slew and no capacitance misses (worst 1.88 ns)
+# in place of 100 and 4 (worst 3.05 ns), and ss setup +0.633 ns in place of
+# +0.377 ns.
+set route_buffer_rounds 2
+set route_buffer_cells {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_8}
+set route_macro_margin 15
 # Antennas are repaired at global route. Left to the detailed route's rounds,
 # 1,595 diodes went in after the first route and its second pass did not
 # converge (17,249 violations, run 013). An earlier try at global route
