@@ -165,6 +165,28 @@ foreach net [dict keys $nets] {
 }
 global_route -end_incremental
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+# The detailed router keeps the wires that it finds and fits the nets routed
+# again between them. With many such nets it does not converge: the top's
+# first pass, 166 nets, was at 537 violations after 10 iterations (run 021,
+# trial on the tree of run 020; run 020's pass, 236 nets, at 6 after 53
+# iterations and two hours), where the whole top routes from its guides to 0
+# in 16 iterations. A pass that routes more than eco_fresh_route_nets nets
+# again (100 unless a level sets it) removes every signal wire, and the
+# router takes the whole level afresh from its guides, as in the detailed
+# route's stage. The slice's passes route 44 and 2 nets again (run 021).
+set fresh_limit [expr {[info exists eco_fresh_route_nets] ? $eco_fresh_route_nets : 100}]
+if {[dict size $nets] > $fresh_limit} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: over $fresh_limit nets routed again: the wires of all $removed routed signal nets removed, the level routed afresh"
+}
 
 # Placement is checked before the fill. Fill goes into the tie cells' free
 # sites too, as in the detailed route's stage, and the check after it failed
