@@ -220,6 +220,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0
      - slice drc and lvs pass; top detailed route 0 markers, 12 antenna nets left to the ECO
      - slice SIGNOFF PASS, 29 passed (--release); top not judged
+   * - 021 buffers at global route, the ECO routed afresh
+     - bcc65a9 (ECO of 6f938fa)
+     - both
+     - 021 slice from empty to GDS and its release run; top from empty through detailed route and into its ECO (first pass routed to 0 markers, second pass routing at the landing); 021a and 021b global route trials
+     - slice +1.293 (signoff); top +0.633 at global route after repair, +0.076 routed and extracted before the ECO
+     - top 0 routed and extracted
+     - slice +0.036 (signoff); top -0.024 at ff routed and extracted before the ECO
+     - 0
+     - slice drc and lvs pass; top detailed route 0 markers, 9 antenna nets left to the ECO
+     - slice SIGNOFF PASS, 29 passed (--release); top not judged
 
 .. toctree::
    :maxdepth: 1
@@ -244,3 +254,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    018-clean-runs
    019-fetch-block-and-reset-branch
    020-serial-chain-and-release
+   021-route-buffers-and-fresh-eco

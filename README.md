@@ -23,28 +23,37 @@ the north-west corner, the zone SRAM in the north-east, the top logic in the
 north strip, and the four slices in a row below it with their channels, where
 the forwarded clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
-**The design is not signed off.** The latest run is run 020: `make
-signoff` in a fresh clone of commit 0fdccd9 with an empty build folder,
-eight threads. Its slice rebuilt from empty to GDS with its ECO, and
+**The design is not signed off.** The latest run is run 021: `make
+signoff` in a fresh clone of commit bcc65a9 with an empty build folder,
+eight threads; commits 56ca058 and 6f938fa (the ECO's fresh route) were
+pulled into that clone before its top's ECO started, and only
+`flow/common/eco_pass.tcl` differs between them and bcc65a9. Its slice
+rebuilt from empty to GDS with views byte-identical to run 020's, and
 `signoff run signoff/mbf_slice.toml --release` on it says SIGNOFF PASS, 29
-passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, the same figures as run
-019b; these rest on the table SRAM's typical-only Liberty and its assumed
-power, so they are estimates there). Its top carries the fix of the
-forwarded serial clock's chain (a buffer every 300 um, commit 0fdccd9),
-which had stopped run 019b's ECO: after the tree ss setup +1.176 ns, global
-route +0.377 ns after repair with no overflow, detailed route 0 router
-markers and 12 antenna nets left to the ECO, and the routed, extracted top at
-the ECO's first pass read ss setup -0.048 ns (scan_out[8], the 3 mm route
-from slice 3 to the west edge) and ff hold -0.028 ns before the ECO's
-repairs. The top's ECO had not finished when these records were written: its first
-pass changed 111 cells and routed 236 nets again, and its route was at 6
-violations after 48 iterations and over two hours, with its markers where the
-channels between the slices open into the band under the top's logic and the
-zone SRAM (run 020, ECO probe). Run 020 therefore has no final top database,
-and no top sign-off, own top checks or `make handoff` ran on commit 0fdccd9.
+passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW; these rest on the table
+SRAM's typical-only Liberty and its assumed power, so they are estimates
+there). Its top: global route with no overflow and +0.633 ns of setup at ss
+after its repair and its buffer rounds (run 020: +0.377 ns), detailed route
+0 router markers and 9 antenna nets, and the routed, extracted top at the
+ECO's first pass read ss setup +0.076 ns (no setup miss) and ff hold
+-0.024 ns (2 endpoints), with 62 slew misses for the ECO. The cause of the
+ECO's long routes is found: congestion at the zone SRAM's southwest corner,
+where the channel between slices 2 and 3 opens into the band under the SRAM,
+sends some 55 nets round slice 3 through the south strip, 1 to 2 mm past
+their pins, and their slews are what the ECO mends (run 021).
+Its ECO's first pass (74 cells) routed the top afresh to 0 router markers
+and left 6 antenna nets, in 2 hours 25 minutes; but its four clock buffers
+by hand on the top registers' clock nets moved their clocks, and the second
+pass read hold -0.684 ns at ss and -0.246 ns at ff routed and extracted,
+changed 97 cells (53 of them hold buffers) and was routing the whole top
+again when the build was stopped for the landing. Run 021 therefore has no
+final top database, and no top sign-off, own top checks or `make handoff`
+ran on the final commit.
 The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed. The top layout
-picture above is run 017h's. CI passed 7 of 7 on commits 10562f0 and
-03a22ce (21 minutes), whose code is the final commit's.
+picture above is run 017h's. CI passed 7 of 7 on commit 6f938fa (about 20
+minutes); the final commit adds `flow/common/eco_buffers.tcl` to the global
+route stage's listed inputs (left out of run 021's build, whose stamps had
+been written without it) and the records.
 
 ## Targets
 
@@ -138,26 +147,34 @@ input changes.
 ## Open items
 
 Each item below is in the pending list of the sign-off configuration
-(`signoff/pending`) or in the run records 017 to 020.
+(`signoff/pending`) or in the run records 017 to 021.
 
-- Top layout of the final commit (`top_routed_final`): run 020 rebuilt the
-  top from empty on commit 0fdccd9. The forwarded serial clock's chain, which
-  stopped 019b's ECO, now has a buffer every 300 um, and no chain net missed
-  slew in the ECO's first pass. The ECO's detailed routing is the open cause:
-  its first pass changed 111 cells and routed 236 nets again, and its route
-  took over two hours to come down to 6 violations. The markers sit where
-  the channels between the slices open into the band under the top's logic
-  and the zone SRAM (x 1,600 to 1,800 um and 2,400 to 2,500 um, y 900 to
-  1,000 um), on wires rather than dense cells. The next step is to keep the
-  top's logic and the ECO's new cells out of those two mouths (placement
-  blockages there, judged at global route and by the ECO's route time). A
-  trial that padded the ECO's new cells by two sites did not change the
-  route's first iterations (run 020, ECO probe).
-- Top, slack and electrical: the routed, extracted top read ss setup
-  -0.048 ns on scan_out[8] (the 3 mm route from slice 3 to the west edge)
-  and ff hold -0.028 ns before the ECO's repairs (run 020); the ECO's setup
-  repair still sees the nets it changes as bare (EST-0027), and its 0.3 ns
-  margin stands in.
+- Top layout of the final commit (`top_routed_final`): run 021 rebuilt the
+  top from empty. The global route now buffers the slew misses that its
+  repair leaves (the slews of the nets taken round slice 3), so the routed
+  top came to the ECO with no setup miss, 2 hold endpoints and 62 slew
+  misses (run 020: -0.048 ns, 9, 71 and 13 capacitance), and an ECO pass
+  that routes more than 100 nets again routes the whole top afresh, which
+  converges where the route between kept wires did not: run 021's first
+  pass routed to 0 router markers in 2 hours 25 minutes. Its four clock
+  buffers by hand on the top registers' clock nets then moved their
+  clocks, and the second pass read -0.684 ns of hold at ss, put in 53 hold
+  buffers and was routing again at the landing. The ECO should leave clock
+  nets to the tree, as the global route's rounds now do, and the tree
+  should not leave them over the slew limit (its level-3 nets to the top
+  registers run 1 to 2.3 mm).
+  The cause left is the congestion at the zone SRAM's southwest corner,
+  where `u_tgc` and `u_out_stage` sit on both sides of the SRAM and their
+  nets cross with slice 3's table port and the SRAM's port 0 in the 80 um
+  band; the next step is to keep them on one side, judged by the nets
+  taken round slice 3 at global route (83 before repair on run 021's tree).
+  Each ECO pass that routes afresh is now a whole detailed route (run
+  021's first, with its two antenna rounds, took 2 hours 25 minutes at
+  eight threads), so the ECO's passes set the top's build time.
+- Top, slack and electrical: not judged on the final commit; the routed,
+  extracted top of run 021 read ss setup +0.076 ns and ff hold -0.024 ns
+  before the ECO's repairs. The ECO's setup repair still sees the nets it
+  changes as bare (EST-0027), and its 0.3 ns margin stands in.
 - Own clock report (`top_skew_share`): the top's registers and the zone SRAM
   missed their 0.2 ns share in run 017h (0.361 and 0.261 ns at ss). The cause
   was a fault in the top tree's slice insertion (the max clock tree path in
@@ -173,7 +190,7 @@ Each item below is in the pending list of the sign-off configuration
   SymbiYosys k-induction (the mutant proofs, runs 017 and 018); one of them
   rests on an unproved memory model.
 - Release 1.0 was not made and `v1.0` is not tagged: the slice passes the
-  release bars (run 020), and the top has no routed database of the final
-  commit that finished its ECO.
+  release bars (runs 020 and 021), and the top has no routed database of
+  the final commit that finished its ECO.
 - The top's own checks were last run on 017h, with `make` in its build
   folder on commit 4f6a299.
