@@ -96,7 +96,12 @@ if {[worst_slack -max] < 0.0} {
 }
 repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization \
   -max_buffer_percent $max_hold_buffer_percent
-eco_buffer_misses sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_8
+# Clock nets are left to the tree here too: the first pass's four clkbuf_8
+# on the top registers' clock nets moved their clocks and left -0.684 ns of
+# hold at ss for the second pass (run 021). The tree keeps its nets short
+# instead (flow/gubbio_mbf/cts.tcl, long branch nets); a clock net still over
+# a limit is named in the log and stays for sign-off to judge.
+eco_buffer_misses sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_8 eco_buffer 1
 
 # Legalization moves only the cells that are not in the list kept, since
 # the wires of the others stay.

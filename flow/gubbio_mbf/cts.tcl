@@ -541,6 +541,74 @@ foreach root [concat [list $tap_net] [lmap name $other_clock_muxes {[output_of [
 }
 puts "cts: $split_nets clock nets split into $split_buffers leaves, $branch_nets into $branch_buffers branches"
 
+# Long branch nets
+# The split leaves the branch buffers of a wide net on its driver's net:
+# clknet_3_6_0_clock_tap_regs drove 5 of them over 2,103 um from a clkbuf_16
+# and read 0.766 ns at ss on placement parasitics, and it and
+# clknet_3_1_0_clock_tap_regs were over the limit at global route; the ECO's
+# buffers on them moved the top registers' clocks and cost -0.684 ns of hold
+# (run 021). Each load farther than long_reach from its driver, grouped
+# within branch_group_span, gets a clkbuf_16 half way between the driver and
+# the group's centre, until no tree net reaches that far. The balancing
+# below evens out the stage that this adds.
+set long_reach 800
+proc far_loads {net} {
+  global dbu long_reach
+  set driver [driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  lassign [pin_point $driver] dx dy
+  set far {}
+  foreach iterm [input_loads $net] {
+    if {[regexp {__diode_\d+$} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [pin_point $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $long_reach * $dbu} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  return $far
+}
+set long_nets 0
+set long_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  set changes 0
+  foreach root [concat [list $tap_net] [lmap name $other_clock_muxes {[output_of [$block findInst $name]] getNet}]] {
+    foreach net [lindex [clock_tree $root] 0] {
+      set left [lsort -integer -index 0 [far_loads $net]]
+      if {![llength $left]} continue
+      lassign [pin_point [driver $net]] dx dy
+      puts [format "cts: %s reaches %d loads farther than %d um from its driver" [$net getName] [llength $left] $long_reach]
+      incr long_nets
+      while {[llength $left]} {
+        set seed [lindex $left 0]
+        set group {}
+        set rest {}
+        foreach load $left {
+          if {[span [list $seed $load]] <= $branch_group_span * $dbu} {
+            lappend group $load
+          } else {
+            lappend rest $load
+          }
+        }
+        set left $rest
+        set x [expr {round(([mean [lmap load $group {lindex $load 0}]] + $dx) / 2.0)}]
+        set y [expr {round(([mean [lmap load $group {lindex $load 1}]] + $dy) / 2.0)}]
+        insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap load $group {get_pins [[lindex $load 2] getName /]}] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_long -net_name clock_long_net
+        incr long_buffers
+        incr changes
+      }
+    }
+  }
+  if {!$changes} break
+}
+if {[llength [concat {*}[lmap net [lindex [clock_tree $tap_net] 0] {far_loads $net}]]]} {
+  error "cts: a tree net still reaches farther than $long_reach um after four rounds"
+}
+puts "cts: $long_nets long clock nets, $long_buffers buffers half way"
+
 # Balancing
 # Arrivals are taken without derates, with placement parasitics, on a legal
 # placement. The slices' registers are clocked the slice insertion after
