@@ -233,3 +233,72 @@ proc after_global_place {} {
 proc before_legalize {} {
   read_strip_report "before legalization"
 }
+
+# Placement regions (settings: place_regions, {name {patterns} {x0 y0 x1 y1}}
+# in um, each cell whose name matches a pattern held to its box)
+# The placer put u_tgc against the zone SRAM's west edge and both sides of
+# it (76.6k um2 west, 10.7k um2 east, run 021), where the channel between
+# slices 2 and 3 opens into the band under the SRAM; the global route's
+# overflow there sent some 50 nets round slice 3 by the south strip. The
+# regions hold the global placement only: legalization kept cells of u_tgc
+# outside theirs and failed its region check (DPL-0008, trial 022A), so they
+# are taken off once the placer has run and the cells stay where it put
+# them.
+proc place_regions_apply {} {
+  global place_regions
+  if {![info exists place_regions]} return
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $place_regions {
+    lassign $entry name patterns box
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap v $box {expr {round($v * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {![string match CORE* [[$inst getMaster] getType]]} continue
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr count
+          set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+          break
+        }
+      }
+    }
+    if {$count == 0} {
+      error "place: no cell matches region $name ($patterns)"
+    }
+    puts [format "place: region %s {%s} um, %d cells, %.0f um2 in %.0f um2" $name $box $count $area \
+      [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]]
+  }
+}
+
+proc place_regions_release {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr count
+  }
+  puts "place: $count regions taken off after global placement"
+}
+
+rename before_global_place read_strip_before_global_place
+proc before_global_place {} {
+  place_regions_apply
+  read_strip_before_global_place
+}
+rename after_global_place read_strip_after_global_place
+proc after_global_place {} {
+  place_regions_release
+  read_strip_after_global_place
+}

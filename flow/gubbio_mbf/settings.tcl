@@ -47,6 +47,18 @@ set pin_branches {{u_slice*/rst_n} sky130_fd_sc_hd__buf_16}
 
 # placement
 set place_density 0.55
+# u_tgc is held west of the zone SRAM and clear of it during global placement
+# (flow/gubbio_mbf/legalize.tcl), 84.7k um2 of cells in 163k um2, below the
+# fetch buffer's block and 120 um short of the SRAM's west edge, so that the
+# corner where the channel between slices 2 and 3 opens into the band under
+# the SRAM is left to the routes. On run 021's netlist and tree (trial 022A):
+# nets with global route guides over 150 um outside their pins' box 34 in
+# place of 50, none from the band taken round slice 3 by the south strip in
+# place of five (the worst excess 582 um in place of 1,492 um), slew misses
+# after the stage on 7 pins in place of 11, ss setup +0.926 ns in place of
+# +0.633 ns. u_out_stage held east of the SRAM as well (trial 022C) left
+# 13,161 overflows after the global route's extra iterations.
+set place_regions {{tgc_region {u_tgc/*} {1850 990 2330 1330}}}
 # The fetch buffer's registers and their enable multiplexers are set in a
 # block west of the zone SRAM, below its top edge, near the dout1 pins they
 # read half a period after the macro's falling edge
