@@ -541,6 +541,58 @@ foreach root [concat [list $tap_net] [lmap name $other_clock_muxes {[output_of [
 }
 puts "cts: $split_nets clock nets split into $split_buffers leaves, $branch_nets into $branch_buffers branches"
 
+# Macro clock pins
+# The tree builder put the zone SRAM's two clock leaves between its pins,
+# over the macro, and legalization moved them to the rows north of it: the
+# leaf of clk0, at the SRAM's southwest corner, sat at (2,586, 1,391) um,
+# 515 um away across the macro, and its route went round the SRAM's east
+# side and read 0.84 ns at clk0, routed and extracted at ss, against 0.75
+# (run 022, before this step). A buffer that drives a macro's clock pins
+# alone, farther than macro_pin_reach from the nearest, is moved beside it,
+# just outside the macro's halo; its input net is then the longer wire,
+# driven by a tree buffer, and the long branch rule below takes it.
+set macro_pin_reach 60
+set macro_pin_moves 0
+foreach net [lindex [clock_tree $tap_net] 0] {
+  set loads [input_loads $net]
+  set macro_pins [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  if {![llength $macro_pins] || [llength $macro_pins] != [llength $loads]} continue
+  set driver [driver $net]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![regexp {__clkbuf_\d+$} [[$buffer getMaster] getName]]} continue
+  lassign [pin_point $driver] dx dy
+  set nearest {}
+  foreach iterm $macro_pins {
+    lassign [pin_point $iterm] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x $y [$iterm getInst]]
+    }
+  }
+  lassign $nearest distance px py macro
+  if {$distance <= $macro_pin_reach * $dbu} continue
+  # the point beside the pin, out of the macro across its nearest edge
+  set box [$macro getBBox]
+  set gap [expr {round(($macro_halo + 2.0) * $dbu)}]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set sides [list \
+    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] [expr {$py - $height / 2}]] \
+    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] [expr {$py - $height / 2}]] \
+    [list [expr {$py - [$box yMin]}] [expr {$px - $width / 2}] [expr {[$box yMin] - $gap - $height}]] \
+    [list [expr {[$box yMax] - $py}] [expr {$px - $width / 2}] [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] - nx ny
+  $buffer setLocation $nx $ny
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s, driving %s of %s from %.0f um, moved beside it to (%.1f, %.1f) um" \
+    [$buffer getName] [join [lmap iterm $macro_pins {[$iterm getMTerm] getName}] ", "] [$macro getName] \
+    [ord::dbu_to_microns $distance] [ord::dbu_to_microns $nx] [ord::dbu_to_microns $ny]]
+  incr macro_pin_moves
+}
+puts "cts: $macro_pin_moves macro clock leaves moved beside their pins"
+detailed_placement
+
 # Long branch nets
 # The split leaves the branch buffers of a wide net on its driver's net:
 # clknet_3_6_0_clock_tap_regs drove 5 of them over 2,103 um from a clkbuf_16
