@@ -136,6 +136,11 @@ set hold_margin 0.05
 # the next endpoints after scan_out[8] had 0.7 ns to spare at ss (run 017h),
 # so the margin reaches that path alone.
 set eco_setup_margin 0.3
+# Up to ten ECO passes: on run 022's top the passes after the first routed
+# 71 and 25 nets again, a few minutes each, and the worst slew came down
+# from 1.48 to 1.32 and 1.16 ns by a buffer a pass on u_slice3/rst_n, whose
+# repeaters the router had taken along the south strip.
+set eco_passes 10
 set max_utilization 90
 set max_hold_buffer_percent 20
 # The ECO's repair_design may not use these: on the top's long nets the
