@@ -148,7 +148,13 @@ set max_hold_buffer_percent 20
 # The zone SRAM's outputs are held 5% under the bus's capacitance limit in
 # its Liberty (0.02756 pF); each one over gets a buffer beside its pin.
 set eco_macro_outputs {u_zone_ram/u_macro 0.02756 5}
-set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
+# buf_4 and buf_6 too: after the six passes of run 022's ECO a buf_6 that the
+# repair had put on the wire from slice 3's table port to the zone SRAM's
+# wmask0[3] drove it at 0.825 ns, a miss in sign-off; on the final
+# extraction the same net reads 0.673 ns from a buf_8 and 0.496 ns from a
+# buf_12 (a probe of the final database).
+set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2
+  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6}
 
 # global route
 # The top is sparse outside the band under the zone SRAM, so its adjustments
