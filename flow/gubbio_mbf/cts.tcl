@@ -725,8 +725,12 @@ proc report_clock {label} {
 
 retime
 report_clock "as built"
-set target [expr {[mean [lmap pin $slice_pins {arrival [lindex $pin 2]}]] + $insertion}]
-puts [format "cts: target %.3f ns at ss, the slice pins' mean and the slice insertion" $target]
+# balance_offset (ns, from the level's settings) is what the routed,
+# extracted tree adds to the top's sinks against the slices' beyond these
+# placement estimates.
+set balance_shift [expr {[info exists balance_offset] ? $balance_offset : 0.0}]
+set target [expr {[mean [lmap pin $slice_pins {arrival [lindex $pin 2]}]] + $insertion + $balance_shift}]
+puts [format "cts: target %.3f ns at ss, the slice pins' mean, the slice insertion and %+.3f ns" $target $balance_shift]
 
 # The longest delay cell that fits a gap, or none
 proc longest_delay_cell {gap} {
@@ -915,8 +919,8 @@ proc test_mean {iterms {corner ss}} {
 }
 
 proc test_target {{corner ss}} {
-  global slice_pins insertion test_clock
-  expr {[mean [lmap pin $slice_pins {clock_arrival [[lindex $pin 2] getName /] $test_clock $corner}]] + $insertion}
+  global slice_pins insertion test_clock balance_shift
+  expr {[mean [lmap pin $slice_pins {clock_arrival [[lindex $pin 2] getName /] $test_clock $corner}]] + $insertion + $balance_shift}
 }
 
 retime

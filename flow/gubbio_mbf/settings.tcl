@@ -119,6 +119,15 @@ set forward_sample_offset 0.3
 set forward_serial_offset -0.3
 set forward_delay_ratio 2.2
 set balance_rounds 5
+# The top's sinks are balanced this much later than the slice pins' mean
+# and the slice insertion, in ns at ss. In run 022's routed, extracted top,
+# with the flat parasitics of every slice (the own clock tree report), the
+# top's 1,524 sinks came at 4.240 to 4.612 ns, mean 4.453 ns, and the
+# slices' sinks at 4.397 to 4.850 ns, mean 4.583 ns: 0.13 ns early, where
+# the placement estimates had them 0.05 ns short of the target. The flat
+# skew read 0.712 ns against 0.6 (with the zone SRAM's clk0 late on its
+# detour, since fixed) and the top's share 0.343 ns against 0.2.
+set balance_offset 0.13
 set balance_tolerance 0.05
 # delay cells and their ss delay into one clock input, in ns
 set delay_cells {
