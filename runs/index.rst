@@ -230,6 +230,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0
      - slice drc and lvs pass; top detailed route 0 markers, 9 antenna nets left to the ECO
      - slice SIGNOFF PASS, 29 passed (--release); top not judged
+   * - 022 u_tgc held off the band, long clock nets, macro clock leaves
+     - 7f544ec (top from 8cb68c2)
+     - both
+     - 022 slice from empty to GDS and its release run; top from empty to GDS with its ECO (six passes), the whole sign-off and own checks; 022A, 022B and 022C placement trials
+     - slice +1.293 (signoff); top +1.098 (signoff)
+     - 0 both
+     - slice +0.036 (signoff); top +0.000119 (signoff)
+     - 0 both (022B 493, 022C 13,161)
+     - drc and lvs pass at both levels, antenna passes
+     - slice SIGNOFF PASS, 29 passed (--release); top SIGNOFF FAIL, 29 passed (electrical: wmask0[3] 0.8245 ns and clk0 0.8209 ns of the zone SRAM)
 
 .. toctree::
    :maxdepth: 1
@@ -255,3 +265,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    019-fetch-block-and-reset-branch
    020-serial-chain-and-release
    021-route-buffers-and-fresh-eco
+   022-tgc-region-and-clock-leaves
