@@ -66,7 +66,7 @@ endef
 define stage
 $(2)/$(3).odb: $(2)/stamps/$(3)
 	mkdir -p $(2)/logs $(2)/reports
-	LEVEL=$(1) STAGE=$(3) $(OPENROAD) flow/common/$(4).tcl > $(2)/logs/$(3).log 2>&1 \
+	LEVEL=$(1) STAGE=$(3) INPUT=$(5) $(OPENROAD) flow/common/$(4).tcl > $(2)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(2)/logs/$(3).log; exit 1; }
 
 $(2)/stamps/$(3): $(2)/$(5).odb flow/common/$(4).tcl flow/common/util.tcl $(wildcard flow/$(1)/legalize.tcl) \
@@ -104,7 +104,8 @@ $(call stage,$(1),$(2),9_cts_repair,cts_repair,8_cts,flow/common/timing.tcl)
 $(call stage,$(1),$(2),10_global_route,global_route,9_cts_repair,flow/common/timing.tcl flow/common/eco_buffers.tcl)
 $(call stage,$(1),$(2),11_detail_route,detail_route,10_global_route,flow/common/timing.tcl)
 $(call stage,$(1),$(2),12_eco,eco,11_detail_route,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_pass.tcl flow/common/eco_buffers.tcl flow/common/rc.tcl flow/common/net_names.tcl)
-$(call stage,$(1),$(2),final,final,12_eco,flow/common/timing.tcl flow/common/rc.tcl)
+$(if $(filter $(1),$(upsize_levels)),$(call stage,$(1),$(2),12_eco_upsize,eco_upsize,12_eco,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_buffers.tcl flow/common/rc.tcl))
+$(call stage,$(1),$(2),final,final,$(if $(filter $(1),$(upsize_levels)),12_eco_upsize,12_eco),flow/common/timing.tcl flow/common/rc.tcl)
 
 # DEF, netlist and SPEF (typical, slow and fast) come with the final database.
 $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final_ss.spef $(2)/final_ff.spef: $(2)/final.odb
@@ -210,6 +211,9 @@ $(2)/stamps/report_timing: $(2)/7_detail_place.odb flow/common/report_timing.tcl
 endef
 
 levels := mbf_slice gubbio_mbf
+# Levels whose last slew and capacitance misses after the ECO get their
+# drivers resized before the final stage (flow/common/eco_upsize.tcl)
+upsize_levels := gubbio_mbf
 include $(foreach level,$(levels),flow/$(level)/sources.mk)
 $(foreach level,$(levels),$(eval $(call flow_level,$(level),build/$(level))))
 

@@ -2,7 +2,9 @@
 source flow/common/util.tcl
 source flow/common/timing.tcl
 source flow/common/rc.tcl
-read_timed_stage 12_eco -placement
+# The stage before (INPUT from the Makefile): the ECO's, or a level's
+# upsizing after it
+read_timed_stage [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "12_eco"}] -placement
 
 # Database and DEF come first: extraction drops the router's patches.
 save_stage
