@@ -485,7 +485,37 @@ it, and the read-back ran on the completed Liberty (Run records, run 018,
 Hand-off Liberty). The read-back passes every group at ss and ff. Its slacks
 were compared with the chip's own sign-off timing for one port only,
 ``sample_start0`` hold at ff, 0.445 ns in both; no other group was compared
-port by port. The release run's figures replace these.
+port by port.
+
+Run 023, the build of commit 6cd4d4c from empty that both levels signed off
+on, made the views with ``make handoff``, and its read-back passed every
+group at ss and ff. Its figures replace run 017h's in the table below; the
+run 017h figures are kept in the second table for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (run 023, ``make handoff``)
+     - ss setup / hold slack (ns)
+     - ff setup / hold slack (ns)
+   * - ``adc0_data`` to ``adc3_data``, 80 bits each
+     - 4.254 / 1.907 (worst of the four)
+     - 6.571 / 0.609
+   * - ``sample_start0`` to ``sample_start3``
+     - 3.429 / 0.943
+     - 5.468 / 0.193
+   * - sums and ``sum_valid``, 129 bits
+     - 2.542 / 1.814
+     - 5.128 / 0.583
+   * - ``line_start``
+     - 42.562 / 1.709
+     - 44.363 / 0.558
+   * - ``ahb_*`` in, 55 bits
+     - 6.395 / 0.816
+     - 10.643 / 0.242
+   * - ``ahb_*`` out, 34 bits
+     - 11.010 / 0.943
+     - 11.986 / 0.306
 
 .. list-table::
    :header-rows: 1

@@ -609,19 +609,30 @@ clock report from run 014 to run 017h. One attempt, leaves of 16 sinks within
 flat skew across both levels at 0.453 ns at ss and 0.173 ns at ff (run 017g,
 every slice's parasitics), the share was re-derived from those figures as
 0.40 ns; the 0.6 ns and 6.0 ns limits are unchanged, and the flat figure is
-judged on its own. Run 017h read 0.534 ns at ss and 0.212 ns at ff, not yet
-judged on the final commit.
+judged on its own. Run 017h read 0.534 ns at ss and 0.212 ns at ff; run
+023, the build of commit 6cd4d4c from empty, reads 0.510 ns at ss and
+0.233 ns at ff in both modes, with the slice's share at 0.355 ns.
 
 The share of the top's registers and the zone SRAM stays at 0.2 ns. In run
 017h it was missed at ss, with the top registers 0.361 ns and the zone SRAM
 0.261 ns from the slices' mean (0.127 ns and 0.104 ns at ff). Part of that
 was a fault in the top's tree script: a regular expression took the slice
 view's maximum clock tree path (2.435 ns at ss) for the mean of its minimum
-and maximum (2.258 ns), so the top's sinks were balanced late and their mean
-sat 0.153 ns after the slices' mean. Commit f05cd4d fixes the lookup. No
-build with the fix has reached its clock report yet (runs 018b and 019b
-stopped in the top's ECO), so the share is not yet judged on the final
-commit.
+and maximum (2.258 ns), so the top's sinks were balanced late. Commit
+f05cd4d fixes the lookup. Run 022, the first build with the fix to reach
+its clock report, had the top's sinks 0.13 ns early against the slices'
+mean on the routed extraction (mean 4.453 ns against 4.583 ns at ss), where
+the tree script's placement estimates had them 0.05 ns short of its target:
+0.343 ns of share, and 0.712 ns of flat skew with the zone SRAM's clk0 late
+on a route round the macro. The tree script now balances the top's sinks
+0.13 ns later than the slice pins' mean and the slice insertion
+(``balance_offset``, commit 7a16a7c), and moves a macro's clock leaf
+beside its pin (commit 488d896). In run 023 the top's registers read
+0.183 ns at ss and 0.061 ns at ff, within the share; the zone SRAM's two
+clock pins read 0.325 ns at ss (clk0 4.927 ns, clk1 4.860 ns against the
+slices' mean of 4.602 ns) and 0.145 ns at ff, over the share at ss. No
+attempt of its own has been made on the SRAM's share yet; it stays a listed
+miss of the own clock report.
 
 The trunk's 3.0 ns over 3.1 mm is about 1 ns a millimetre with the mux, at
 the slow corner, a planning estimate. A slice's registers are clocked about

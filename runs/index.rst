@@ -240,6 +240,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0 both (022B 493, 022C 13,161)
      - drc and lvs pass at both levels, antenna passes
      - slice SIGNOFF PASS, 29 passed (--release); top SIGNOFF FAIL, 29 passed (electrical: wmask0[3] 0.8245 ns and clk0 0.8209 ns of the zone SRAM)
+   * - 023 both levels signed off from an empty build folder
+     - 6cd4d4c (slice from 1533ee8, top from 7a16a7c; see the record)
+     - both
+     - 023 both levels from empty to GDS with their ECOs, the whole sign-off with --record, the own checks and make handoff; the release runs of both levels
+     - slice +1.293 (signoff); top +0.520 (signoff)
+     - 0 both
+     - slice +0.036 (signoff); top +0.0079 (signoff)
+     - 0 both
+     - drc, lvs and antenna pass at both levels
+     - slice SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed (--record); --release: slice SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed
 
 .. toctree::
    :maxdepth: 1
@@ -266,3 +276,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    020-serial-chain-and-release
    021-route-buffers-and-fresh-eco
    022-tgc-region-and-clock-leaves
+   023-signed-off

@@ -10,72 +10,98 @@ slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
 
 ![mbf_slice routed](doc/img/mbf_slice_routed.png)
 
-The routed slice of run 020 (commit 0fdccd9, built from empty; the picture is
-byte-identical to those of runs 014, 018a and 019b), 770.5 x 873.1 um. The table SRAM lies along the
-north edge, mirrored about x, with 40 um columns beside it for the port nets
-and its side pins; port 0's registers sit in the strip above it, and the
-datapath fills the rows below.
+The routed slice of run 023 (commit 6cd4d4c, built from empty; the picture
+is byte-identical to run 020's, and so to those of runs 014, 018a and
+019b), 770.5 x 873.1 um. The table
+SRAM lies along the north edge, mirrored about x, with 40 um columns beside
+it for the port nets and its side pins; port 0's registers sit in the strip
+above it, and the datapath fills the rows below.
 
 ![gubbio_mbf routed](doc/img/gubbio_mbf_routed.png)
 
-The routed top of run 017h, 3,232.0 x 1,406.9 um: the PLL (black box) in
-the north-west corner, the zone SRAM in the north-east, the top logic in the
-north strip, and the four slices in a row below it with their channels, where
-the forwarded clocks `sample_clk0` to `sample_clk3` leave on the south edge.
+The routed top of run 023 (commit 6cd4d4c, built from an empty build
+folder), 3,232.0 x 1,406.9 um: the PLL (black box) in the north-west corner,
+the zone SRAM in the north-east, the top logic in the north strip, and the
+four slices in a row below it with their channels, where the forwarded
+clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
-**The design is not signed off.** The latest run is run 021: `make
-signoff` in a fresh clone of commit bcc65a9 with an empty build folder,
-eight threads; commits 56ca058 and 6f938fa (the ECO's fresh route) were
-pulled into that clone before its top's ECO started, and only
-`flow/common/eco_pass.tcl` differs between them and bcc65a9. Its slice
-rebuilt from empty to GDS with views byte-identical to run 020's, and
-`signoff run signoff/mbf_slice.toml --release` on it says SIGNOFF PASS, 29
-passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW; these rest on the table
-SRAM's typical-only Liberty and its assumed power, so they are estimates
-there). Its top: global route with no overflow and +0.633 ns of setup at ss
-after its repair and its buffer rounds (run 020: +0.377 ns), detailed route
-0 router markers and 9 antenna nets, and the routed, extracted top at the
-ECO's first pass read ss setup +0.076 ns (no setup miss) and ff hold
--0.024 ns (2 endpoints), with 62 slew misses for the ECO. The cause of the
-ECO's long routes is found: congestion at the zone SRAM's southwest corner,
-where the channel between slices 2 and 3 opens into the band under the SRAM,
-sends some 55 nets round slice 3 through the south strip, 1 to 2 mm past
-their pins, and their slews are what the ECO mends (run 021).
-Its ECO's first pass (74 cells) routed the top afresh to 0 router markers
-and left 6 antenna nets, in 2 hours 25 minutes; but its four clock buffers
-by hand on the top registers' clock nets moved their clocks, and the second
-pass read hold -0.684 ns at ss and -0.246 ns at ff routed and extracted,
-changed 97 cells (53 of them hold buffers) and was routing the whole top
-again when the build was stopped for the landing. Run 021 therefore has no
-final top database, and no top sign-off, own top checks or `make handoff`
-ran on the final commit.
-The last top sign-off is run 018a's, SIGNOFF FAIL, 26 passed. The top layout
-picture above is run 017h's. CI passed 7 of 7 on commit 6f938fa (about 20
-minutes); the final commit adds `flow/common/eco_buffers.tcl` to the global
-route stage's listed inputs (left out of run 021's build, whose stamps had
-been written without it) and the records.
+**Both levels are signed off at commit 6cd4d4c** (run 023: `make signoff`
+in a fresh clone with an empty build folder, ten threads; the build was
+stopped and started again in the same folder three times while the last
+top fixes landed, and every stage's stamp holds the content of 6cd4d4c;
+its run record says what ran when).
+
+- `mbf_slice`: SIGNOFF PASS, 28 passed (`--record`); setup +1.293 ns, hold
+  +0.036 ns, 26.57 mW. These rest on the table SRAM's typical-only Liberty
+  and its assumed power, so they are estimates there.
+- `gubbio_mbf`: SIGNOFF PASS, 30 passed (`--record`); setup +0.520 ns, hold
+  +0.0079 ns, 136.65 mW, no slew, capacitance or fanout miss. Paths that
+  touch the zone SRAM and the power of the macros are estimates, as above.
+- Own checks of the same run (`make signoff`'s steps, 10 passed, 1
+  failed): the reset simulation, the scan shift simulation through all ten
+  chains, the slice's clock report, flat timing in both modes at ss and
+  ff, the IR split and `make handoff` (the PLL merge check and the
+  integrator's read-back at ss and ff) passed; the clock tree report failed
+  on the zone SRAM's share alone (0.325 ns at ss against 0.2), with the flat
+  skew met (0.510 ns at ss).
+- Release 1.0 (below): `signoff run --release` says SIGNOFF PASS on both
+  levels of the same build.
+- CI passed 7 of 7 on commit 6cd4d4c.
+
+The closure came in runs 021 to 023: buffers at global route (021), the ECO
+routing the top afresh when a pass changes over 100 nets (021), `u_tgc`
+held west of the zone SRAM in global placement, which took the nets out of
+the SRAM's southwest corner (022), the clock tree's long branch nets and
+the SRAM's clock leaves beside their pins (022), the ECO leaving clock nets
+to the tree (022), the top's sinks balanced 0.13 ns later on the routed
+figures of run 022, and a last stage that resizes the drivers of any slew
+miss left after the ECO (023).
+
+## Release 1.0
+
+Release 1.0 is commit 6cd4d4c, tagged `v1.0` (annotated). It was built by
+run 023: `make signoff` in a fresh clone with an empty build folder at ten
+threads (both levels to GDS with their ECOs, the whole `signoff run
+--record` on each level, every own script and `make handoff`), then
+`signoff run signoff/NAME.toml --release` on each level of that build, in
+their own output folders.
+
+| item | result |
+|---|---|
+| `mbf_slice`, `--release` | SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, 15,182 cells; estimates where they rest on the table SRAM's typical-only Liberty) |
+| `gubbio_mbf`, `--release` | SIGNOFF PASS, 31 passed (setup +0.520 ns, hold +0.0079 ns, 136.65 mW, wire 1.208 m; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power) |
+| `mbf_slice`, `--record` in `make signoff` | SIGNOFF PASS, 28 passed |
+| `gubbio_mbf`, `--record` in `make signoff` | SIGNOFF PASS, 30 passed |
+| own scripts (`make signoff`'s steps) | 10 passed, 1 failed: reset simulation, scan shift simulation (ten chains), slice clock report, flat timing, IR split and `make handoff` (PLL merge check, integrator's read-back at ss and ff) passed; the clock tree report failed on the zone SRAM's share (0.325 ns at ss against 0.2; flat skew 0.510 ns against 0.6 met) |
+| pending rows (`signoff/pending`) | `top_skew_share`, the zone SRAM's share above |
+| CI on 6cd4d4c | 7 passed, 0 failed |
+
+The hand-off views (GDS with the PLL as a black box, LEF, Liberty at ss, tt
+and ff, netlists, SPEF of each corner, SDC of each mode) are built by `make
+handoff` from the final databases and are not committed; the integration
+notes say what each holds.
 
 ## Targets
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top run 017h: setup -0.178 ns at ss on one functional-mode bound (scan_out[8], missed), every other setup and every hold item met at ss, tt and ff in both modes (41 of 42 items); not yet judged on the final commit's top | slice: `signoff run --release`, run 020; top: `signoff run`, run 017h |
-| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met at ss and ff in run 017h's sign-off timing (forwarded clocks generated on their ports, one corner a session) | `signoff run`, run 017h |
-| flat timing, both levels with every slice's parasitics | met | run 017h: func ss setup -0.071 ns (scan_out[8], functional-mode bound; missed), hold +0.396 ns; ff hold +0.050 ns; shift ss/ff hold +0.401/+0.022 ns, setup met | `make flat-timing`, run 017h |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 020 (slice release run) |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 020 (slice release run) |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run --release`, slice, run 020 |
-| die, derived at RTL freeze | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | top `signoff run` goals, run 017h |
-| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns | `make mbf_slice-clock`, run 017h's slice (the database of 5ef00b4) |
-| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | run 017h: 5.004 ns at ss, 1.861 ns at ff (func); 5.260 ns and 1.936 ns (shift) | `make clock-tree`, run 017h |
-| core clock skew, flat | 0.6 ns | run 017h: 0.534 ns at ss, 0.212 ns at ff | `make clock-tree`, run 017h |
-| top registers and zone SRAM from the slices' mean, own share | 0.2 ns | run 017h: top registers 0.361 ns, zone SRAM 0.261 ns at ss (missed, `signoff/pending`); 0.127 and 0.104 ns at ff | `make clock-tree`, run 017h |
-| clock pin slew at tt | 150 ps | slice passes; top passes (16 of 16 items, run 017h) | `signoff run`, run 017h |
-| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.243% and 0.232%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes at both levels | `make ir-split`, run 017h |
-| DRC, LVS and antenna | clean | both levels pass `signoff run` drc, lvs and antenna (top run 017h: lvs 11 of 11; the slice and the SRAMs as black boxes at the top) | `signoff run --release`, run 020 (slice), and run 017h (top) |
-| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running | `make scan-sim`, run 017h |
-| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 017h |
-| coverage, lines and branches | 90% | passes, 4 of 4 items (2 of 278 points left out by the one exclusion) | `signoff run`, run 017h |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top setup +0.520 ns, hold +0.0079 ns, every item at ss, tt and ff in both modes met (42 of 42) | `signoff run --record`, both levels, run 023 |
+| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met at ss, tt and ff (forwarded clocks generated on their ports, one corner a session) | `signoff run` slack, run 023 |
+| flat timing, both levels with every slice's parasitics | met | func ss setup +0.628 ns, hold +0.401 ns; func ff hold +0.050 ns; shift ss setup +14.444 ns, hold +0.270 ns; shift ff hold +0.008 ns | `make flat-timing`, run 023 |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 023 |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 023 |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice, run 023 |
+| die, derived at RTL freeze | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | top `signoff run` goals, run 023 |
+| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns | `make mbf_slice-clock`, run 023 |
+| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 4.927 ns at ss, 1.867 ns at ff (func); 5.184 ns and 1.943 ns (shift) | `make clock-tree`, run 023 |
+| core clock skew, flat | 0.6 ns | 0.510 ns at ss, 0.233 ns at ff (both modes) | `make clock-tree`, run 023 |
+| top registers and zone SRAM from the slices' mean, own share | 0.2 ns | top registers 0.183 ns at ss (met), 0.061 ns at ff; zone SRAM 0.325 ns at ss (missed, `signoff/pending`), 0.145 ns at ff | `make clock-tree`, run 023 |
+| clock pin slew at tt | 150 ps | both levels pass (top 16 of 16 items) | `signoff run` clocks, run 023 |
+| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.282% and 0.267%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes at both levels | `make ir-split` and `signoff run` ir, run 023 |
+| DRC, LVS and antenna | clean | both levels pass drc, lvs and antenna (top lvs 11 of 11; the slice and the SRAMs as black boxes at the top) | `signoff run`, run 023 |
+| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running | `make scan-sim`, run 023 |
+| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 023 |
+| coverage, lines and branches | 90% | passes, 4 of 4 items (2 of 278 points left out by the one exclusion) | `signoff run`, run 023 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and so
 are top figures that rest on the slice's abstract (the sign-off timing of
@@ -147,50 +173,30 @@ input changes.
 ## Open items
 
 Each item below is in the pending list of the sign-off configuration
-(`signoff/pending`) or in the run records 017 to 021.
+(`signoff/pending`) or in the run records 022 and 023.
 
-- Top layout of the final commit (`top_routed_final`): run 021 rebuilt the
-  top from empty. The global route now buffers the slew misses that its
-  repair leaves (the slews of the nets taken round slice 3), so the routed
-  top came to the ECO with no setup miss, 2 hold endpoints and 62 slew
-  misses (run 020: -0.048 ns, 9, 71 and 13 capacitance), and an ECO pass
-  that routes more than 100 nets again routes the whole top afresh, which
-  converges where the route between kept wires did not: run 021's first
-  pass routed to 0 router markers in 2 hours 25 minutes. Its four clock
-  buffers by hand on the top registers' clock nets then moved their
-  clocks, and the second pass read -0.684 ns of hold at ss, put in 53 hold
-  buffers and was routing again at the landing. The ECO should leave clock
-  nets to the tree, as the global route's rounds now do, and the tree
-  should not leave them over the slew limit (its level-3 nets to the top
-  registers run 1 to 2.3 mm).
-  The cause left is the congestion at the zone SRAM's southwest corner,
-  where `u_tgc` and `u_out_stage` sit on both sides of the SRAM and their
-  nets cross with slice 3's table port and the SRAM's port 0 in the 80 um
-  band; the next step is to keep them on one side, judged by the nets
-  taken round slice 3 at global route (83 before repair on run 021's tree).
-  Each ECO pass that routes afresh is now a whole detailed route (run
-  021's first, with its two antenna rounds, took 2 hours 25 minutes at
-  eight threads), so the ECO's passes set the top's build time.
-- Top, slack and electrical: not judged on the final commit; the routed,
-  extracted top of run 021 read ss setup +0.076 ns and ff hold -0.024 ns
-  before the ECO's repairs. The ECO's setup repair still sees the nets it
-  changes as bare (EST-0027), and its 0.3 ns margin stands in.
-- Own clock report (`top_skew_share`): the top's registers and the zone SRAM
-  missed their 0.2 ns share in run 017h (0.361 and 0.261 ns at ss). The cause
-  was a fault in the top tree's slice insertion (the max clock tree path in
-  place of the mean, 0.18 ns late), fixed in commit f05cd4d and not yet
-  measured on a finished build. The slice's share was re-derived as 0.40 ns
-  after one attempt and is met (0.355 ns); R12 is met.
-- Own flat timing (`top_flat_timing`): last run on 017h.
-- Hand-off (`top_liberty_forwarded`): the top's Liberty carries the
-  forwarded clocks and the south and east ports' arcs (the hand-off Liberty
-  script), and the integrator's read-back passed every group at ss and ff on
-  017h's views; `make handoff` has not run on a build of the final commit.
+- Own clock report (`top_skew_share`): in run 023 the zone SRAM's clock
+  pins came 0.325 ns after the slices' mean at ss, against the 0.2 ns share
+  (0.145 ns at ff); the top's registers meet theirs (0.183 ns), and the flat
+  skew meets 0.6 ns at every corner (0.510 ns at ss). `make signoff`'s
+  clock tree step fails on this item alone, so not every own script passes.
+  No attempt of its own has been made on the SRAM's share.
+- The ECO's buffers by hand: a buffer put half way between a driver and its
+  loads can land over a slice, and legalization then puts it beside the
+  loads, where it does not shorten the wire. In run 023 four passes each
+  put one such buffer on the wire to the `scan_out[8]` port and each cost
+  that port's output bound 0.1 to 0.2 ns (ss setup +1.140 ns at the third
+  pass, +0.520 ns at the end). The pass settled and sign-off passed, but the
+  rule should keep such buffers off the macros.
+- Known repeats left in the flow scripts (the `duplicates` listing):
+  `flow/common/eco_upsize.tcl` reads a routed, extracted level as
+  `flow/common/eco_pass.tcl` does, and the tree's long-net rule in
+  `flow/gubbio_mbf/cts.tcl` groups loads as its branch split does. A shared
+  procedure would touch files that every stage of both levels lists, and
+  was left until a rebuild is due anyway.
 - Mutants: every survivor of both levels has an equivalence proof by
   SymbiYosys k-induction (the mutant proofs, runs 017 and 018); one of them
   rests on an unproved memory model.
-- Release 1.0 was not made and `v1.0` is not tagged: the slice passes the
-  release bars (runs 020 and 021), and the top has no routed database of
-  the final commit that finished its ECO.
-- The top's own checks were last run on 017h, with `make` in its build
-  folder on commit 4f6a299.
+- Estimates: the zone and table SRAMs have typical-only Liberty views, so
+  the sign-off timing of paths that touch them, and the power of the
+  macros, are estimates.
