@@ -85,8 +85,8 @@ notes say what each holds.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top setup +0.520 ns, hold +0.0079 ns, every item at ss, tt and ff in both modes met (42 of 42) | `signoff run --record`, both levels, run 023 |
-| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met at ss, tt and ff (forwarded clocks generated on their ports, one corner a session) | `signoff run` slack, run 023 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top setup +0.520 ns, hold +0.0079 ns, slack 42 of 42 items passed | `signoff run --record`, both levels, run 023 |
+| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in the top's sign-off timing (forwarded clocks generated on their ports, one corner a session; slack 42 of 42) and in the integrator's read-back at ss and ff (every group) | `signoff run` slack and `make handoff`, run 023 |
 | flat timing, both levels with every slice's parasitics | met | func ss setup +0.628 ns, hold +0.401 ns; func ff hold +0.050 ns; shift ss setup +14.444 ns, hold +0.270 ns; shift ff hold +0.008 ns | `make flat-timing`, run 023 |
 | latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 023 |
 | throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 023 |
@@ -191,7 +191,7 @@ Each item below is in the pending list of the sign-off configuration
 - Known repeats left in the flow scripts (the `duplicates` listing):
   `flow/common/eco_upsize.tcl` reads a routed, extracted level as
   `flow/common/eco_pass.tcl` does, and the tree's long-net rule in
-  `flow/gubbio_mbf/cts.tcl` groups loads as its branch split does. A shared
+  `flow/gubbio_mbf/cts.tcl` groups loads as its branch split does. A common
   procedure would touch files that every stage of both levels lists, and
   was left until a rebuild is due anyway.
 - Mutants: every survivor of both levels has an equivalence proof by
