@@ -708,6 +708,18 @@ proc sink_groups {} {
   return $groups
 }
 
+# A group's target: the zone SRAM's clock pins take their own offset
+# (macro_balance_offset in the level's settings) in place of balance_offset.
+proc group_target {iterms} {
+  global target balance_shift macro_shift
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return [expr {$target - $balance_shift + $macro_shift}]
+    }
+  }
+  return $target
+}
+
 proc report_clock {label} {
   global slice_pins top_pins insertion
   foreach corner {ss ff} {
@@ -720,6 +732,13 @@ proc report_clock {label} {
     puts [format "cts: %s, %s top sinks from %.3f to %.3f ns, mean %.3f ns, %.3f to %.3f after the slice pins' mean" \
       $label $corner [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [mean $top] \
       [expr {[tcl::mathfunc::min {*}$top] - [mean $pins]}] [expr {[tcl::mathfunc::max {*}$top] - [mean $pins]}]]
+    foreach iterm $top_pins {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set time [arrival $iterm $corner]
+        puts [format "cts: %s, %s %s at %.3f ns, %.3f after the slice pins' mean" $label $corner \
+          [$iterm getName /] $time [expr {$time - [mean $pins]}]]
+      }
+    }
   }
 }
 
@@ -731,6 +750,8 @@ report_clock "as built"
 set balance_shift [expr {[info exists balance_offset] ? $balance_offset : 0.0}]
 set target [expr {[mean [lmap pin $slice_pins {arrival [lindex $pin 2]}]] + $insertion + $balance_shift}]
 puts [format "cts: target %.3f ns at ss, the slice pins' mean, the slice insertion and %+.3f ns" $target $balance_shift]
+set macro_shift [expr {[info exists macro_balance_offset] ? $macro_balance_offset : $balance_shift}]
+puts [format "cts: macro clock pins' target %.3f ns at ss (%+.3f ns)" [expr {$target - $balance_shift + $macro_shift}] $macro_shift]
 
 # The longest delay cell that fits a gap, or none
 proc longest_delay_cell {gap} {
@@ -751,8 +772,9 @@ proc longest_delay_cell {gap} {
 # target.
 set inserted 0
 for {set round 1} {$round <= 12} {incr round} {
-  set latest [tcl::mathfunc::max {*}[lmap {inst iterms} [sink_groups] {mean [lmap iterm $iterms {arrival $iterm}]}]]
-  set gap [expr {$target + $balance_tolerance - $latest}]
+  set gap [tcl::mathfunc::min {*}[lmap {inst iterms} [sink_groups] {
+    expr {[group_target $iterms] + $balance_tolerance - [mean [lmap iterm $iterms {arrival $iterm}]]}
+  }]]
   set cell [longest_delay_cell $gap]
   if {$cell eq ""} break
   lassign [$tap_root getLocation] x y
@@ -773,7 +795,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set actions {}
   dict for {inst iterms} [sink_groups] {
     set time [mean [lmap iterm $iterms {arrival $iterm}]]
-    set early [expr {$target - $time}]
+    set group_target [group_target $iterms]
+    set early [expr {$group_target - $time}]
     if {$early <= $balance_tolerance} continue
     set others 0
     foreach load [input_loads [[output_of $inst] getNet]] {
@@ -789,7 +812,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set cell ""
     set miss 1e9
     foreach {candidate delay} [concat {*}$delay_cells] {
-      if {abs($early - $delay) < $miss && $time + $delay <= $target + $balance_tolerance} {
+      if {abs($early - $delay) < $miss && $time + $delay <= $group_target + $balance_tolerance} {
         set cell $candidate
         set miss [expr {abs($early - $delay)}]
       }

@@ -128,6 +128,15 @@ set balance_rounds 5
 # skew read 0.712 ns against 0.6 (with the zone SRAM's clk0 late on its
 # detour, since fixed) and the top's share 0.343 ns against 0.2.
 set balance_offset 0.13
+# The zone SRAM's clock pins are balanced 0.11 ns before that mean instead.
+# Their branches are mostly delay cells, whose delay the extraction leaves
+# as estimated, while the wire-heavy trunk, legs and register tree come out
+# faster. In run 023 the pins were within 0.01 ns of the target on placement
+# parasitics, 0.05 ns after the top's mean, and routed at 4.927 and 4.860 ns
+# against the slices' mean of 4.602 ns and the top's 4.655 ns (own clock
+# report at ss, flat parasitics): 0.24 ns later than the top's sinks, so
+# their target is 0.24 ns earlier than balance_offset.
+set macro_balance_offset -0.11
 set balance_tolerance 0.05
 # delay cells and their ss delay into one clock input, in ns
 set delay_cells {
