@@ -1,17 +1,22 @@
 Gubbio-MBF design review
 ========================
 
-Before design work the plan was put to a helper review that was given only
-the requirements and the plan and had no part in writing it. The review
-worked concrete cases through the plan, recomputed its budgets and reported
-only faults that it could show. Rows R1 to R14 are its findings. Rows C1 to
-C6 come from a second review of the resets, the commit path, the ports and
-the gain path, made after the interface was written. Neither review has a run
-record; the rows below, committed with the first specification, interface and
-integration notes, are their only record. Gubbio-MBF specification and
-Gubbio-MBF interface carry every fix below. The last column names the run or
-check that covers each case, and their results are kept in the project
-overview (Gubbio-MBF, section Targets).
+Rows R1 to R14 come from a review of the architecture against the
+requirements, made before design work. It worked concrete cases through the
+architecture, recomputed its budgets and reported only faults that it could
+show. Rows C1 to C6 come from a second review of the resets, the commit path,
+the ports and the gain path, made after the interface was written. Neither
+review has a run record; the rows below, committed with the first
+specification, interface and integration notes, are their only record.
+Gubbio-MBF specification and Gubbio-MBF interface carry every fix below.
+
+The last column names the bench run or check that exercises each case. In
+run 023 every bench run named there passed at the top's sign-off, on the RTL
+and on the netlists (bench 17 of 17 items, gatesim 24 of 24), and every
+sign-off check and own check named passed, with one exception: the clock
+tree report missed the zone SRAM's skew share (R12). CI, with the floorplan
+checks, passed on commit 6cd4d4c. The project overview (Gubbio-MBF, section
+Targets) keeps the figures.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +26,7 @@ overview (Gubbio-MBF, section Targets).
      - severity
      - failing case
      - fix, or reason for none
-     - covered by
+     - checked by
    * - R1
      - high
      - A reset of one domain cleared only its own side of ``cmd_fifo``,
@@ -32,7 +37,9 @@ overview (Gubbio-MBF, section Targets).
      - Either reset clears both sides of every crossing unit and the commit
        state, and each side is released through its own synchronizer. Table
        accesses get ERROR while either side is in reset, and each reset's
-       minimum length covers the clocks that must see it.
+       minimum length covers the clocks that must see it. Since commit
+       1f6c259 ``hresetn`` leaves the PLL control handshake as it is, so a
+       write in flight completes, and only ``ref_rst_n`` clears it.
      - bench runs ``test=reset_core``, ``test=reset_fabric``,
        ``test=reset_ref``, ``test=reset_all``
    * - R2
@@ -41,8 +48,9 @@ overview (Gubbio-MBF, section Targets).
        seen one cycle late made every frame mix rows of two sample instants,
        and a pulse four cycles long started four lines.
      - ``line_start`` acts on its rising edge, and row 0 is on the bus 12
-       cycles after it. The ADC controller keeps this count because it
-       receives the same ``line_start``.
+       cycles after it. The ADC controller first kept this count from the
+       same ``line_start``; since rows A1 and A2 it starts from
+       ``sample_startK`` and does not see ``line_start``.
      - ``test=line_start``
    * - R3
      - high
@@ -100,8 +108,8 @@ overview (Gubbio-MBF, section Targets).
      - medium
      - A ``line_start`` near the end of a line cleared the held sums and the
        delay line before the last frames reached them. A host that waited out
-       the 12 cycles before the first frame lost three frames a line, so 96-frame lines sustained
-       96/99 of the rate, 19,394 ``element_ksps``.
+       the 12 cycles before the first frame lost three frames a line, so
+       96-frame lines sustained 96/99 of the rate, 19,394 ``element_ksps``.
      - The clear travels with the new line's first frame, whose delay-line
        stages load instead of adding, and those 12 cycles overlap the old line's
        last frames, so lines follow each other with no gap.
@@ -114,8 +122,9 @@ overview (Gubbio-MBF, section Targets).
      - Utilization is measured on the placed slice with scan flops and taps,
        the slice estimate grows to about 730 x 900 um, and the slice reaches
        global route before the outline is fixed.
-     - floorplan check in CI (utilization with scan flops and taps), slice
-       global route before RTL freeze
+     - floorplan check in CI (utilization with scan flops and taps); the
+       slice reached global route in run 006 and routed in run 011, from
+       whose placement the outline was derived
    * - R11
      - medium
      - At the top the slices' clock pins are reached about 2.5 ns before the
@@ -132,8 +141,12 @@ overview (Gubbio-MBF, section Targets).
      - Skew and insertion are the spread of propagated arrivals at each
        corner without derates. The split is 0.15 ns between slice pins,
        0.25 ns inside a slice and 0.2 ns for the top's registers and zone
-       SRAM, and our own script balances the gated branches.
-     - the project's clock insertion and skew script at every corner
+       SRAM, and our own script balances the gated branches. The slice's
+       share was re-derived as 0.40 ns in run 017 (Gubbio-MBF
+       specification, Clock plan).
+     - the project's clock insertion and skew script at every corner. In
+       run 023 insertion, flat skew and every share passed except the zone
+       SRAM's, 0.325 ns at ss against 0.2 ns (a listed miss)
    * - R13
      - medium
      - The size check allows 1.5 times the ``cells`` limit of 30,000, so it
@@ -141,8 +154,9 @@ overview (Gubbio-MBF, section Targets).
      - No change. The cell counts are estimates that synthesis settings alone
        move by half. The outline is protected by ``BINS``, set at trial
        synthesis to bring the slice nearest 15,000 cells, and by fixing the
-       outline at RTL freeze from the measured area.
-     - trial synthesis record in Run records
+       outline from the placed slice of the frozen RTL (run 011).
+     - trial synthesis record in Run records (run 001); the slice
+       synthesized to 15,182 cells in run 023
    * - R14
      - medium
      - With its SRAM placed R0 or MX a slice is at least 723 um wide, so the
@@ -150,8 +164,9 @@ overview (Gubbio-MBF, section Targets).
      - No change of orientation, because turned by 90 degrees the SRAM's met4
        pins face edges where met4 can be reached only against its preferred
        direction. The die is kept as near 2:1 as the SRAM widths allow, does
-       not grow, and is fixed at RTL freeze.
-     - floorplan check in CI (aspect and outline)
+       not grow, and was fixed from the placed slice of the frozen RTL.
+     - floorplan check in CI (die area against the outline); the aspect
+       ratio is not checked
    * - C1
      - high
      - A table write in the ``hclk`` cycle right after COMMIT got OKAY,
@@ -184,8 +199,9 @@ overview (Gubbio-MBF, section Targets).
        its port, and the south and east budgets count from those pins
        (Gubbio-MBF specification, Forwarded clocks and line start; rows A1 to
        A5 and F1 to F9 below).
-     - top sign-off timing of every forwarded-clock port at ss and ff (met in
-       run 017h, not yet judged on the final commit)
+     - top sign-off timing of every forwarded-clock port at ss, tt and ff
+       (met in run 023, slack 42 of 42 items) and the integrator's
+       read-back at ss and ff (passed in run 023)
    * - C4
      - high
      - An AHB transfer in the first cycles after ``hresetn`` was released got
@@ -214,11 +230,11 @@ Forwarded clocks and line start
 
 The forwarded clocks and the line start's new path (Gubbio-MBF
 specification, Forwarded clocks and line start) were reviewed twice. Rows A1
-to A5 come from the review of the plan's amendment. Rows F1 to F9 come from a
-helper review that was given only the requirements and that section of the
-specification, before the RTL was changed, and set to break it. Neither
-review has a run record; the rows below were committed with the change
-itself (commit 5ef00b4).
+to A5 come from the review of the architecture change that added them. Rows
+F1 to F9 come from a review of that section of the specification against
+the requirements, made before the RTL was changed, which looked for ways to
+break it. Neither review has a run record; the rows below were committed
+with the change itself (commit 5ef00b4).
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +244,7 @@ itself (commit 5ef00b4).
      - severity
      - failing case
      - fix, or reason for none
-     - covered by
+     - checked by
    * - A1
      - high
      - With ``line_start`` sampled on ``core_clk`` as an asynchronous input,
@@ -240,9 +256,8 @@ itself (commit 5ef00b4).
        the PLL's phase in its views, so the transfer into ``zone_seq`` is a
        timed path.
      - top sign-off setup at ss and hold at ff of ``line_start_ref`` to
-       ``u_zone_seq`` (met in run 017h, not yet judged on the final commit);
-       bench check of the core edge that takes each line start (every bench
-       run)
+       ``u_zone_seq`` (met in run 023); bench check of the core edge that
+       takes each line start (every bench run)
    * - A2
      - high
      - The ADC controller and the block both sampled ``line_start``; at ff
@@ -253,7 +268,7 @@ itself (commit 5ef00b4).
        cycles before row 0.
      - bench: the ADC model starts a line only from ``sample_startK``;
        sign-off timing of ``sample_start*`` against ``sample_clk*`` (met in
-       run 017h, not yet judged on the final commit)
+       run 023)
    * - A3
      - medium
      - ``ref_rst_n`` or a loss of lock stops or unsettles the PLL output,
@@ -269,7 +284,7 @@ itself (commit 5ef00b4).
      - The die-area goal was thought to fail the built die.
      - No change: the die is 3,232.00 x 1,406.87 um = 4,547,004 um2, under
        the goal of 4,547,100 um2.
-     - top sign-off goals (run 017h)
+     - top sign-off goals (passed in run 023, 3 of 3)
    * - A5
      - low
      - Switching ``test_mode`` makes the core clock mux put out a short
@@ -292,8 +307,8 @@ itself (commit 5ef00b4).
        groups and the serializer restart at the next start. ``test_mode``
        changes only while ``ref_rst_n`` holds the PLL off, so the enable is
        already clear when it rises.
-     - listed as a weakness; bench: forwarded clocks across ``ref_rst_n``
-       and a loss of lock
+     - a known weakness, listed here and not removed; bench: forwarded
+       clocks across ``ref_rst_n`` and a loss of lock
    * - F2
      - high
      - When ``ref_rst_n`` disables the PLL, its output might stop high or
@@ -313,7 +328,7 @@ itself (commit 5ef00b4).
        0.1 ns, and the PLL's phase bound is stated in the integration notes
        for the analog team to confirm.
      - top sign-off setup and hold of that transfer with the extra
-       uncertainty (met in run 017h, not yet judged on the final commit)
+       uncertainty (met in run 023)
    * - F4
      - high
      - A loss of lock in the middle of a line leaves the core running on an
@@ -355,20 +370,19 @@ itself (commit 5ef00b4).
      - The requirements name neither the forwarded clocks nor
        ``sample_start``, and give the 4.4 ns and 5.6 ns budgets without a
        reference clock.
-     - The ports and the budgets' reference come from the architecture's
-       amendment and the specification's limits, which fix those names; the
+     - The ports and the budgets' reference come from the architecture
+       change and the specification's limits, which fix those names; the
        interface states what the ADC controller and the serializer must do
        with them.
-     - Gubbio-MBF interface, Ports
+     - Gubbio-MBF interface, Ports of gubbio_mbf
    * - F9
      - low
      - The ADC sampling phase differs between ASICs by their clock
        insertion, and the duty cycle at the pins is not stated.
      - Stated in Gubbio-MBF integration notes, ADCs and line start: the
        phase follows each chip's clock insertion and the duty cycle is the
-       core clock's. No arrival figure is given there, because run 017h's
-       records do not give the arrival at each pin; the hand-off Liberty
-       carries it as each forwarded clock's arc from ``ref_clk``.
-     - top sign-off timing of the forwarded-clock ports (met in run 017h,
-       not yet judged on the final commit)
+       core clock's. No arrival figure is given there, because no run
+       record gives the arrival at each pin; the hand-off Liberty carries
+       it as each forwarded clock's arc from ``ref_clk``.
+     - top sign-off timing of the forwarded-clock ports (met in run 023)
 

@@ -191,10 +191,11 @@ assumptions, not from the analog design. Its pin capacitances (0.012 pF on
 of transition at every corner, up to 0.15 pF) therefore need the analog
 team's confirmation.
 
-The chip's GDS holds the PLL as a black box, and LVS is run
-that way with ``VDDA`` and ``VSSA`` separate, so the analog team merges its
-layout into the cell. The LEF's pins and obstructions must match that layout
-exactly, because the routing to the PLL was made against the LEF.
+The chip's GDS holds the PLL as a black box, and LVS is run that way with
+``VDDA`` and ``VSSA`` separate (11 of 11 items passed in run 023), so the
+analog team merges its layout into the cell. The LEF's pins and obstructions
+must match that layout exactly, because the routing to the PLL was made
+against the LEF.
 
 Host software
 -------------
@@ -238,12 +239,12 @@ control handshake is in reset.
 Resets and test mode
 --------------------
 
-Each reset pin may be asserted at any time, alone or with the others, and
-must stay low for at least its minimum length (see Gubbio-MBF interface,
-Clocks and resets). ``hresetn`` must be released synchronously to ``hclk``, as
-AMBA requires. The minimum length of ``core_rst_n`` counts only while the core clock runs.
-After a core reset the SRAM contents are kept but not trusted, so the host
-loads and commits a full table set again.
+Each reset pin may be asserted at any time, alone or with the others, and must
+stay low for at least its minimum length (see Gubbio-MBF interface, Clocks and
+resets). ``hresetn`` must be released synchronously to ``hclk``, as AMBA
+requires. The minimum length of ``core_rst_n`` counts only while the core
+clock runs. After a core reset the SRAM contents are kept but not trusted, so
+the host loads and commits a full table set again.
 
 ``test_mode`` may change only while all three resets are asserted. With
 ``test_mode`` at 1 every flop runs on ``test_clk``, the PLL is held off
@@ -261,8 +262,9 @@ anything it runs the PLL merge check on the chip's GDS and reads the chip's
 abstract and Liberty back at ss and ff. If either fails, nothing is written
 and the target fails. The project overview (Gubbio-MBF) states at its head
 whether the databases are signed off, and its section Targets gives their
-figures. ``make handoff`` has not yet run on the final commit, so no views of
-it exist yet.
+figures. Run 023 ran ``make handoff`` on the signed-off build of commit
+6cd4d4c, and both checks passed. The views are written to the build folder
+and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +313,8 @@ it exist yet.
        and the drive of ``clk_out`` need the analog team's confirmation.
    * - checks
      - ``checks/``
-     - The logs of the PLL merge check and of the read-back at ss and ff.
+     - The logs of the PLL merge check, of the chip's Liberty at each corner
+       and of the read-back at ss and ff.
 
 The SDC files call ``at_mean_arrival``, which comes from the sign-off tool's
 SDC library and names the register nearest the mean clock arrival as the
@@ -327,17 +330,15 @@ on the label layer of the pin's metal at the centre of the pin, and nothing
 else. The analog team replaces the cell's contents with its layout and keeps
 the cell's name and origin, so the instance stays where the routing expects
 its pins. The PLL's LEF is the authority for each pin's position and
-layer, and the labels follow it. The figures below are those of the previous
-revision's build (run 016c). The current revision places the PLL by the same
-floorplan rule, and its placed database after clock tree synthesis (run 017b)
-gives the same origin and pins. ``make handoff`` on the final commit writes
-these figures and the merge check's again; it has not run on the final
-commit yet.
+layer, and the labels follow it, each at the centre of its pin. The figures
+below are those of the merge check of run 023 on the hand-off GDS of commit
+6cd4d4c, which passed 11 of 11 items. The label positions follow from the
+PLL's LEF.
 
 .. list-table::
    :header-rows: 1
 
-   * - item (run 016c)
+   * - item (run 023)
      - value
    * - cell, instance
      - ``gubbio_pll``, ``u_pll``
@@ -349,28 +350,31 @@ commit yet.
      - (0, 0) to (150, 150) um in the cell, on prBoundary (235/4)
    * - signal pin labels
      - ``ref_clk``, ``pll_en``, ``cp_trim[2:0]``, ``vco_band[1:0]``,
-       ``clk_out`` and ``lock`` on met3 (70/5), at x = 149.3 um on the east
-       edge
+       ``clk_out`` and ``lock``, 9 labels on met3 (70/5), at x = 149.3 um on
+       the east edge
    * - supply pin labels
-     - ``VDDA`` and ``VSSA`` on met4 (71/5), at (42.5, 80) and (107.5, 80) um
-       in the cell
+     - ``VDDA`` and ``VSSA``, 2 labels on met4 (71/5), at (42.5, 80) and
+       (107.5, 80) um in the cell
 
-``VDDA`` and ``VSSA`` reach their north pins on their own straps. Each runs
-on met4, 5 um wide, from its bar in the PLL straight north to its pin at the
-die edge, where the pin is on met4 and met5. In run 016c the ``VDDA`` strap
-lies at x = 70.36 to 75.36 um and ``VSSA`` at x = 135.36 to 140.36 um, both
-from y = 1,374.72 um to the edge at 1,406.87 um. No other net connects to
-them. They must stay separate from ``VPWR`` and ``VGND`` in the analog
-team's layout, on the package and on the board.
+``VDDA`` and ``VSSA`` reach their north pins on their own straps. Each runs on
+met4, 5 um wide, from its bar in the PLL straight north to its pin at the die
+edge, where the pin is on met4 and met5. In the final database of run 023 the
+``VDDA`` strap lies at x = 70.36 to 75.36 um and ``VSSA`` at x = 135.36 to
+140.36 um, both from y = 1,374.72 um to the edge at 1,406.87 um. No other net
+connects to them. They must stay separate from ``VPWR`` and ``VGND`` in the
+analog team's layout, on the package and on the board.
 
 The PLL merge check reads the hand-off GDS and the PLL's placement in the
 final database. It fails if the cell is missing, is placed more than once,
 holds any shape besides its boundary and the pin labels, lacks a pin's label
 or has it on the wrong layer or outside the pin, or if its origin or
 orientation in the GDS differs from the database's. Every pin of the LEF,
-placed by the GDS instance, must also land on the database's placed pin. On
-run 016c the check passed on the hand-off GDS and failed on the GDS as
-streamed, which has an empty cell.
+placed by the GDS instance, must also land on the database's placed pin.
+When the check was added (commit ff9cf20) it was run on copies of the GDS of
+run 016c, an earlier build with the same PLL placement, and failed on each
+bad copy below. No run record holds this test; the table is its only record.
+It passed on the hand-off GDS and failed on the GDS as streamed, which has an
+empty cell.
 
 .. list-table::
    :header-rows: 1
@@ -419,35 +423,9 @@ register (IDLE and BUSY get the same answer, as do NONSEQ and SEQ), so it has
 no arc and is left out.
 
 Every slack of the read-back is an estimate: the chip's Liberty comes from
-its routed timing, which reads the slices by their Liberty views and the
-SRAMs by their typical-only Liberty with its derate. ``make handoff`` on the
-final commit runs the read-back again; it has not run on the final commit
-yet, so the tables below are those of earlier builds.
-
-The views of run 016c predate the forwarded clocks, and in that revision
-``line_start`` was registered on the core clock. Their read-back finds no
-forwarded clock pin, no arc on ``adcK_data``, the sums or ``line_start``, and
-no ``sample_startK`` pins, so it fails at both corners. The AHB groups pass.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group (run 016c's views)
-     - budget
-     - ss setup / hold slack (ns)
-     - ff setup / hold slack (ns)
-   * - ``ahb_*`` in, 55 bits
-     - 12.5 ns in, ``hclk`` mean arrival
-     - 6.258 / 0.454
-     - 10.581 / 0.110
-   * - ``ahb_*`` out, 34 bits
-     - 12.5 ns out, ``hclk`` mean arrival
-     - 10.578 / 0.919
-     - 11.835 / 0.295
-   * - ``adcK_data``, ``sample_startK``, sums, ``line_start``
-     - as in the port budgets
-     - no arcs
-     - no arcs
+its routed timing, which reads the slices by their Liberty views (the slice
+abstract, which rests on the table SRAM's typical-only Liberty) and the zone
+SRAM by its typical-only Liberty with its derate.
 
 OpenROAD's timing model cannot express the forwarded clocks by itself: each
 of ``sample_clk0`` to ``sample_clk3`` and ``serial_clk`` carries arcs only
@@ -478,19 +456,19 @@ chip's clock uncertainty stays in the figures, so an integrator who adds
 their own counts it twice. The arcs are scalars: they hold for the 10 fF
 load and the ``buf_4`` driver of the port budgets, not for other loads.
 
+Run 023, the build of commit 6cd4d4c from empty on which both levels were
+signed off, made the views with ``make handoff``, and its read-back passed
+every group at ss and ff (table below, worst port of each group).
+
 On run 017h's routed top the views were not made by ``make handoff``. The
 timing model was written one corner a session by the flow's abstract script
 on its final database, ``scripts/handoff/forwarded_liberty.tcl`` completed
 it, and the read-back ran on the completed Liberty (Run records, run 018,
-Hand-off Liberty). The read-back passes every group at ss and ff. Its slacks
-were compared with the chip's own sign-off timing for one port only,
-``sample_start0`` hold at ff, 0.445 ns in both; no other group was compared
-port by port.
-
-Run 023, the build of commit 6cd4d4c from empty that both levels signed off
-on, made the views with ``make handoff``, and its read-back passed every
-group at ss and ff. Its figures replace run 017h's in the table below; the
-run 017h figures are kept in the second table for comparison.
+Hand-off Liberty). That read-back also passed every group at ss and ff
+(second table). Its slacks were compared with the chip's own sign-off timing
+for one port only, ``sample_start0`` hold at ff, 0.445 ns in both. No other
+group was compared port by port, and run 023's record gives no such
+comparison.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +477,7 @@ run 017h figures are kept in the second table for comparison.
      - ss setup / hold slack (ns)
      - ff setup / hold slack (ns)
    * - ``adc0_data`` to ``adc3_data``, 80 bits each
-     - 4.254 / 1.907 (worst of the four)
+     - 4.254 / 1.907
      - 6.571 / 0.609
    * - ``sample_start0`` to ``sample_start3``
      - 3.429 / 0.943

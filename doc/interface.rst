@@ -40,8 +40,7 @@ The forwarded clocks run whenever the PLL is enabled and locked, through
 ``core_rst_n`` and ``hresetn``. They stop low, ending a full high phase, while
 the PLL is in reset or out of lock, and in test mode. After a stop the ADC
 groups wait for the next ``sample_startK`` and the serializer for the next
-``sum_valid``. ``test_mode`` may change only while all three resets are
-asserted.
+``sum_valid``.
 
 Every reset is active low and may be asserted at any time. The core clock is
 taken from the PLL, so it runs only while the PLL is enabled and locked.
@@ -56,7 +55,8 @@ taken from the PLL, so it runs only while the PLL is enabled and locked.
    * - ``hresetn``
      - synchronous to ``hclk`` (AMBA rule), used directly by the AHB slave
      - AHB slave and registers, both sides of the command FIFO, the read
-       response path, the PLL control handshake and the commit state
+       response path and the commit state; the PLL control handshake is kept
+       (below)
      - 4 ``hclk`` periods (100 ns)
    * - ``core_rst_n``
      - any time; two-flop synchronizer on ``core_clk``
@@ -98,12 +98,12 @@ A reset of one domain alone is seen as follows.
   (``PLL_EN`` = 1, so the PLL relocks) and the core is reset while ``lock`` is
   low.
 
-While the command FIFO, the read response path or the commit state is in
-reset on either side, table reads and writes and COMMIT writes get an ERROR
+While the command FIFO, the read response path or the commit state is in reset
+on either side, table reads and writes and COMMIT writes get an ERROR
 response, and PLL_CTRL writes get an ERROR response while the PLL control
-handshake is in reset. Register reads and the other register writes complete
-normally. While the core is in reset, ``line_start`` and the samples are
-ignored and ``sum_valid`` is 0.
+handshake is in reset (``ref_rst_n``). Register reads and the other register
+writes complete normally. While the core is in reset, ``line_start`` and the
+samples are ignored and ``sum_valid`` is 0.
 
 A reset released in one domain only ends after the other domain of each
 crossing unit has also seen it: ``STATUS.CORE_READY`` rises two ``hclk``
@@ -203,27 +203,34 @@ Ports of ``gubbio_mbf``
      - in
      - hclk
      - north
-     - AHB-Lite slave inputs
+     - AHB-Lite slave inputs, valid from 12.5 ns after the ``hclk`` edge
+       (counted from the mean clock arrival at the port registers) until
+       the next edge
    * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
      - out
      - hclk
      - north
-     - AHB-Lite slave outputs, each driven straight from a flop
+     - AHB-Lite slave outputs, each driven straight from a flop, stable
+       from 12.5 ns after the ``hclk`` edge (counted as for the inputs)
+       until the next edge
    * - ``hclk``, ``hresetn``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``
      - in
      -
      - north
-     - clocks and resets
+     - clocks and resets; ``hresetn`` is released on an ``hclk`` edge and
+       timed as the AHB inputs are
    * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[9:0]``
      - in
      - test_clk
      - west
-     - scan
+     - scan; ``scan_in`` valid from 16 ns after the ``test_clk`` edge
+       (counted from the mean clock arrival at the port registers)
    * - ``scan_out[9:0]``
      - out
      - test_clk
      - west
-     - scan
+     - scan; stable from 24 ns after the ``test_clk`` edge, 16 ns before the
+       next edge, counted as for ``scan_in``
 
 The PLL supplies ``VDDA`` and ``VSSA`` are pins of the layout on the north
 edge and are not ports of the RTL.
@@ -385,10 +392,10 @@ then, until that zone's last frame or until L+12, whichever comes first, and
 produces no frame after it. A host that starts each line 12 cycles before the
 end of the previous line's last zone therefore gets lines with no gap.
 
-Within a line, the next zone is fetched at the start of each
-zone, and the zone's gains wait in a fetch buffer, move to a pending register
-at the zone change and to the multipliers when that zone's first frame
-reaches them, so every frame is scaled by its own zone's gains.
+Within a line, the next zone is fetched at the start of each zone, and the
+zone's gains wait in a fetch buffer, move to a pending register at the zone
+change and to the multipliers when that zone's first frame reaches them, so
+every frame is scaled by its own zone's gains.
 
 Registers and table windows
 ---------------------------
@@ -539,8 +546,9 @@ registered at the partition's pins and every output comes from a flop.
      - subaperture sums y(n) of A and B
    * - ``sum_valid``
      - out
-     - one cycle per frame, 9 cycles after the edge that captured row 0
-       (row 0 captured at edge e, sums presented from edge e+8)
+     - one cycle per frame; for row 0 captured at edge e the sums are
+       presented from edge e+8 (9 cycles, counted as the block's latency of
+       14 is in Beamforming)
    * - ``sum_zone_start``
      - out
      - with ``sum_valid``: this frame is the first frame of its zone
@@ -552,4 +560,33 @@ registered at the partition's pins and every output comes from a flop.
      - scan
 
 The partition's port budgets are derived from the top's paths and delivered
-with its constraints.
+with its constraints. Each counts from the mean clock arrival at the
+partition's port registers, and every port is driven by a
+``sky130_fd_sc_hd__buf_4`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - ``adc_data``
+     - func and shift
+     - 4.8 ns in, minimum 0 ns
+   * - ``rst_n``, ``seq_*``, ``fetch_*``, ``tbl_we``, ``tbl_re``,
+       ``tbl_addr``, ``tbl_wdata``, ``tbl_wmask``, ``scan_en``,
+       ``test_mode``
+     - func and shift
+     - 3.0 ns in, minimum 0.2 ns
+   * - ``sum_a``, ``sum_b``, ``sum_valid``, ``sum_zone_start``, ``tbl_rdata``
+     - func and shift
+     - 3.0 ns out, minimum 0 ns
+   * - ``scan_in``
+     - func
+     - 3.0 ns in, minimum 0.2 ns
+   * - ``scan_out``
+     - func
+     - 3.0 ns out, minimum 0 ns
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 17.5 ns in and out, minimum 0.2 ns in and 0 ns out

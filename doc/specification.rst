@@ -12,10 +12,10 @@ the current line is beamformed.
 
 The chip is built in sky130hd from one hardened partition placed four times,
 top logic, five SRAMs and a PLL designed by the analog team. Eight chips tile
-under a 32 x 32 array and the host aligns them to one delay, so the latency of
-14 core cycles is part of this specification and cannot grow. What is seen at
-the ports and in the registers is given in Gubbio-MBF interface, and this
-document does not repeat it.
+under a 32 x 32 array and the host aligns them to one delay, so the latency is
+part of this specification: 14 core cycles by design, against a limit of 16
+(Latency, below). What is seen at the ports and in the registers is given in
+Gubbio-MBF interface, and this document does not repeat it.
 
 Levels and names
 ----------------
@@ -81,8 +81,9 @@ Clocks, modes and resets
      - 1.2 ns / 50 ps
      - shift
 
-The setup uncertainty is 3% of each period. Timing is signed off at ss,
-1.60 V, 100 C with OCV, and hold also at ff.
+The setup uncertainty is 3% of each period. Sign-off times setup and hold in
+both modes at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C),
+with 5% OCV derates and 10% on the SRAMs.
 
 There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, and the three static clock muxes (``u_core_clk_mux``,
@@ -106,7 +107,12 @@ the raw PLL ``lock`` is low. The PLL control registers reset synchronously on
 ``ref_clk``, so their pins never change against the PLL's 2 ns setup.
 
 A crossing unit (``cmd_fifo``, ``rsp_sync``, the ``pll_ctrl`` handshake and the
-commit state) is reset on both sides when either domain is reset. We take the
+commit state) is reset on both sides when either domain is reset, with one
+exception. ``hresetn`` leaves the ``pll_ctrl`` handshake as it is: its fabric
+side keeps its toggle, value and acknowledge synchronizer, because ``hclk``
+runs through the fabric reset, and the reference side takes no request while
+it sees the fabric reset. A PLL_CTRL write in flight therefore completes, and
+only ``ref_rst_n`` clears the handshake (commit 1f6c259). We take the
 foreign reset's assertion into the running side through two flops, fewer than
 the three stages of the Gray pointers, so the running side stops before the
 pointer that it samples can change. Clearing that side asynchronously would let
@@ -150,6 +156,8 @@ the host when it is out.
 Every crossing is listed below. Each is bounded by ``set_max_delay
 -ignore_clock_latency`` to the shorter period of its two clocks, with
 ``set_false_path -hold``, and each exception carries its reason in the SDC.
+The assertion of ``hresetn`` into the core and reference sides is bounded to
+25 ns, because the bound includes the port's 12.5 ns input delay.
 
 .. list-table::
    :header-rows: 1
@@ -162,24 +170,32 @@ Every crossing is listed below. Each is bounded by ``set_max_delay
      - asynchronous FIFO, Gray pointers through three flops
    * - table read data, ``core_clk`` to ``hclk``
      - ``rsp_sync``
-     - request and acknowledge, data held until acknowledged
+     - read-done toggle through three flops; the data is held by the loader
+       until the next read and taken only when the toggle has crossed
    * - PLL controls, ``hclk`` to ``ref_clk``
      - ``pll_ctrl``
-     - request and acknowledge, PLL_BUSY while it runs
-   * - TABLES_VALID and CORE_READY, ``core_clk`` to ``hclk``
-     - ``ahb_slave``
-     - levels through two-flop synchronizers
+     - request and acknowledge toggles through three flops, PLL_BUSY while
+       the handshake runs
+   * - TABLES_VALID, ``core_clk`` to ``hclk``
+     - ``rsp_sync``
+     - level through a two-flop synchronizer
+   * - CORE_READY (the core reset seen on the fabric side), ``core_clk`` to
+       ``hclk``
+     - ``clk_rst``
+     - level through a two-flop synchronizer
    * - UNDERRUN, LATE_COMMIT and the commit used or dropped,
        ``core_clk`` to ``hclk``
-     - ``ahb_slave``
-     - each event as a toggle through two flops, because a one-cycle core
+     - ``rsp_sync``
+     - each event as a toggle through three flops, because a one-cycle core
        pulse can fall between two ``hclk`` edges
    * - LINE_COUNT, ``core_clk`` to ``hclk``
-     - ``ahb_slave``
-     - Gray code through two flops
+     - ``rsp_sync``
+     - Gray code through three flops
    * - PLL ``lock`` (asynchronous) to ``core_clk`` and ``hclk``
-     - ``clk_rst``
-     - asynchronous assertion of the core reset, two-flop synchronizers
+     - ``clk_rst``, ``pll_ctrl``
+     - asynchronous assertion of the core reset and of the forwarded clocks'
+       enable, each released by two flops on ``core_clk``; PLL_LOCK through
+       two flops on ``hclk``
    * - reset assertion into the far side of each crossing unit
      - ``clk_rst``
      - two flops in the receiving domain
@@ -200,9 +216,9 @@ The work is done once per subaperture and bin. The four samples of a row are
 masked by their lanes' bin codes and added, the rows of a frame are
 accumulated into a bin sum, and every bin sum enters its subaperture's
 transposed delay line at its own tap. The line advances once per frame, so
-one adder per stage serves the whole delay range. The lane bin codes of each phase are decoded
-once per lane and used by all bins, because every lane fans out to every
-bin.
+one adder per stage serves the whole delay range. The lane bin codes of each
+phase are decoded once per lane and used by all bins, because every lane fans
+out to every bin.
 
 The pipeline below counts from edge e, which captures row 0 of a frame at the
 south pins.
@@ -264,8 +280,9 @@ touches the next half.
 
 ``BINS`` is set once, at trial synthesis, to the value from 12 to 20 that
 brings the slice nearest 15,000 cells. The throughput does not depend on it.
-The plan assumed 16. Trial synthesis chose 14, and the counts for each value
-tried are in Run records, trial synthesis. The ``ID`` register reports it.
+The first estimate assumed 16. Trial synthesis chose 14 (15,183 cells in run
+001), and the counts for each value tried are in Run records, trial
+synthesis. The ``ID`` register reports it.
 
 Top
 ---
@@ -393,6 +410,8 @@ to the cycle in which ``sum_valid`` presents that frame's sums, for bin 0.
      -
      - 14
 
+The bench's workload run measures 14 cycles (``latency_cycles``, run 023).
+
 Floorplan
 ---------
 
@@ -402,14 +421,15 @@ top logic fills a strip along the north edge under the AHB pins. The zone SRAM,
 ``tgc`` and ``out_stage`` are in the east half of that strip near the east
 pins, and ``ahb_slave``, ``cmd_fifo`` and ``table_loader`` are near the middle
 of the north edge, so the four write buses are of similar length. The sizes
-below are derived from the measured placed slice (run 011), and the outline
-is fixed at RTL freeze from them. Neither the outline nor the die may grow
+below are derived from the measured placed slice of the frozen RTL (run
+011), and the outline derived from them joined the limits in commit 3a0d6ed,
+after RTL freeze (commit 365a1b9). Neither the outline nor the die may grow
 after that.
 
 **Slice width.** The table SRAM is placed mirrored about x (MX), so port 1
 faces the datapath to the south and port 0 faces the top strip. The port
 nets between the strip's pins and the datapath (sequencer bits, fetch
-address, sums, scan and test controls, about 70 nets) and the SRAM's side
+address, sums, scan and test controls, 77 nets in run 006) and the SRAM's side
 pins all use the columns beside it, because the SRAM blocks met1 to met4. With
 20 um columns the slice overflowed by 5,580 at global route (run 006), and
 with 40 um columns it routes (run 011). The core is 683.1 + 2 x 40 = 763.1 um
@@ -425,12 +445,12 @@ cell placed there reaches the datapath only across the SRAM. The SRAM band
 above a multiple of 6.9 um) is 457.3 um tall. Slice utilization is the
 standard-cell area of the placed slice, with scan flops and tap cells and
 before the clock tree and repair, over the rows south of that band. The
-synthesized slice with scan flops is 161,205 um2, and with taps (one site in
-28) it needs 307,900 um2 at 54%, which at 763.1 um is 403.5 um of rows. The
-core is therefore 862.24 um tall on whole rows, and the slice 873.1 um. The
-clock tree and repair added about 8 points. The run behind the 161,205 um2
-and the 8 points is not recorded. The placed slice's 53.0% on this outline
-is run 011's.
+synthesized slice with scan flops is 161,205 um2 (144,758 um2 without them,
+as the floorplan stage of run 023 reports), and with taps (one site in 28) it
+needs 307,900 um2 at 54%, which at 763.1 um is 403.5 um of rows. The core is
+therefore 862.24 um tall on whole rows, and the slice 873.1 um. The placed
+slice's 53.0% on this outline is run 011's. How much the clock tree and
+repair add to it is not measured by that definition in any run record.
 
 **Die width.** Four slices with three 30 um channels take 4 x 770.5 + 3 x 30
 = 3,172 um. A channel may be up to 50 um, and 30 um holds the clock trunk and
@@ -440,10 +460,11 @@ port buffers, so the die is 3,232 um wide.
 **Die height.** A 30 um strip of top buffers runs along the south edge, between
 the sample pins and the slices. The top strip is set by the zone SRAM, which
 is 397.5 um tall, with 26.25 um above it to the north edge and 80 um below it
-to the slice row. The band below carries some 135 north pin nets of the slice
-beneath the SRAM sideways past it; at 27.5 um it overflowed by 17,464 at
-global route (run 009). The strip is 503.75 um and the die 30 + 873.1 +
-503.75 = 1,406.9 um high.
+to the slice row. The band below carries the nets of the slice beneath the
+SRAM sideways past it (about 88 of P3's north pins lie under the SRAM, and
+the SRAM's port-0 pins face the same band, run 009); at 27.5 um it
+overflowed by 17,464 at global route (run 009). The strip is 503.75 um and
+the die 30 + 873.1 + 503.75 = 1,406.9 um high.
 
 The die is 3,232.0 x 1,406.9 um (4.547 mm2) at an aspect ratio of 2.30:1. A
 shape near 2:1 is wanted, but the slice row cannot be narrower than four SRAMs
@@ -451,9 +472,9 @@ and their columns, and the top strip cannot be lower than the zone SRAM and
 its pin bands, so 2.30:1 is as near as the SRAM widths allow. Against the
 first estimate of 3,070 x 1,380 um the die is 7% larger: 4 x 40 um of
 columns and 54 um of band below the zone SRAM, both needed to route. With its
-height set by the zone SRAM, the top strip holds its 12,000 cells at about 13%
-of its free area, which leaves room for the trunk, the write buses and
-repair.
+height set by the zone SRAM, the top strip would hold the 12,000 planned cells
+at about 13% of its free area (a planning estimate), which leaves room for
+the trunk, the write buses and repair.
 
 **Zone SRAM port 1.** The zone SRAM drives ``dout1`` after the falling
 edge, so the fetch buffer that takes it (``u_table_fetch``'s 112 gain and
@@ -470,6 +491,17 @@ typical-only Liberty with its 10% derate. In the band above the SRAM the
 buffer's outputs could not leave it (run 019, trial: global route overflow
 7,702), and packed at the corner the block blocked the band (overflow 665).
 
+**u_tgc.** Global placement holds ``u_tgc`` to a region west of the zone
+SRAM (x = 1,850 to 2,330 um, y = 990 to 1,330 um), below the fetch buffer's
+block and 120 um short of the SRAM's west edge, so that the corner where the
+channel between P2 and P3 opens into the band under the SRAM is left to the
+routes. The region is taken off after global placement. On run 021's
+netlist (run 022, trial 022A) it brought the nets of the band that global
+route took round P3 from five to none (a floor count), and the worst excess
+of a route beyond its pins' box from 1,492 um to 582 um. It does not remove
+every detour: in run 022's build the zone SRAM's ``wmask0[3]`` net from P3
+was still taken round P3.
+
 **PLL.** The PLL is placed at the northwest corner, 30 um inside the north and
 west edges on the row grid, at x = 30.4 to 180.4 um and y = 1,226.7 to
 1,376.7 um. Its 30 um jitter guard reaches both edges, so the PLL and its guard
@@ -484,12 +516,13 @@ and the north pins other than the PLL's lie east of x = 210.4 um.
      - ports
      - pins
    * - south
-     - ``adc0_data[79:0]`` to ``adc3_data[79:0]``, each under its slice
-     - 320
+     - ``adc0_data[79:0]`` to ``adc3_data[79:0]``, each under its slice;
+       ``sample_clkK`` and ``sample_startK`` in the channel beside slice K
+     - 328
    * - east
-     - ``sum0_data[15:0]`` to ``sum7_data[15:0]``, ``sum_valid``, within the
-       top strip's span
-     - 129
+     - ``sum0_data[15:0]`` to ``sum7_data[15:0]``, ``sum_valid`` and
+       ``serial_clk``, within the top strip's span
+     - 130
    * - north
      - ``ahb_*``, ``hclk``, ``hresetn``, ``line_start``, ``core_rst_n``,
        ``ref_clk``, ``ref_rst_n``, and ``VDDA``, ``VSSA`` directly above the PLL
@@ -598,20 +631,24 @@ The derates are carried in the setup and hold checks.
      - 0.40 ns (0.25 ns until run 017)
    * - top registers and zone SRAM, from the slices' mean
      - 0.2 ns
-   * - total, against the limit
+   * - flat skew over every sink, the limit
      - 0.6 ns
+
+The three shares were a split of the 0.6 ns until run 017. Since the slice's
+share was raised to 0.40 ns they add up to 0.75 ns, so each share and the
+flat skew are now checked separately, and the flat skew is the limit.
 
 The share inside a slice was 0.25 ns. The slice's tree script balances it to
 0.240 ns on placement parasitics (run 011), and the routed slice reads
 0.355 ns at ss on its maximum-RC extraction (0.164 ns at ff) in every slice
-clock report from run 014 to run 017h. One attempt, leaves of 16 sinks within
-60 um in place of 30 within 100, read 0.401 ns (run 017, trial F). With the
-flat skew across both levels at 0.453 ns at ss and 0.173 ns at ff (run 017g,
-every slice's parasitics), the share was re-derived from those figures as
-0.40 ns; the 0.6 ns and 6.0 ns limits are unchanged, and the flat figure is
-judged on its own. Run 017h read 0.534 ns at ss and 0.212 ns at ff; run
-023, the build of commit 6cd4d4c from empty, reads 0.510 ns at ss and
-0.233 ns at ff in both modes, with the slice's share at 0.355 ns.
+clock report from run 014 to run 017h and in run 023. One attempt, leaves of
+16 sinks within 60 um in place of 30 within 100, read 0.401 ns (run 017,
+trial F). With the flat skew across both levels at 0.453 ns at ss and
+0.173 ns at ff (run 017g, every slice's parasitics), the share was re-derived
+from those figures as 0.40 ns. The 0.6 ns and 6.0 ns limits are unchanged.
+The flat skew read 0.534 ns at ss and 0.212 ns at ff in run 017h. Run 023,
+the build of commit 6cd4d4c from empty, reads 0.510 ns at ss and 0.233 ns at
+ff in both modes, with the slice's share at 0.355 ns.
 
 The share of the top's registers and the zone SRAM stays at 0.2 ns. In run
 017h it was missed at ss, with the top registers 0.361 ns and the zone SRAM
@@ -631,15 +668,19 @@ beside its pin (commit 488d896). In run 023 the top's registers read
 0.183 ns at ss and 0.061 ns at ff, within the share; the zone SRAM's two
 clock pins read 0.325 ns at ss (clk0 4.927 ns, clk1 4.860 ns against the
 slices' mean of 4.602 ns) and 0.145 ns at ff, over the share at ss. No
-attempt of its own has been made on the SRAM's share yet; it stays a listed
-miss of the own clock report.
+attempt of its own has been made on the SRAM's share yet. It is the one miss
+of the own clock report in run 023, and it stands in the top's pending list
+(``top_skew_share``). The share may be re-derived from these figures later;
+until then it stays at 0.2 ns.
 
 The trunk's 3.0 ns over 3.1 mm is about 1 ns a millimetre with the mux, at
-the slow corner, a planning estimate. A slice's registers are clocked about
-2.5 ns after its clock pin, so at the top the slices' clock pins and the top's
-port registers are far apart although the registers behind them are
-balanced. The top's sign-off configuration lists the slice clock pins as
-timing offsets for that reason, and flat timing of both levels is the proof.
+the slow corner, a planning estimate. Run 023 measured 2.410 to 2.503 ns from
+the PLL pin to the slices' clock entries at ss in functional mode. A slice's
+registers are clocked about 2.5 ns after its clock pin, so at the top the
+slices' clock pins and the top's port registers are far apart although the
+registers behind them are balanced. The top's sign-off configuration lists
+the slice clock pins as timing offsets for that reason, and flat timing of
+both levels is the proof.
 
 Port budgets
 ------------
@@ -685,6 +726,14 @@ the clock edge.
      - 16 ns in and out
      - the chain ends
 
+``hresetn`` is released on an ``hclk`` edge, so it is timed as an input with
+the AHB inputs' budget (12.5 ns, recovery and removal of the AHB slave's
+flops). In functional mode nothing samples ``scan_out``, and the functional
+SDC bounds it to one core period (12.5 ns). In run 023 this bound on
+``scan_out[8]`` set the top's worst setup slack at ss (+0.520 ns at
+sign-off), as a probe of one of the ECO passes found. In shift mode the data
+outputs are bounded to one ``test_clk`` period (40 ns).
+
 ``sample_startK`` has no budget of its own among the limits. It takes that of
 the sums, 5.6 ns out, since the ADC controller samples it with the same kind
 of input stage as the serializer samples the sums. The project's sign-off
@@ -699,9 +748,9 @@ Forwarded clocks and line start
 -------------------------------
 
 The ADCs and the serializer take the core clock from the block, because the
-PLL has no feedback pin and the tree adds 1.8 ns at ff to 4.9 ns at ss between
-the PLL and the port registers (run 017g's flat clock report), a phase that
-nothing outside could know.
+PLL has no feedback pin and the tree adds 1.9 ns at ff to 4.9 ns at ss between
+the PLL and its sinks (1.867 ns and 4.927 ns of insertion in run 023's flat
+clock report), a phase that nothing outside could know.
 
 Each ADC group K gets ``sample_clkK`` on the south edge beside its bus, and
 the serializer gets ``serial_clk`` on the east edge beside the sums. Each is
@@ -726,10 +775,9 @@ down. It does so only on a loss of lock, when the PLL's output is already out
 of specification, and with ``test_mode``, which changes only while
 ``ref_rst_n`` holds the PLL off and the enable is already clear. A disabled
 PLL is taken to end its output's high phase and stay low (Gubbio-MBF
-integration notes, PLL), so the gates' last pulse is a full one. The reset
-synchronizers and the lock synchronizer are left out of the scan chains:
-their clears are gated off in test mode and their outputs held inactive, so
-they have nothing to shift.
+integration notes, PLL), so the gates' last pulse is a full one. The lock
+synchronizer is left out of the scan chains, as the reset synchronizers are
+(Test, below).
 
 In the SDC each forwarded clock is a generated clock on its output port, and
 the port delays of ``adcK_data``, ``sample_startK`` and the sums name it. Its
@@ -763,12 +811,12 @@ pins. The transfer from ``line_start_ref`` into ``zone_seq`` is then a
 synchronous path, launched on a reference edge and captured one core period
 later, and setup at ss and hold at ff prove the one core edge that takes it on
 every die and at every corner. Hold is the case to design for: the core tree
-is 1.8 ns at ff (run 017g; 1.861 ns in run 017h) and the reference tree
-shorter, so the flow's hold repair pads this path. Both checks of this
-transfer carry 0.5 ns of uncertainty beyond the core clock's, for a PLL phase
-error or drift beyond its views and its jitter. A line start launched before reference edge R is registered
-at R, sampled by ``zone_seq`` at the core edge one core period after R (edge
-L) and taken at L+1, whatever the corner.
+is 1.867 ns at ff (run 023) and the reference tree shorter, so the flow's
+hold repair pads this path. Both checks of this transfer carry 0.5 ns of
+uncertainty beyond the core clock's, for a PLL phase error or drift beyond
+its views and its jitter. A line start launched before reference edge R is
+registered at R, sampled by ``zone_seq`` at the core edge one core period
+after R (edge L) and taken at L+1, whatever the corner.
 
 The ADC controller no longer samples ``line_start``. ``zone_seq`` raises
 ``sample_start`` for one cycle six edges after it takes a line start, and the
@@ -777,11 +825,12 @@ later, at edge L+8, four core cycles before the slices capture row 0 of the
 line's first frame at edge L+12. An ADC group that samples ``sample_startK``
 high at rising edge n of ``sample_clkK`` drives row r of frame f of the new
 line in the cycle that starts at edge n + 2 + 4f + r (Gubbio-MBF interface,
-Samples). The frame phase is thus decided once, inside the block. A start is
-sent for every line start that ``zone_seq`` takes, whether or not the line
-runs. A start is the rising edge of ``line_start_ref``, so ``line_start``
-must stay high for at least one ``ref_clk`` period; a start during the
-twelve-cycle lead of the last one is ignored and sends no ``sample_start``.
+Samples and lines). The frame phase is thus decided once, inside the block.
+A start is sent for every line start that ``zone_seq`` takes, whether or not
+the line runs. A start is the rising edge of ``line_start_ref``, so
+``line_start`` must stay high for at least one ``ref_clk`` period; a start
+during the twelve-cycle lead of the last one is ignored and sends no
+``sample_start``.
 
 Test
 ----
@@ -809,4 +858,4 @@ with every slice's parasitics, clock insertion and skew across both levels,
 slice utilization, the IR split, and a floorplan check in CI (utilization, the
 PLL guard, pin sides, macro orientation, chains and routing layers). The
 workload run of the bench reports ``element_ksps`` (20,000 expected) and
-``latency_cycles``.
+``latency_cycles`` (at most 16). In run 023 it reported 20,000 and 14.

@@ -91,7 +91,7 @@ notes say what each holds.
 | latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 023 |
 | throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 023 |
 | slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice, run 023 |
-| die, derived at RTL freeze | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | top `signoff run` goals, run 023 |
+| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | top `signoff run` goals, run 023 |
 | slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns | `make mbf_slice-clock`, run 023 |
 | core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 4.927 ns at ss, 1.867 ns at ff (func); 5.184 ns and 1.943 ns (shift) | `make clock-tree`, run 023 |
 | core clock skew, flat | 0.6 ns | 0.510 ns at ss, 0.233 ns at ff (both modes) | `make clock-tree`, run 023 |
