@@ -47,42 +47,6 @@ proc eco_location {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# A half way point over a macro moves to the side of it that keeps the
-# path from the driver to the loads' centre shortest, and of those to the
-# one nearest the driver, so that the buffer drives the wire round or over
-# the macro, in um. Over a slice it was legalized beside the loads: in run
-# 023 four buffers on the top's scan_out[8] went beside the port and cost
-# its bound 0.1 to 0.2 ns each.
-proc eco_clear_of_macros {x y from to} {
-  set margin 5.0
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign $from fx fy
-  lassign $to tx ty
-  for {set round 0} {$round < 4} {incr round} {
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] ne "BLOCK"} continue
-      set box [$inst getBBox]
-      set x0 [expr {[$box xMin] / double($dbu) - $margin}]
-      set y0 [expr {[$box yMin] / double($dbu) - $margin}]
-      set x1 [expr {[$box xMax] / double($dbu) + $margin}]
-      set y1 [expr {[$box yMax] / double($dbu) + $margin}]
-      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-      set sides {}
-      foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
-        lassign $point px py
-        set path [expr {abs($px - $fx) + abs($py - $fy) + abs($tx - $px) + abs($ty - $py)}]
-        lappend sides [list $path [expr {abs($px - $fx) + abs($py - $fy)}] $px $py]
-      }
-      lassign [lindex [lsort -real -index 0 [lsort -real -index 1 $sides]] 0] - - x y
-      set moved 1
-    }
-    if {!$moved} break
-  }
-  return [list $x $y]
-}
-
 # Inserts the buffers and returns how many went in.
 # prefix names the new buffers; with skip_clocks set, clock nets are named
 # and left alone (before the detailed route, the clock tree's own nets are
@@ -189,9 +153,8 @@ proc eco_buffer_misses {buffer_cell clock_buffer_cell {prefix eco_buffer} {skip_
         set sx [expr {$sx + $lx}]
         set sy [expr {$sy + $ly}]
       }
-      set centre [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
-      lassign [eco_clear_of_macros [expr {($x + [lindex $centre 0]) / 2.0}] \
-        [expr {($y + [lindex $centre 1]) / 2.0}] [list $x $y] $centre] x y
+      set x [expr {($x + $sx / [llength $loads]) / 2.0}]
+      set y [expr {($y + $sy / [llength $loads]) / 2.0}]
     }
     # A clock net gets a clock buffer (the hclk mux's output, run 014).
     set cell $buffer_cell
