@@ -101,6 +101,45 @@ repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization \
 # hold at ss for the second pass (run 021). The tree keeps its nets short
 # instead (flow/gubbio_mbf/cts.tcl, long branch nets); a clock net still over
 # a limit is named in the log and stays for sign-off to judge.
+#
+# A net that an earlier pass's buffer drives, and whose half-way point lies
+# over a macro, gets that buffer resized to a buf_16 in place of another
+# buffer. There the new buffer was legalized beside the loads and left the
+# long wire as it was: passes 3 to 7 of run 024's top each put one on
+# eco_buffer_net9391, from the channel east of slice 0 round it to the
+# scan_out[8] port, and the port's bound lost 0.2 ns a pass.
+rename insert_buffer tool_insert_buffer
+proc over_macro {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc insert_buffer {args} {
+  if {[dict exists $args -net] && [dict exists $args -location] && [over_macro {*}[dict get $args -location]]} {
+    set net [dict get $args -net]
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if {![string match eco_buffer* [get_full_name $inst]]} continue
+      if {$cell eq "sky130_fd_sc_hd__buf_16"} {
+        puts "eco: [get_full_name $net] is driven by [get_full_name $inst], a buf_16 already, left"
+      } else {
+        replace_cell $inst sky130_fd_sc_hd__buf_16
+        puts "eco: [get_full_name $inst] from $cell to sky130_fd_sc_hd__buf_16, for [get_full_name $net] across a macro"
+      }
+      return
+    }
+  }
+  tool_insert_buffer {*}$args
+}
 eco_buffer_misses sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_8 eco_buffer 1
 
 # Legalization moves only the cells that are not in the list kept, since
