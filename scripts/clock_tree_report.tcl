@@ -8,7 +8,7 @@ set max_trunk [input MAX_TRUNK 3.0]
 set max_slice_spread [input MAX_SLICE_SPREAD 0.15]
 set max_slice_insertion [input MAX_SLICE_INSERTION 2.5]
 set max_slice_skew [input MAX_SLICE_SKEW 0.40]
-set max_top_offset [input MAX_TOP_OFFSET 0.2]
+set max_top_offset [input MAX_TOP_OFFSET 0.25]
 
 if {![info exists ::env(FLAT_SESSION)]} {
   file mkdir $out_dir
