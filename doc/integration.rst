@@ -192,7 +192,7 @@ of transition at every corner, up to 0.15 pF) therefore need the analog
 team's confirmation.
 
 The chip's GDS holds the PLL as a black box, and LVS is run that way with
-``VDDA`` and ``VSSA`` separate (11 of 11 items passed in run 023), so the
+``VDDA`` and ``VSSA`` separate (11 of 11 items passed in runs 023 and 024), so the
 analog team merges its layout into the cell. The LEF's pins and obstructions
 must match that layout exactly, because the routing to the PLL was made
 against the LEF.
@@ -262,8 +262,9 @@ anything it runs the PLL merge check on the chip's GDS and reads the chip's
 abstract and Liberty back at ss and ff. If either fails, nothing is written
 and the target fails. The project overview (Gubbio-MBF) states at its head
 whether the databases are signed off, and its section Targets gives their
-figures. Run 023 ran ``make handoff`` on the signed-off build of commit
-6cd4d4c, and both checks passed. The views are written to the build folder
+figures. Run 024 ran ``make handoff`` on the signed-off build of commit
+d734fe5 (release 1.1), as run 023 had on that of 6cd4d4c (release 1.0), and
+both checks passed each time. The views are written to the build folder
 and are not committed.
 
 .. list-table::
@@ -331,14 +332,14 @@ else. The analog team replaces the cell's contents with its layout and keeps
 the cell's name and origin, so the instance stays where the routing expects
 its pins. The PLL's LEF is the authority for each pin's position and
 layer, and the labels follow it, each at the centre of its pin. The figures
-below are those of the merge check of run 023 on the hand-off GDS of commit
-6cd4d4c, which passed 11 of 11 items. The label positions follow from the
-PLL's LEF.
+below are those of the merge check of run 024 on the hand-off GDS of commit
+d734fe5, which passed 11 of 11 items, with the same figures as run 023's.
+The label positions follow from the PLL's LEF.
 
 .. list-table::
    :header-rows: 1
 
-   * - item (run 023)
+   * - item (runs 023 and 024)
      - value
    * - cell, instance
      - ``gubbio_pll``, ``u_pll``
@@ -358,7 +359,7 @@ PLL's LEF.
 
 ``VDDA`` and ``VSSA`` reach their north pins on their own straps. Each runs on
 met4, 5 um wide, from its bar in the PLL straight north to its pin at the die
-edge, where the pin is on met4 and met5. In the final database of run 023 the
+edge, where the pin is on met4 and met5. In the final databases of runs 023 and 024 the
 ``VDDA`` strap lies at x = 70.36 to 75.36 um and ``VSSA`` at x = 135.36 to
 140.36 um, both from y = 1,374.72 um to the edge at 1,406.87 um. No other net
 connects to them. They must stay separate from ``VPWR`` and ``VGND`` in the
@@ -456,9 +457,10 @@ chip's clock uncertainty stays in the figures, so an integrator who adds
 their own counts it twice. The arcs are scalars: they hold for the 10 fF
 load and the ``buf_4`` driver of the port budgets, not for other loads.
 
-Run 023, the build of commit 6cd4d4c from empty on which both levels were
-signed off, made the views with ``make handoff``, and its read-back passed
-every group at ss and ff (table below, worst port of each group).
+Run 024, the build of commit d734fe5 from empty on which both levels were
+signed off for release 1.1, made the views with ``make handoff``, and its
+read-back passed every group at ss and ff (table below, worst port of each
+group). Run 023's read-back, on release 1.0, also passed every group.
 
 On run 017h's routed top the views were not made by ``make handoff``. The
 timing model was written one corner a session by the flow's abstract script
@@ -467,33 +469,33 @@ it, and the read-back ran on the completed Liberty (Run records, run 018,
 Hand-off Liberty). That read-back also passed every group at ss and ff
 (second table). Its slacks were compared with the chip's own sign-off timing
 for one port only, ``sample_start0`` hold at ff, 0.445 ns in both. No other
-group was compared port by port, and run 023's record gives no such
-comparison.
+group was compared port by port, and the records of runs 023 and 024 give
+no such comparison.
 
 .. list-table::
    :header-rows: 1
 
-   * - group (run 023, ``make handoff``)
+   * - group (run 024, ``make handoff``)
      - ss setup / hold slack (ns)
      - ff setup / hold slack (ns)
    * - ``adc0_data`` to ``adc3_data``, 80 bits each
      - 4.254 / 1.907
      - 6.571 / 0.609
    * - ``sample_start0`` to ``sample_start3``
-     - 3.429 / 0.943
-     - 5.468 / 0.193
+     - 3.465 / 0.908
+     - 5.479 / 0.192
    * - sums and ``sum_valid``, 129 bits
-     - 2.542 / 1.814
-     - 5.128 / 0.583
+     - 1.421 / 1.730
+     - 4.687 / 0.559
    * - ``line_start``
-     - 42.562 / 1.709
-     - 44.363 / 0.558
+     - 42.592 / 1.669
+     - 44.372 / 0.545
    * - ``ahb_*`` in, 55 bits
-     - 6.395 / 0.816
-     - 10.643 / 0.242
+     - 6.410 / 0.807
+     - 10.645 / 0.240
    * - ``ahb_*`` out, 34 bits
-     - 11.010 / 0.943
-     - 11.986 / 0.306
+     - 11.001 / 0.942
+     - 11.984 / 0.305
 
 .. list-table::
    :header-rows: 1

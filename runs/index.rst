@@ -250,6 +250,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0 both
      - drc, lvs and antenna pass at both levels
      - slice SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed (--record); --release: slice SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed
+   * - 024 zone SRAM share, the ECO's buffer chain, top share re-derived
+     - d734fe5 (slice from 134cba1; clock tree step at 20e8662; see the record)
+     - both
+     - 024 both levels from empty to GDS with their ECOs in three starts (the first stopped in the slice's ECO, the second in the top's ECO pass 9 at +0.031 ns), the whole sign-off with --record, the own checks and make handoff; the release runs; 030A tree and route trial, 030E one ECO pass
+     - slice +1.293 (signoff); top +1.369 (signoff); second start's ECO +0.031 at pass 8
+     - 0 both
+     - slice +0.036 (signoff); top +0.034 (signoff)
+     - 0 both
+     - drc, lvs and antenna pass at both levels
+     - slice SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed (--record); --release: slice SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed
 
 .. toctree::
    :maxdepth: 1
@@ -277,3 +287,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    021-route-buffers-and-fresh-eco
    022-tgc-region-and-clock-leaves
    023-signed-off
+   024-zone-sram-share
