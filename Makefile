@@ -407,3 +407,6 @@ ci:
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# ECO 1 (release 1.2) on the routed top
+include eco/eco.mk

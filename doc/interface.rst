@@ -416,8 +416,8 @@ gets ERROR.
    * - 0x0000
      - ID
      - RO
-     - [31:16] 0x4D42, [15:8] version 0x01, [7:0] ``BINS``
-     - 0x4D42_010E
+     - [31:16] 0x4D42, [15:8] version 0x02, [7:0] ``BINS``
+     - 0x4D42_020E
    * - 0x0004
      - STATUS
      - RO, W1C
@@ -440,6 +440,12 @@ gets ERROR.
      - RW
      - [0] PLL_EN, [6:4] CP_TRIM, [9:8] VCO_BAND
      - 0x0000_0141
+   * - 0x0014
+     - SATURATION
+     - RO, W1C
+     - [7:0] CLIPPED, bit j for output j (sticky, write 1 to clear); [31:8]
+       read 0
+     - 0
    * - 0x1000 to 0x11FC
      - ZONE_TABLE
      - RW, next half
@@ -455,6 +461,33 @@ gets ERROR.
 TABLES_VALID, CORE_READY, PLL_LOCK, LINE_COUNT, UNDERRUN and LATE_COMMIT come
 from other clock domains. They are synchronized to ``hclk`` (LINE_COUNT as a
 Gray code) and lag their source by two to three ``hclk`` cycles.
+
+Release 1.2 adds SATURATION and sets the ID version to 0x02. Release 1.1 has
+version 0x01, and there an access to 0x0014 gets ERROR.
+
+CLIPPED bit j is set when the time-gain saturated output j, that is, when
+``sumj_data`` carries 32767 or -32768 in place of a larger or smaller product,
+in any frame since the bit was last cleared. An output that equals 32767 or
+-32768 without saturating sets nothing. Saturation of the sums inside a
+partition, before the time-gain, is not flagged. No clip is lost while the
+block is out of reset, even with a clip on every output in every frame. A
+write of 1 to a bit clears it, and a clip that arrives in the same ``hclk``
+cycle as the clearing write leaves it set. A read returns the value after
+that cycle's update, as for STATUS.
+
+The latency of a clip is four to five ``hclk`` cycles. Take t as the
+``core_clk`` edge at which the clipped frame's sums and ``sum_valid`` change.
+A read whose address phase ends on the fifth ``hclk`` rising edge after t, or
+later, returns the bit set, and one that ends on the fourth may. A read that
+ends on the third edge or earlier returns the value from before the clip.
+
+Resets act on SATURATION as follows. ``hresetn`` clears it, and a read in the
+first cycle after ``hresetn`` rises returns 0. Clips of frames that leave the
+time-gain while ``hresetn`` is low, or within three core cycles after it rises,
+are not flagged. ``core_rst_n`` and loss of lock, and ``ref_rst_n`` through
+them, leave the flags as they are, and the bits can still be read and
+cleared. A clip in a frame within five ``hclk`` cycles before the core reset
+asserts may be lost, and the core reset itself sets no bit.
 
 Table windows take byte, halfword and word writes, which write only the
 addressed bytes, and reads of any size, which return the whole word. A table

@@ -191,6 +191,10 @@ The assertion of ``hresetn`` into the core and reference sides is bounded to
    * - LINE_COUNT, ``core_clk`` to ``hclk``
      - ``rsp_sync``
      - Gray code through three flops
+   * - SATURATION clips (release 1.2), ``core_clk`` to ``hclk``
+     - ``rsp_sync``
+     - a toggle per output through three flops (Output saturation flags,
+       below)
    * - PLL ``lock`` (asynchronous) to ``core_clk`` and ``hclk``
      - ``clk_rst``, ``pll_ctrl``
      - asynchronous assertion of the core reset and of the forwarded clocks'
@@ -874,3 +878,128 @@ slice utilization, the IR split, and a floorplan check in CI (utilization, the
 PLL guard, pin sides, macro orientation, chains and routing layers). The
 workload run of the bench reports ``element_ksps`` (20,000 expected) and
 ``latency_cycles`` (at most 16). In run 023 it reported 20,000 and 14.
+
+Output saturation flags (release 1.2)
+-------------------------------------
+
+The host programs a time-gain for each output and zone, and in release 1.1 it
+cannot see when a gain drives an output into saturation. Release 1.2 adds the
+register SATURATION (Gubbio-MBF interface, Registers and table windows), in
+which bit j records that the time-gain clipped output j in some frame since the
+bit was last cleared. The ID register's version field becomes 0x02. Nothing
+else at the ports or in the registers changes, and the slice is not touched.
+Release 1.2 is built as a functional ECO on the routed top of release 1.1
+(ECO, below).
+
+Detection
+~~~~~~~~~
+
+``tgc`` rounds each product to 21 bits (``rounded``) and saturates it to 16 bits
+in the output register's cycle. Output j is clipped in a frame when bits
+[20:15] of its rounded product are neither all zeros nor all ones, which is
+exactly when ``sat16`` puts 32767 or -32768 in place of the product. An
+output that equals 32767 or -32768 without clipping has those six bits equal
+and sets nothing. ``tgc`` raises ``clipped[j]`` in the cycle in which
+``scaled_valid`` loads that frame into the east output register, so the clip
+belongs to the frame that ``sum_valid`` presents on the next cycle. Clips of
+``y`` inside a slice, before the multiply, are not flagged in this release.
+
+Crossing
+~~~~~~~~
+
+The clips cross from ``core_clk`` to ``hclk`` in ``rsp_sync``, like the other
+core events. Each output has a toggle of its own on the core side
+(``clip_toggle_core[j]``), which changes at the edge that loads a clipped frame
+into the east outputs. On the fabric side each toggle goes through three
+flops (``g_clip_sync``) and is compared with the value seen one cycle before
+(``clip_seen``). A difference is a one-cycle event that sets the bit of
+CLIPPED. The functional SDC bounds the toggle to the first stage at 12.5 ns,
+the core period, as for the other event toggles, and drops its hold check.
+
+The fastest clip rate is one clip per output per frame, four core cycles or
+50 ns, on all eight outputs at once. A toggle then changes at most every
+50 ns. With the path to the first stage between 0 and 12.5 ns long, each level
+of the toggle is stable at the first stage for at least 37.5 ns, which is
+longer than the ``hclk`` period of 25 ns with its setup and hold. So at least
+one ``hclk`` edge samples every level with 6.25 ns to spare on either side
+(12.5 ns with a short path), no change of a toggle is missed, and every change
+becomes one event. Eight toggles give eight independent crossings, so clips of
+several outputs in one frame do not cancel. One toggle shared by the eight
+outputs would change twice for two clips in one frame and show none.
+
+A write of 1 to bit j clears it. The next value of the register is
+``clip | (CLIPPED & ~clear)``, so an event in the cycle of a clearing write
+leaves the bit set, as for UNDERRUN and LATE_COMMIT. Reads return the value
+after the edge that ends the address phase, as for STATUS.
+
+Latency
+~~~~~~~
+
+The toggle changes at core edge t, which loads the clipped frame into the east
+outputs. The first ``hclk`` edge that can take it is the first after t plus the
+crossing delay and setup, or the one after that. Call it h1. The third stage
+holds the change after h3, the event is then present, and a read whose address
+phase ends at h4 returns the bit set, as does every later read until the bit
+is cleared. A read at h4 or later is therefore four or five ``hclk`` cycles
+(at most 125 ns plus the crossing delay) after t. A read that ends its address
+phase three or fewer ``hclk`` edges after t never sees the clip. The interface
+gives the figure as the latency.
+
+Resets
+~~~~~~
+
+CLIPPED and the fabric side of the crossing are reset by ``hresetn``. The core
+toggles are reset by the core reset and held at 0 while the core sees the
+fabric reset (``host_down``, two ``core_clk`` flops), as the other event
+toggles are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - flags
+     - clips in flight
+   * - ``hresetn``
+     - cleared when it asserts, and 0 in a read in the first cycle after it
+       ends
+     - lost. Frames loaded into the east outputs while the core sees the
+       fabric reset set nothing. The first clip flagged is one whose frame is
+       loaded after ``host_down`` has fallen, two or three core cycles after
+       ``hresetn`` rises
+   * - ``core_rst_n``, or loss of PLL lock
+     - kept, and still cleared by a write of 1
+     - a clip whose event has not yet reached CLIPPED when the core reset is
+       seen on the fabric side (``core_down``, two ``hclk`` flops) is lost. The
+       toggles return to 0 with the core reset, and the fabric side masks that
+       change with ``core_down``, which arrives one stage ahead of it, so the
+       reset sets no flag
+   * - ``ref_rst_n``
+     - kept
+     - the PLL controls return to their reset values, the PLL relocks, and the
+       core is reset while ``lock`` is low, as for ``core_rst_n``
+
+ECO
+~~~
+
+Both levels of release 1.1 are closed, and the change is small and local to
+the top logic, so release 1.2 is a functional ECO on release 1.1's routed top.
+Release 1.1's RTL, constraints and scripts stay as they are, and ``make`` still
+rebuilds its databases with the same figures. The RTL change is a patch in
+``eco/``, applied to a copy, and the ECO's stages in ``eco/`` work on a copy of
+the routed top. The slice's released database and views are used as they are.
+
+The patched top is synthesized as the released one was. The ECO compares the
+fan-in cone of every register in the two synthesized netlists, by structure
+and the names of the registers, ports and macro pins at its inputs, and takes
+each register whose cone differs, or which is new, as changed. Only the cones
+of the changed registers are copied into the routed database, their inputs
+joined to the nets of the released registers, ports and macros of the same
+name. The released cells that then drive nothing are removed. New cells go
+into free sites near their nets, with every released cell locked in place.
+The new registers become scan flops and are spliced into the top's chains:
+the ``hclk`` flops into a link between two ``hclk`` flops and the core toggles
+into one between two ``core_clk`` flops, so that no lockup latch is needed,
+and no synchronizer's first stage ends a chain. The nets whose pins changed
+are routed again incrementally, the level is extracted, and only the misses
+that the extraction shows are repaired, by resizing new cells and adding
+buffers. The repair stops when the extracted level has no miss left.
