@@ -458,36 +458,51 @@ gets ERROR.
        4 x index
      -
 
-TABLES_VALID, CORE_READY, PLL_LOCK, LINE_COUNT, UNDERRUN and LATE_COMMIT come
-from other clock domains. They are synchronized to ``hclk`` (LINE_COUNT as a
-Gray code) and lag their source by two to three ``hclk`` cycles.
+TABLES_VALID, CORE_READY, PLL_LOCK, LINE_COUNT, UNDERRUN, LATE_COMMIT and
+CLIPPED come from other clock domains and are synchronized to ``hclk``. Counted
+in ``hclk`` rising edges after the source changes, a read whose address phase
+ends on the given edge or later sees the change: TABLES_VALID, CORE_READY and
+PLL_LOCK (two flops) on the second or third edge, LINE_COUNT (a Gray code
+through three flops) on the third or fourth, and UNDERRUN, LATE_COMMIT and
+CLIPPED (event toggles through three flops) on the fourth or fifth. A read
+returns the register's value after the edge that ends its address phase, and
+a write takes effect at the edge that ends its data phase. A transfer answered
+with ERROR changes no register.
 
 Release 1.2 adds SATURATION and sets the ID version to 0x02. Release 1.1 has
 version 0x01, and there an access to 0x0014 gets ERROR.
 
-CLIPPED bit j is set when the time-gain saturated output j, that is, when
-``sumj_data`` carries 32767 or -32768 in place of a larger or smaller product,
-in any frame since the bit was last cleared. An output that equals 32767 or
+CLIPPED bit j is set when the time-gain saturated output j in any frame since
+the bit was last cleared, that is, when the rounded product (y x g + 128) >> 8
+of the partitions' sum y and the gain g (Q4.8) lay outside -32768 to 32767 and
+``sumj_data`` carried 32767 or -32768 in its place. An output that equals 32767 or
 -32768 without saturating sets nothing. Saturation of the sums inside a
 partition, before the time-gain, is not flagged. No clip is lost while the
-block is out of reset, even with a clip on every output in every frame. A
-write of 1 to a bit clears it, and a clip that arrives in the same ``hclk``
-cycle as the clearing write leaves it set. A read returns the value after
-that cycle's update, as for STATUS.
+block is out of reset and ``hclk`` runs at its 25 ns period, even with a clip
+on every output in every frame. A write of 1 to a bit clears it at the edge
+that ends the write's data phase, and a clip that reaches the register at
+that edge leaves it set.
 
 The latency of a clip is four to five ``hclk`` cycles. Take t as the
 ``core_clk`` edge at which the clipped frame's sums and ``sum_valid`` change.
 A read whose address phase ends on the fifth ``hclk`` rising edge after t, or
 later, returns the bit set, and one that ends on the fourth may. A read that
 ends on the third edge or earlier returns the value from before the clip.
+Since a read's data appear in its data phase, the bit shows on
+``ahb_hrdata`` one cycle later.
 
 Resets act on SATURATION as follows. ``hresetn`` clears it, and a read in the
 first cycle after ``hresetn`` rises returns 0. Clips of frames that leave the
-time-gain while ``hresetn`` is low, or within three core cycles after it rises,
-are not flagged. ``core_rst_n`` and loss of lock, and ``ref_rst_n`` through
-them, leave the flags as they are, and the bits can still be read and
-cleared. A clip in a frame within five ``hclk`` cycles before the core reset
-asserts may be lost, and the core reset itself sets no bit.
+time-gain while ``hresetn`` is low are not flagged. Counting ``core_clk``
+edges after ``hresetn`` rises, clips of frames at the first two edges are never
+flagged, those at the third and fourth may be, and those from the fifth on
+always are. ``core_rst_n`` and loss of lock, and ``ref_rst_n`` through them
+(``pll_en`` falls at the next ``ref_clk`` edge, and the PLL drops ``lock``),
+leave the flags as they are, and the bits can still be read and cleared. A
+clip in a frame within 75 ns before the core reset asserts may be lost, and a
+core reset of the minimum length sets no bit. A loss of lock shorter than one
+``hclk`` period can set the bit of an output that clipped an odd number of
+times since the last reset of either side, without a new clip.
 
 Table windows take byte, halfword and word writes, which write only the
 addressed bytes, and reads of any size, which return the whole word. A table

@@ -894,10 +894,13 @@ Release 1.2 is built as a functional ECO on the routed top of release 1.1
 Detection
 ~~~~~~~~~
 
-``tgc`` rounds each product to 21 bits (``rounded``) and saturates it to 16 bits
-in the output register's cycle. Output j is clipped in a frame when bits
-[20:15] of its rounded product are neither all zeros nor all ones, which is
-exactly when ``sat16`` puts 32767 or -32768 in place of the product. An
+``tgc`` rounds each product to 21 bits (``rounded``, that is
+(y x g + 128) >> 8 for the sum y and the gain g in Q4.8) and saturates it to
+16 bits in the output register's cycle. Output j is clipped in a frame when
+the rounded product lies outside -32768 to 32767, that is, when its bits
+[20:15] are neither all zeros nor all ones, which is exactly when ``sat16``
+puts 32767 or -32768 in place of it. For example y = 32767 and g = 256 give
+32767 and no clip, and g = 257 gives 32895, which is clipped to 32767. An
 output that equals 32767 or -32768 without clipping has those six bits equal
 and sets nothing. ``tgc`` raises ``clipped[j]`` in the cycle in which
 ``scaled_valid`` loads that frame into the east output register, so the clip
@@ -908,7 +911,11 @@ Crossing
 ~~~~~~~~
 
 The clips cross from ``core_clk`` to ``hclk`` in ``rsp_sync``, like the other
-core events. Each output has a toggle of its own on the core side
+core events, and are reset like them: the fabric side only by ``hresetn``,
+the core side by the core reset and held clear while the core sees the
+fabric reset, with ``core_down`` masking the fabric side during a core reset.
+Like ``pll_ctrl``, this part of a crossing unit therefore keeps its fabric side
+through a core reset. Each output has a toggle of its own on the core side
 (``clip_toggle_core[j]``), which changes at the edge that loads a clipped frame
 into the east outputs. On the fabric side each toggle goes through three
 flops (``g_clip_sync``) and is compared with the value seen one cycle before
@@ -917,33 +924,38 @@ CLIPPED. The functional SDC bounds the toggle to the first stage at 12.5 ns,
 the core period, as for the other event toggles, and drops its hold check.
 
 The fastest clip rate is one clip per output per frame, four core cycles or
-50 ns, on all eight outputs at once. A toggle then changes at most every
-50 ns. With the path to the first stage between 0 and 12.5 ns long, each level
+50 ns, on all eight outputs at once. Frames stay four cycles apart across a
+line start, so a toggle changes at most every 50 ns. With the path to the first stage between 0 and 12.5 ns long, each level
 of the toggle is stable at the first stage for at least 37.5 ns, which is
 longer than the ``hclk`` period of 25 ns with its setup and hold. So at least
 one ``hclk`` edge samples every level with 6.25 ns to spare on either side
 (12.5 ns with a short path), no change of a toggle is missed, and every change
-becomes one event. Eight toggles give eight independent crossings, so clips of
+becomes one event. This holds while ``hclk`` runs at its 25 ns period. With
+``hclk`` stopped, or slower than about 37 ns, two clips of one output can
+toggle there and back unseen. Eight toggles give eight independent crossings, so clips of
 several outputs in one frame do not cancel. One toggle shared by the eight
 outputs would change twice for two clips in one frame and show none.
 
-A write of 1 to bit j clears it. The next value of the register is
-``clip | (CLIPPED & ~clear)``, so an event in the cycle of a clearing write
-leaves the bit set, as for UNDERRUN and LATE_COMMIT. Reads return the value
-after the edge that ends the address phase, as for STATUS.
+A write of 1 to bit j clears it at the edge that ends the write's data
+phase. The next value of the register is ``clip | (CLIPPED & ~clear)``, so an
+event at that edge leaves the bit set, as for UNDERRUN and LATE_COMMIT. A read
+returns the value after the edge that ends its address phase, as for every
+register. A transfer answered with ERROR changes no register.
 
 Latency
 ~~~~~~~
 
 The toggle changes at core edge t, which loads the clipped frame into the east
-outputs. The first ``hclk`` edge that can take it is the first after t plus the
-crossing delay and setup, or the one after that. Call it h1. The third stage
-holds the change after h3, the event is then present, and a read whose address
-phase ends at h4 returns the bit set, as does every later read until the bit
-is cleared. A read at h4 or later is therefore four or five ``hclk`` cycles
-(at most 125 ns plus the crossing delay) after t. A read that ends its address
-phase three or fewer ``hclk`` edges after t never sees the clip. The interface
-gives the figure as the latency.
+outputs. Call h1 the first ``hclk`` edge after t that the first stage takes it
+on: the first edge after t when the crossing delay and setup fit before it,
+otherwise the second (an edge inside the setup and hold window may resolve
+either way). The third stage holds the change after h3, the event is then
+present, and a read whose address phase ends at h4 returns the bit set, as does
+every later read until the bit is cleared. So h4 is the fourth or the fifth
+``hclk`` edge after t, and a read that ends its address phase on the fifth edge
+after t, 125 ns at most, always sees the clip. A read that ends its address
+phase on the third edge after t or earlier never does. The same count gives
+UNDERRUN and LATE_COMMIT, which cross the same way.
 
 Resets
 ~~~~~~
@@ -963,20 +975,27 @@ toggles are.
      - cleared when it asserts, and 0 in a read in the first cycle after it
        ends
      - lost. Frames loaded into the east outputs while the core sees the
-       fabric reset set nothing. The first clip flagged is one whose frame is
-       loaded after ``host_down`` has fallen, two or three core cycles after
-       ``hresetn`` rises
+       fabric reset set nothing. ``host_down`` falls at the second, third or
+       fourth core edge after ``hresetn`` rises (c2 to c4; its path is bounded
+       to 25 ns with the port's 12.5 ns input delay), and the toggle can change
+       from the next edge on. So clips of frames at c1 and c2 are never
+       flagged, those at c3 and c4 may be, and those from c5 on always are
    * - ``core_rst_n``, or loss of PLL lock
      - kept, and still cleared by a write of 1
      - a clip whose event has not yet reached CLIPPED when the core reset is
-       seen on the fabric side (``core_down``, two ``hclk`` flops) is lost. The
-       toggles return to 0 with the core reset, and the fabric side masks that
-       change with ``core_down``, which arrives one stage ahead of it, so the
-       reset sets no flag
+       seen on the fabric side (``core_down``, two ``hclk`` flops) is lost,
+       which can happen only within 75 ns before the reset. The toggles
+       return to 0 with the core reset, and the fabric side masks that change
+       with ``core_down``, which arrives one stage ahead of it, so a reset of
+       the minimum length sets no flag. A loss of lock shorter than one
+       ``hclk`` period can end before ``core_down`` rises, and then a toggle
+       left at 1 reaches CLIPPED as a clip (design review, E4)
    * - ``ref_rst_n``
      - kept
-     - the PLL controls return to their reset values, the PLL relocks, and the
-       core is reset while ``lock`` is low, as for ``core_rst_n``
+     - ``pll_en`` falls at the first ``ref_clk`` edge after ``ref_rst_n``
+       falls, the PLL drops ``lock`` at once and the core is reset, as for
+       ``core_rst_n``. The controls return to their reset values and the PLL
+       relocks after ``ref_rst_n`` rises
 
 ECO
 ~~~

@@ -65,3 +65,116 @@ $(ECO1)/tb/gubbio_mbf_tb.sv: $(ECO1)/stamps/tb
 # What the ECO configuration's function checks read
 .PHONY: eco1-function
 eco1-function: $(ECO1)/rtl/patched $(ECO1)/tb/gubbio_mbf_tb.sv
+
+# The patch: changed registers, their cones from the patched netlist, and the
+# edits that put them into the routed top (eco/patch.py)
+$(ECO1)/stamps/patch: $(ECO1)/1_synth.odb build/gubbio_mbf/1_synth.odb build/gubbio_mbf/final.odb \
+  eco/patch.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO1)/patch_edits.tcl: $(ECO1)/stamps/patch
+	mkdir -p $(ECO1)/logs
+	RELEASED_SYNTH=build/gubbio_mbf/1_synth.odb PATCHED_SYNTH=$(ECO1)/1_synth.odb ROUTED=build/gubbio_mbf/final.odb \
+	  LIBERTY=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  EDITS=$@ RECORD=$(ECO1)/patch.json openroad -python -no_splash -exit eco/patch.py \
+	  > $(ECO1)/logs/patch.log 2>&1 || { tail -20 $(ECO1)/logs/patch.log; rm -f $@; exit 1; }
+	grep '^patch: [0-9]' $(ECO1)/logs/patch.log
+
+# The ECO's stages run as the level gubbio_mbf_eco1 (flow/gubbio_mbf_eco1)
+# on its own build folder.
+eco1_stage_inputs := flow/common/util.tcl flow/gubbio_mbf_eco1/settings.tcl flow/gubbio_mbf/settings.tcl \
+  constraints/gubbio_mbf_func.sdc constraints/gubbio_mbf_flow.sdc constraints/gubbio_mbf_eco1_flow.sdc \
+  eco/gubbio_mbf_eco1_func.sdc $(eco1_macro_views)
+
+# placed, spliced into the chains and routed
+$(ECO1)/stamps/1_patch: $(ECO1)/patch_edits.tcl build/gubbio_mbf/final.odb eco/route.tcl $(eco1_stage_inputs) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO1)/1_patch.odb: $(ECO1)/stamps/1_patch
+	mkdir -p $(ECO1)/reports
+	LEVEL=gubbio_mbf_eco1 STAGE=1_patch RELEASED=build/gubbio_mbf/final.odb EDITS=$(ECO1)/patch_edits.tcl \
+	  $(OPENROAD) eco/route.tcl > $(ECO1)/logs/1_patch.log 2>&1 || { tail -20 $(ECO1)/logs/1_patch.log; exit 1; }
+	grep -E '^(eco|route):' $(ECO1)/logs/1_patch.log
+
+# repaired on its extracted parasitics until nothing misses
+$(ECO1)/stamps/2_repair: $(ECO1)/1_patch.odb eco/repair.tcl eco/repair_pass.tcl flow/common/extract.tcl \
+  flow/common/rc.tcl flow/common/timing.tcl $(eco1_stage_inputs) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO1)/2_repair.odb: $(ECO1)/stamps/2_repair
+	LEVEL=gubbio_mbf_eco1 STAGE=2_repair INPUT=1_patch \
+	  $(OPENROAD) eco/repair.tcl > $(ECO1)/logs/2_repair.log 2>&1 || { tail -20 $(ECO1)/logs/2_repair.log; exit 1; }
+	grep -E '^(pass|eco1)' $(ECO1)/logs/2_repair.log
+
+# final database, DEF, netlist and SPEF, as for the levels
+$(ECO1)/stamps/final: $(ECO1)/2_repair.odb flow/common/final.tcl flow/common/timing.tcl flow/common/rc.tcl \
+  $(eco1_stage_inputs) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO1)/final.odb: $(ECO1)/stamps/final
+	LEVEL=gubbio_mbf_eco1 STAGE=final INPUT=2_repair \
+	  $(OPENROAD) flow/common/final.tcl > $(ECO1)/logs/final.log 2>&1 || { tail -20 $(ECO1)/logs/final.log; exit 1; }
+
+$(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef $(ECO1)/final_ss.spef $(ECO1)/final_ff.spef: $(ECO1)/final.odb
+	test -f $@
+
+$(ECO1)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(foreach m,$(gubbio_mbf_macros),$(ECO1)/macros/$(m).lef)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(ECO1) --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$^)
+
+$(ECO1)/final.gds: $(ECO1)/final.odb $(ECO1)/klayout.lyt $(gubbio_mbf_gds)
+	GDS_ALLOW_EMPTY="$(gubbio_mbf_black_boxes)" klayout -zz -rd design_name=gubbio_mbf -rd in_def=$(ECO1)/final.def \
+	  -rd out_file=$@ -rd in_files="$(CELL_GDS) $(gubbio_mbf_gds)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ECO1)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO1)/logs/gds.log; rm -f $@; exit 1; }
+	! grep -E '^\[ERROR\]|WARNING.*(LEF|via)' $(ECO1)/logs/gds.log | grep -v "LEF Cell '$(gubbio_mbf_black_boxes)' ignored"
+
+$(ECO1)/gubbio_mbf_eco1.png: $(ECO1)/final.gds scripts/layout_picture.py
+	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd picture=$@ -r scripts/layout_picture.py
+
+.PHONY: eco1-patch eco1-route eco1-final eco1-gds
+eco1-patch: $(ECO1)/patch_edits.tcl
+eco1-route: $(ECO1)/1_patch.odb
+eco1-final: $(ECO1)/final.odb
+eco1-gds: $(ECO1)/final.gds $(ECO1)/gubbio_mbf_eco1.png
+
+#
+# Own checks on the ECO's database: the same scripts as for release 1.1, on
+# the ECO's netlist, parasitics and database, with its SDC addition
+#
+ECO1_CHECKS := build/eco1_checks
+eco1_flat_env := TOP_NETLIST=$(ECO1)/final.v TOP_SPEF_SS=$(ECO1)/final_ss.spef TOP_SPEF_FF=$(ECO1)/final_ff.spef \
+  TOP_MACROS=$(ECO1)/macros TOP_EXTRA_SDC="func eco/gubbio_mbf_eco1_func.sdc" OUT_DIR=$(ECO1_CHECKS) THREADS=4
+eco1_flat_inputs := $(ECO1)/final.odb build/mbf_slice/final.odb
+
+.PHONY: eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-clock-tree eco1-ir-split eco1-floorplan
+eco1-reset-sim: $(ECO1)/rtl/patched
+	RTL_DIR=$(ECO1)/rtl BUILD_DIR=$(ECO1_CHECKS)/reset_sim scripts/reset_sim/run.sh
+
+eco1-scan-sim: $(eco1_flat_inputs)
+	BUILD_DIR=$(ECO1_CHECKS)/scan_sim scripts/scan_sim/run.sh $(ECO1)/final.odb build/mbf_slice/final.odb
+
+eco1-flat-timing: $(eco1_flat_inputs)
+	mkdir -p $(ECO1_CHECKS)
+	$(eco1_flat_env) $(OPENROAD) scripts/flat_timing.tcl | tee $(ECO1_CHECKS)/flat_timing.log
+	grep -q '^flat timing: all passed' $(ECO1_CHECKS)/flat_timing.log
+
+eco1-clock-tree: $(eco1_flat_inputs)
+	mkdir -p $(ECO1_CHECKS)
+	$(eco1_flat_env) $(OPENROAD) scripts/clock_tree_report.tcl | tee $(ECO1_CHECKS)/clock_tree.log
+	grep -q '^clock tree report: all passed' $(ECO1_CHECKS)/clock_tree.log
+
+eco1-ir-split: $(eco1_flat_inputs)
+	mkdir -p $(ECO1_CHECKS)
+	TOP_DATABASE=$(ECO1)/final.odb TOP_SPEF=$(ECO1)/final.spef TOP_MACROS=$(ECO1)/macros OUT_DIR=$(ECO1_CHECKS) \
+	  THREADS=4 $(OPENROAD) scripts/ir_split.tcl | tee $(ECO1_CHECKS)/ir_split.log
+	grep -q '^ir split: all passed' $(ECO1_CHECKS)/ir_split.log
+
+# floorplan and chain checks of the ECO's routed database
+eco1-floorplan: $(ECO1)/final.odb
+	mkdir -p $(ECO1_CHECKS)
+	DATABASE=$< SETTINGS=flow/gubbio_mbf_eco1/settings.tcl \
+	  $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(ECO1_CHECKS)/check_floorplan.log
+	grep -q 'top floorplan check: all passed' $(ECO1_CHECKS)/check_floorplan.log

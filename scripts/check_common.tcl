@@ -5,16 +5,18 @@ source scripts/check_util.tcl
 # Scan chains, traced from each scan_in through SCD and Q to its scan_out. Every
 # flop of the block must be a scan flop on one of the chains, and the chains
 # must be balanced.
-# A net and every net that it reaches through buffers, which repair may have
-# put into a chain or into the functional fan-out of a chain's flop, and
-# through the lockup latches that the stitch puts between clock trees
+# A net and every net that it reaches through buffers and hold delay cells,
+# which repair may have put into a chain or into the functional fan-out of a
+# chain's flop, and through the lockup latches that the stitch puts between
+# clock trees. On a routed top the hold repair's delay cells sit in chain
+# links (release 1.1's first link of chain 0).
 proc buffer_tree {net {max_nets 200}} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets] && $index < $max_nets} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_} $master]} {
+      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} $master]} {
         set output [[$inst findITerm X] getNet]
       } elseif {[[$iterm getMTerm] getName] eq "D" && [regexp {__dlxtn_} $master]} {
         set output [[$inst findITerm Q] getNet]

@@ -161,15 +161,22 @@ proc check_annotation {} {
   result [expr {$partial <= $max_unannotated}] "nets with partial parasitics $partial, at most $max_unannotated"
 }
 
-# The SDC as sign-off reads it, with the tree built. Any SDC message fails.
+# The SDC as sign-off reads it, with the tree built, and the ECO's own
+# additions to a mode (TOP_EXTRA_SDC, mode=file pairs). Any SDC message fails.
 proc read_mode {mode} {
   set ::clock_tree_built 1
-  set sdc constraints/gubbio_mbf_$mode.sdc
-  if {[catch {tee -quiet -variable messages [list read_sdc $sdc]} error]} {
-    result 0 "$sdc read: $error"
-    return
+  set files [list constraints/gubbio_mbf_$mode.sdc]
+  set extra [input TOP_EXTRA_SDC ""]
+  if {[dict exists $extra $mode]} {
+    lappend files [dict get $extra $mode]
   }
-  set line ""
-  regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line
-  result [expr {$line eq ""}] "$sdc read cleanly $line"
+  foreach sdc $files {
+    if {[catch {tee -quiet -variable messages [list read_sdc $sdc]} error]} {
+      result 0 "$sdc read: $error"
+      return
+    }
+    set line ""
+    regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line
+    result [expr {$line eq ""}] "$sdc read cleanly $line"
+  }
 }
