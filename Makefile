@@ -99,6 +99,8 @@ $(call stage,$(1),$(2),4_global_place,global_place,3_scan_insert,)
 $(call stage,$(1),$(2),5_scan_stitch,scan_stitch,4_global_place,)
 $(call stage,$(1),$(2),6_repair_design,repair_design,5_scan_stitch,)
 $(call stage,$(1),$(2),7_detail_place,detail_place,6_repair_design,)
+# CI only: the stitched global placement legalized as it stands, without repair
+$(call stage,$(1),$(2),ci_detail_place,detail_place,5_scan_stitch,)
 $(call stage,$(1),$(2),8_cts,cts,7_detail_place,$(wildcard flow/$(1)/cts.tcl))
 $(call stage,$(1),$(2),9_cts_repair,cts_repair,8_cts,flow/common/timing.tcl)
 $(call stage,$(1),$(2),10_global_route,global_route,9_cts_repair,flow/common/timing.tcl flow/common/eco_buffers.tcl)
@@ -245,11 +247,12 @@ slice-trial: build/mbf_slice/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/
 # Top gubbio_mbf
 #
 
-# CI: the top through detailed placement and its floorplan check. The PLL
-# guard is judged after legalization, since global placement may still
-# overlap the guard's blockage.
+# CI: the top through scan stitching, legalized without the repair stage,
+# and its floorplan check. The PLL guard is judged after legalization, since
+# global placement may still overlap the guard's blockage. The early sign-off
+# check and the floorplan check need nothing that repair adds.
 .PHONY: ci-top
-ci-top: build/gubbio_mbf/7_detail_place.odb
+ci-top: build/gubbio_mbf/ci_detail_place.odb
 	DATABASE=$< SETTINGS=flow/gubbio_mbf/settings.tcl \
 	  $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee build/gubbio_mbf/logs/check_floorplan.log
 	grep -q 'top floorplan check: all passed' build/gubbio_mbf/logs/check_floorplan.log

@@ -8,33 +8,58 @@ out=build/ci
 mkdir -p "$out"
 source scripts/steps.sh
 
+# The flow steps and the function checks share no files, so they run in two
+# lanes side by side. The flow lane gets one thread, because its stages run
+# no faster on more (the top's global placement of commit 1d3e67a took 249 s
+# on one thread and 253 s on eight, and wrote the same database), and the
+# function checks get the rest.
+flow_jobs=1
+function_jobs=$((jobs > 1 ? jobs - 1 : 1))
+
 # signoff's verdict is its last line; PARTIAL is the best that --only or --early can give
 signoff_step() {
-    local log=$1
-    shift
-    signoff run "$@" -j "$jobs" > "$log.run" 2>&1
+    local threads=$1
+    local log=$2
+    shift 2
+    signoff run "$@" -j "$threads" > "$log.run" 2>&1
     local status=$?
     cat "$log.run"
     [ $status -eq 0 ] && tail -1 "$log.run" | grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)'
 }
 
-# function: lock, design, bench, coverage and mutants of both levels
-step top_function signoff_step "$out/top_function" signoff/gubbio_mbf.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_function"
-step slice_function signoff_step "$out/slice_function" signoff/mbf_slice.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff/mbf_slice_function"
+# ECO 1 sources: the patched RTL and bench in build/gubbio_mbf_eco1
+eco1_function() {
+    make eco1-function &&
+        signoff_step "$function_jobs" "$out/eco1_function" signoff/gubbio_mbf_eco1.toml \
+            --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_eco1_function"
+}
 
-# own checks on the RTL
-step reset_sim scripts/reset_sim/run.sh
+flow_lane() {
+    # the partition through global placement, with its gates and the floorplan check
+    step slice_flow make ci-slice NUM_CORES="$flow_jobs"
+    step slice_early signoff_step "$flow_jobs" "$out/slice_early" signoff/mbf_slice.toml \
+        --early build/mbf_slice/5_scan_stitch.odb --out "$out/signoff/mbf_slice_early"
 
-# the partition through global placement, with its gates and the floorplan check
-step slice_flow make ci-slice NUM_CORES="$jobs"
-step slice_early signoff_step "$out/slice_early" signoff/mbf_slice.toml \
-    --early build/mbf_slice/5_scan_stitch.odb --out "$out/signoff/mbf_slice_early"
+    # the top on the placed slice's views, stitched and legalized, with its floorplan check
+    step top_flow make ci-top NUM_CORES="$flow_jobs" SLICE_VIEWS=placed
+    step top_early signoff_step "$flow_jobs" "$out/top_early" signoff/gubbio_mbf.toml -D slice_views=abstract \
+        --early build/gubbio_mbf/ci_detail_place.odb --out "$out/signoff/gubbio_mbf_early"
+}
 
-# the top through placement on the placed slice's views, with its floorplan check
-step top_flow make ci-top NUM_CORES="$jobs" SLICE_VIEWS=placed
-step top_early signoff_step "$out/top_early" signoff/gubbio_mbf.toml -D slice_views=abstract \
-    --early build/gubbio_mbf/7_detail_place.odb --out "$out/signoff/gubbio_mbf_early"
+function_lane() {
+    # lock, design, bench, coverage and mutants of both levels and of ECO 1
+    step top_function signoff_step "$function_jobs" "$out/top_function" signoff/gubbio_mbf.toml \
+        --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_function"
+    step slice_function signoff_step "$function_jobs" "$out/slice_function" signoff/mbf_slice.toml \
+        --only lock,design,bench,coverage,mutants --out "$out/signoff/mbf_slice_function"
+    step eco1_function eco1_function
 
-finish
+    # own checks on the RTL
+    step reset_sim scripts/reset_sim/run.sh
+}
+
+flow_lane &
+function_lane &
+wait
+
+finish 8
