@@ -8,13 +8,18 @@ out=build/ci
 mkdir -p "$out"
 source scripts/steps.sh
 
-# The flow steps and the function checks share no files, so they run in two
-# lanes side by side. The flow lane gets one thread, because its stages run
-# no faster on more (the top's global placement of commit 1d3e67a took 249 s
-# on one thread and 253 s on eight, and wrote the same database), and the
-# function checks get the rest.
+# Four lanes run side by side, with the threads shared among them. The flow
+# lane gets one, because its stages run no faster on more: the top's global
+# placement of commit 1d3e67a took 249 s on one thread and 253 s on eight,
+# and wrote the same database. Each function check spends much of its time
+# in one compile or simulation at a time (in the CI of commit a891173 the
+# top's took 472 s at -j 3 and used 2.0 threads on average), so the three run
+# at once, each on its share of the rest. Below four threads every lane
+# still gets one.
 flow_jobs=1
-function_jobs=$((jobs > 1 ? jobs - 1 : 1))
+slice_jobs=$((jobs >= 4 ? (jobs - 1) / 3 : 1))
+eco1_jobs=$((jobs >= 4 ? (jobs - 1 - slice_jobs) / 2 : 1))
+top_jobs=$((jobs >= 4 ? jobs - 1 - slice_jobs - eco1_jobs : 1))
 
 # signoff's verdict is its last line; PARTIAL is the best that --only or --early can give
 signoff_step() {
@@ -30,7 +35,7 @@ signoff_step() {
 # ECO 1 sources: the patched RTL and bench in build/gubbio_mbf_eco1
 eco1_function() {
     make eco1-function &&
-        signoff_step "$function_jobs" "$out/eco1_function" signoff/gubbio_mbf_eco1.toml \
+        signoff_step "$eco1_jobs" "$out/eco1_function" signoff/gubbio_mbf_eco1.toml \
             --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_eco1_function"
 }
 
@@ -44,22 +49,20 @@ flow_lane() {
     step top_flow make ci-top NUM_CORES="$flow_jobs" SLICE_VIEWS=placed
     step top_early signoff_step "$flow_jobs" "$out/top_early" signoff/gubbio_mbf.toml -D slice_views=abstract \
         --early build/gubbio_mbf/ci_detail_place.odb --out "$out/signoff/gubbio_mbf_early"
-}
-
-function_lane() {
-    # lock, design, bench, coverage and mutants of both levels and of ECO 1
-    step top_function signoff_step "$function_jobs" "$out/top_function" signoff/gubbio_mbf.toml \
-        --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_function"
-    step slice_function signoff_step "$function_jobs" "$out/slice_function" signoff/mbf_slice.toml \
-        --only lock,design,bench,coverage,mutants --out "$out/signoff/mbf_slice_function"
-    step eco1_function eco1_function
 
     # own checks on the RTL
     step reset_sim scripts/reset_sim/run.sh
 }
 
 flow_lane &
-function_lane &
+
+# lock, design, bench, coverage and mutants of both levels and of ECO 1
+step top_function signoff_step "$top_jobs" "$out/top_function" signoff/gubbio_mbf.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_function" &
+step slice_function signoff_step "$slice_jobs" "$out/slice_function" signoff/mbf_slice.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff/mbf_slice_function" &
+step eco1_function eco1_function &
 wait
 
+# eight steps: a lane that died leaves a step without a verdict
 finish 8
