@@ -100,7 +100,7 @@ $(call stage,$(1),$(2),5_scan_stitch,scan_stitch,4_global_place,)
 $(call stage,$(1),$(2),6_repair_design,repair_design,5_scan_stitch,)
 $(call stage,$(1),$(2),7_detail_place,detail_place,6_repair_design,)
 # CI only: the stitched global placement legalized as it stands, without repair
-$(call stage,$(1),$(2),ci_detail_place,detail_place,5_scan_stitch,)
+$(call stage,$(1),$(2),ci_detail_place,ci_detail_place,5_scan_stitch,)
 $(call stage,$(1),$(2),8_cts,cts,7_detail_place,$(wildcard flow/$(1)/cts.tcl))
 $(call stage,$(1),$(2),9_cts_repair,cts_repair,8_cts,flow/common/timing.tcl)
 $(call stage,$(1),$(2),10_global_route,global_route,9_cts_repair,flow/common/timing.tcl flow/common/eco_buffers.tcl)

@@ -989,7 +989,7 @@ toggles are.
        with ``core_down``, which arrives one stage ahead of it, so a reset of
        the minimum length sets no flag. A loss of lock shorter than one
        ``hclk`` period can end before ``core_down`` rises, and then a toggle
-       left at 1 reaches CLIPPED as a clip (design review, E4)
+       left at 1 reaches CLIPPED as a clip (design review, S2)
    * - ``ref_rst_n``
      - kept
      - ``pll_en`` falls at the first ``ref_clk`` edge after ``ref_rst_n``

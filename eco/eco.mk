@@ -178,3 +178,12 @@ eco1-floorplan: $(ECO1)/final.odb
 	DATABASE=$< SETTINGS=flow/gubbio_mbf_eco1/settings.tcl \
 	  $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(ECO1_CHECKS)/check_floorplan.log
 	grep -q 'top floorplan check: all passed' $(ECO1_CHECKS)/check_floorplan.log
+
+# The [frozen] exceptions committed in signoff/gubbio_mbf_eco1_frozen.toml
+# must be those of this build's patch.
+.PHONY: eco1-frozen eco1-frozen-check
+eco1-frozen: $(ECO1)/1_patch.odb
+	python3 eco/frozen.py $(ECO1) signoff/gubbio_mbf_eco1_frozen.toml
+
+eco1-frozen-check: $(ECO1)/1_patch.odb
+	python3 eco/frozen.py $(ECO1) signoff/gubbio_mbf_eco1_frozen.toml --check

@@ -1,6 +1,6 @@
 # Legal placement
 source flow/common/util.tcl
-read_stage [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "6_repair_design"}]
+read_stage 6_repair_design
 
 # conb_1 beside some cells breaks npc.2 on sky130.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
