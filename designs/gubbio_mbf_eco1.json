@@ -63,7 +63,7 @@
     "top": "gubbio_mbf_tb",
     "files": [
       "model/mbf_model_pkg.sv",
-      "tb/mbf_adc_model.sv",
+      "build/gubbio_mbf_eco1/tb/mbf_adc_model.sv",
       "build/gubbio_mbf_eco1/tb/gubbio_mbf_tb.sv"
     ],
     "inc": [],
@@ -81,7 +81,7 @@
       "+test=reset_all +seed=9",
       "+test=reset_waits +seed=10",
       "+test=reset_pll_wait +seed=11",
-      "+test=long_zone +seed=12"
+      "+test=saturation +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,16 +52,20 @@ $(ECO1)/1_synth.odb: $(ECO1)/1_synth.v
 eco1-rtl: $(ECO1)/rtl/patched
 eco1-synth: $(ECO1)/1_synth.v
 
-# The bench with the new register's tests: eco/tb.patch on a copy
-$(ECO1)/stamps/tb: tb/gubbio_mbf_tb.sv eco/tb.patch FORCE
+# The bench with the new register's tests and the ADC model with a fixed-sample
+# pattern for them: eco/tb.patch on copies of both
+$(ECO1)/stamps/tb: tb/gubbio_mbf_tb.sv tb/mbf_adc_model.sv eco/tb.patch FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(ECO1)/tb/gubbio_mbf_tb.sv: $(ECO1)/stamps/tb
 	rm -rf $(ECO1)/tb
 	mkdir -p $(ECO1)/tb
-	cp tb/gubbio_mbf_tb.sv $(ECO1)/tb/
+	cp tb/gubbio_mbf_tb.sv tb/mbf_adc_model.sv $(ECO1)/tb/
 	patch -d $(ECO1) -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
+
+$(ECO1)/tb/mbf_adc_model.sv: $(ECO1)/tb/gubbio_mbf_tb.sv
+	test -f $@
 
 # What the ECO configuration's function checks read
 .PHONY: eco1-function
-eco1-function: $(ECO1)/rtl/patched $(ECO1)/tb/gubbio_mbf_tb.sv
+eco1-function: $(ECO1)/rtl/patched $(ECO1)/tb/gubbio_mbf_tb.sv $(ECO1)/tb/mbf_adc_model.sv
