@@ -311,23 +311,33 @@ pictures: build/mbf_slice/picture.png build/gubbio_mbf/picture.png
 #
 
 HANDOFF_CHECKS := build/handoff_checks
-handoff_files = $(foreach level,$(levels),build/$(level)/handoff.gds build/$(level)/final.odb \
-  build/$(level)/final.v build/$(level)/final.spef build/$(level)/final_ss.spef \
-  build/$(level)/final_ff.spef $($(level)_abstract_final)) build/gubbio_mbf/black_boxes.txt
+# The top's build folder: release 1.1's, or an ECO's (HANDOFF_TOP), whose
+# own SDC additions (HANDOFF_TOP_SDC) join the views
+HANDOFF_TOP ?= build/gubbio_mbf
+HANDOFF_TOP_SDC ?=
+handoff_dir = $(if $(filter gubbio_mbf,$(1)),$(HANDOFF_TOP),build/$(1))
+handoff_files = $(foreach level,$(levels),$(call handoff_dir,$(level))/handoff.gds \
+  $(call handoff_dir,$(level))/final.odb $(call handoff_dir,$(level))/final.v \
+  $(call handoff_dir,$(level))/final.spef $(call handoff_dir,$(level))/final_ss.spef \
+  $(call handoff_dir,$(level))/final_ff.spef \
+  $(foreach view,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib,$(call handoff_dir,$(level))/abstract_final/$(view))) \
+  $(HANDOFF_TOP)/black_boxes.txt
 
 # The top's Liberty for the chip: the timing model with the forwarded clocks
 # related to ref_clk and the south and east ports to the forwarded clocks,
 # from the routed top's timing at each corner
-top_handoff_libs := $(foreach corner,ss tt ff,build/gubbio_mbf/handoff_lib/gubbio_mbf_$(corner).lib)
-$(top_handoff_libs) &: $(gubbio_mbf_abstract_final) build/gubbio_mbf/final.odb build/gubbio_mbf/final.spef \
-  build/gubbio_mbf/final_ss.spef build/gubbio_mbf/final_ff.spef scripts/handoff/forwarded_liberty.tcl \
+top_handoff_libs := $(foreach corner,ss tt ff,$(HANDOFF_TOP)/handoff_lib/gubbio_mbf_$(corner).lib)
+$(top_handoff_libs) &: $(foreach view,gubbio_mbf.lef gubbio_mbf_ss.lib gubbio_mbf_tt.lib gubbio_mbf_ff.lib,$(HANDOFF_TOP)/abstract_final/$(view)) \
+  $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
+  $(HANDOFF_TOP)/final_ss.spef $(HANDOFF_TOP)/final_ff.spef scripts/handoff/forwarded_liberty.tcl \
   flow/common/util.tcl constraints/gubbio_mbf_func.sdc
-	mkdir -p build/gubbio_mbf/handoff_lib
+	mkdir -p $(HANDOFF_TOP)/handoff_lib
 	for corner in ss tt ff; do \
-	  LEVEL=gubbio_mbf STAGE=final CORNER=$$corner IN_LIB=build/gubbio_mbf/abstract_final/gubbio_mbf_$$corner.lib \
-	    OUT_LIB=build/gubbio_mbf/handoff_lib/gubbio_mbf_$$corner.lib $(OPENROAD) scripts/handoff/forwarded_liberty.tcl \
-	    > build/gubbio_mbf/logs/handoff_lib_$$corner.log 2>&1 || { tail -20 build/gubbio_mbf/logs/handoff_lib_$$corner.log; exit 1; }; \
-	  grep '^forwarded_liberty' build/gubbio_mbf/logs/handoff_lib_$$corner.log; \
+	  LEVEL=gubbio_mbf BUILD=$(HANDOFF_TOP) STAGE=final CORNER=$$corner \
+	    IN_LIB=$(HANDOFF_TOP)/abstract_final/gubbio_mbf_$$corner.lib \
+	    OUT_LIB=$(HANDOFF_TOP)/handoff_lib/gubbio_mbf_$$corner.lib $(OPENROAD) scripts/handoff/forwarded_liberty.tcl \
+	    > $(HANDOFF_TOP)/logs/handoff_lib_$$corner.log 2>&1 || { tail -20 $(HANDOFF_TOP)/logs/handoff_lib_$$corner.log; exit 1; }; \
+	  grep '^forwarded_liberty' $(HANDOFF_TOP)/logs/handoff_lib_$$corner.log; \
 	done
 
 .PHONY: handoff
@@ -335,30 +345,33 @@ handoff: $(handoff_files) $(top_handoff_libs)
 	rm -rf build/handoff $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
-	klayout -zz -rd gds=build/gubbio_mbf/handoff.gds -rd placement=build/gubbio_mbf/black_boxes.txt \
-	  -rd tech=build/gubbio_mbf/klayout.lyt -rd cell=gubbio_pll -rd instance=u_pll \
+	klayout -zz -rd gds=$(HANDOFF_TOP)/handoff.gds -rd placement=$(HANDOFF_TOP)/black_boxes.txt \
+	  -rd tech=$(HANDOFF_TOP)/klayout.lyt -rd cell=gubbio_pll -rd instance=u_pll \
 	  -r scripts/handoff/check_pll.py 2>&1 | tee $(HANDOFF_CHECKS)/check_pll.log || status=1; \
 	for corner in ss ff; do \
-	  LEF=build/gubbio_mbf/abstract_final/gubbio_mbf.lef LIB=build/gubbio_mbf/handoff_lib/gubbio_mbf_$$corner.lib \
+	  LEF=$(HANDOFF_TOP)/abstract_final/gubbio_mbf.lef LIB=$(HANDOFF_TOP)/handoff_lib/gubbio_mbf_$$corner.lib \
 	    CORNER=$$corner OUT_DIR=$(HANDOFF_CHECKS) $(OPENROAD) scripts/handoff/readback.tcl 2>&1 \
 	    | tee $(HANDOFF_CHECKS)/readback_$$corner.log | grep -v '^\[INFO' || status=1; \
 	done; \
 	exit $$status
 	for level in $(levels); do \
+	  dir=build/$$level; \
+	  if [ $$level = gubbio_mbf ]; then dir=$(HANDOFF_TOP); fi; \
 	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/handoff.gds build/handoff/$$level/$$level.gds; \
-	  cp build/$$level/final.v build/handoff/$$level/$$level.v; \
-	  DATABASE=build/$$level/final.odb OUT=build/handoff/$$level/$${level}_pg.v $(OPENROAD) \
+	  cp $$dir/handoff.gds build/handoff/$$level/$$level.gds; \
+	  cp $$dir/final.v build/handoff/$$level/$$level.v; \
+	  DATABASE=$$dir/final.odb OUT=build/handoff/$$level/$${level}_pg.v $(OPENROAD) \
 	    scripts/handoff/netlist.tcl > $(HANDOFF_CHECKS)/netlist_$$level.log 2>&1; \
-	  cp build/$$level/final_ss.spef build/handoff/$$level/$${level}_ss.spef; \
-	  cp build/$$level/final.spef build/handoff/$$level/$${level}_tt.spef; \
-	  cp build/$$level/final_ff.spef build/handoff/$$level/$${level}_ff.spef; \
-	  cp build/$$level/abstract_final/* build/handoff/$$level/; \
+	  cp $$dir/final_ss.spef build/handoff/$$level/$${level}_ss.spef; \
+	  cp $$dir/final.spef build/handoff/$$level/$${level}_tt.spef; \
+	  cp $$dir/final_ff.spef build/handoff/$$level/$${level}_ff.spef; \
+	  cp $$dir/abstract_final/* build/handoff/$$level/; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc build/handoff/$$level/; \
 	done
+	$(if $(HANDOFF_TOP_SDC),cp $(HANDOFF_TOP_SDC) build/handoff/gubbio_mbf/)
 	mkdir -p build/handoff/gubbio_pll build/handoff/checks
-	cp build/gubbio_mbf/handoff_lib/*.lib build/handoff/gubbio_mbf/
-	cp build/gubbio_mbf/logs/handoff_lib_*.log build/handoff/checks/
+	cp $(HANDOFF_TOP)/handoff_lib/*.lib build/handoff/gubbio_mbf/
+	cp $(HANDOFF_TOP)/logs/handoff_lib_*.log build/handoff/checks/
 	cp views/gubbio_pll/* build/handoff/gubbio_pll/
 	cp $(HANDOFF_CHECKS)/check_pll.log $(HANDOFF_CHECKS)/readback_ss.log $(HANDOFF_CHECKS)/readback_ff.log \
 	  build/handoff/checks/

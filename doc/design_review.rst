@@ -388,3 +388,135 @@ with the change itself (commit 5ef00b4).
        it as each forwarded clock's arc from ``ref_clk``.
      - top sign-off timing of the forwarded-clock ports (met in run 023)
 
+
+Output saturation flags (release 1.2)
+-------------------------------------
+
+Rows E1 to E3 come from the review of the architecture change that adds the
+SATURATION register as a functional ECO on release 1.1. Rows S1 to S11 come
+from a review of that section of the specification and of the interface,
+given with the requirements only to a reviewer who had no part in the
+change. Its fixes are in both documents. The bench rows name the run
+``saturation`` of the ECO configuration's bench, which passed in run 025 with
+the other eleven runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - checked by
+   * - E1
+     - medium
+     - The read path's logic in front of 42 released registers
+       (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and the slave's
+       one-hot state) changes. Copying the new cones leaves the old ones
+       driving nothing, and removing them, or moving a cell in legalization,
+       fails the frozen placement.
+     - The released cells that the patch removes are listed by name under
+       ``[frozen]`` ``except``, generated from the patch's record and held to
+       it by ``make eco1-frozen-check``. Legalization locks every released
+       cell, and the repair never resizes one.
+     - the ECO configuration's ``frozen`` and ``equivalence`` checks, and its
+       goals on cells added, removed, resized and moved
+   * - E2
+     - medium
+     - The new registers come from synthesis as plain flops after the chains
+       were stitched, and the interface's count of flops outside the chains
+       would no longer hold.
+     - The routing stage makes them scan flops and splices them into both
+       top chains, balanced, with one lockup latch where the ``hclk`` flops
+       enter chain 1 ahead of a core flop. No synchronizer's first stage comes
+       straight behind a port or latch.
+     - ``make eco1-scan-sim`` and ``make eco1-floorplan`` (chains) on the
+       ECO's database
+   * - E3
+     - low
+     - A toggle shared by several outputs would cancel two clips of one
+       frame. One toggle per output, changing at most every 50 ns, loses
+       nothing.
+     - The specification shows the scheme against the fastest clip rate.
+     - bench ``saturation``: clips on one output in every frame and on all
+       eight at once, 55 clears a pass, each followed by the bit set again
+   * - S1
+     - medium
+     - After ``hresetn`` rises, ``host_down`` can fall at the second, third or
+       fourth core edge, so a clip at the third edge can be flagged and one at
+       the fourth lost, against "three core cycles".
+     - The interface counts core edges: never flagged at the first two, may
+       be at the third and fourth, always from the fifth.
+     - bench ``saturation``, ``hresetn`` rounds. The bench expects the bit at
+       the fourth edge, which the RTL meets with no wire delay; that is
+       stricter than the interface
+   * - S2
+     - medium
+     - A loss of lock shorter than one ``hclk`` period resets the core side
+       but can end before ``core_down`` rises, so a toggle left at 1 sets
+       CLIPPED without a clip. UNDERRUN and LATE_COMMIT share the weakness
+       since release 1.0.
+     - None in release 1.2, because the clock and reset unit is not part of
+       the change. The interface states the case.
+     - not tested: the bench's PLL model drops lock only when disabled
+   * - S3
+     - medium
+     - The interface gave two to three cycles for every status flag, while
+       CLIPPED, UNDERRUN and LATE_COMMIT cross the same way in four or five.
+     - The interface gives each source's lag in ``hclk`` edges.
+     - bench ``saturation``, latency rounds (CLIPPED only)
+   * - S4
+     - medium
+     - The edge at which a write-one-to-clear acts, and the read point, were
+       not given, so a clip in the clearing write's cycle had no defined
+       outcome.
+     - A read returns the value after the edge that ends its address phase,
+       a write acts at the edge that ends its data phase, and an event at
+       that edge wins.
+     - bench ``saturation``, clear in the clip's cycle (24 rounds)
+   * - S5
+     - medium
+     - The effect of ``ref_rst_n`` on the flags could not be derived.
+     - ``pll_en`` falls at the next ``ref_clk`` edge, the PLL drops ``lock``
+       and the core is reset, as for ``core_rst_n``.
+     - bench ``saturation``, ``ref_rst_n`` rounds
+   * - S6
+     - low
+     - The specification's latency derivation could give the sixth edge.
+     - The derivation counts from the first edge that the first stage can
+       take, which gives the fourth or fifth.
+     - bench ``saturation``, latency rounds
+   * - S7
+     - low
+     - The effect of a transfer answered with ERROR was not stated.
+     - It changes no register.
+     - bench ``saturation``, register access (byte, halfword and doubleword
+       writes of 0x0014)
+   * - S8
+     - low
+     - "A larger product" could be read as y x g before the shift.
+     - A clip is a rounded product (y x g + 128) >> 8 outside -32768 to
+       32767.
+     - bench ``saturation``, rounding limits (exactly 32767 and -32768 set
+       nothing, 32768 and -32769 set the bit)
+   * - S9
+     - low
+     - The proof needs ``hclk`` running at 25 ns.
+     - Stated in both documents.
+     - not tested: the bench's ``hclk`` never stops
+   * - S10
+     - low
+     - The ECO had no named constraints, configuration or clock connection.
+     - ``eco/gubbio_mbf_eco1_func.sdc`` bounds the new crossing,
+       ``signoff/gubbio_mbf_eco1.toml`` is the ECO's configuration, and the
+       new registers join the leaves of the nearest released register of
+       their clock.
+     - ``make eco1-clock-tree`` and ``make eco1-flat-timing`` on the ECO's
+       database
+   * - S11
+     - low
+     - The specification said every crossing unit is reset on both sides,
+       while the clip crossing's fabric side keeps through a core reset.
+     - The specification states the clip crossing's resets.
+     - bench ``saturation``, ``core_rst_n`` rounds

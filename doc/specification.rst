@@ -1007,18 +1007,46 @@ rebuilds its databases with the same figures. The RTL change is a patch in
 ``eco/``, applied to a copy, and the ECO's stages in ``eco/`` work on a copy of
 the routed top. The slice's released database and views are used as they are.
 
-The patched top is synthesized as the released one was. The ECO compares the
-fan-in cone of every register in the two synthesized netlists, by structure
-and the names of the registers, ports and macro pins at its inputs, and takes
-each register whose cone differs, or which is new, as changed. Only the cones
-of the changed registers are copied into the routed database, their inputs
-joined to the nets of the released registers, ports and macros of the same
-name. The released cells that then drive nothing are removed. New cells go
-into free sites near their nets, with every released cell locked in place.
-The new registers become scan flops and are spliced into the top's chains:
-the ``hclk`` flops into a link between two ``hclk`` flops and the core toggles
-into one between two ``core_clk`` flops, so that no lockup latch is needed,
-and no synchronizer's first stage ends a chain. The nets whose pins changed
-are routed again incrementally, the level is extracted, and only the misses
-that the extraction shows are repaired, by resizing new cells and adding
-buffers. The repair stops when the extracted level has no miss left.
+The patched top is synthesized as the released one was (``eco/config.mk``),
+and ``eco/patch.py`` compares it with release 1.1's synthesized netlist
+register by register. A random simulation of 256 patterns, with every
+register output, macro output and port named alike in both netlists as an
+input, gives each register's next-state function. A register whose function
+differs, or which is new, is changed. The read path's registers
+(``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and the slave's state) change
+only for an access to 0x0014 and in the ID constant, a decode that random
+patterns reach too rarely, so they are named as changed. Synthesis keeps the
+two low bits of ``register_index`` as ``command_index[1:0]`` in the patched
+netlist, and the comparison matches them by their function. Sign-off's
+equivalence check then proves the ECO's netlist against the patched
+synthesis, so a register wrongly taken as unchanged would fail there.
+
+The fan-in cones of the changed registers are copied from the patched
+netlist into the routed database, down to register outputs, macro outputs and
+ports, which are found there by name. The released cells that then drive
+nothing are removed. The new registers take the clock and reset nets of the
+nearest released register with the same clock and reset function, at most
+four new sinks on a clock net and eight on a reset net. The new cells start
+at the mean place of the cells that they connect to, and legalization moves
+only them, with every released cell locked. The new registers become scan
+flops and are spliced into the top's chains so that the two stay balanced.
+The top's ``hclk`` flops all lie on chain 0, which takes 24 of the new
+``hclk`` flops between two ``hclk`` flops. Chain 1 takes the eight core
+toggles between two ``core_clk`` flops, and the other 16 ``hclk`` flops at its
+start, behind ``scan_in[1]`` and ahead of one new lockup latch into its first
+flop. No synchronizer's first stage comes straight behind the port. The nets
+whose pins changed are routed again incrementally (``global_route
+-start_incremental``), with the level's own antenna rounds. The level is then
+extracted, and a repair pass runs only where the extraction shows a miss
+(negative setup or hold slack, or a slew or capacitance limit), by resizing
+new cells and adding buffers, with every released cell held as it is. The
+passes stop when the extracted level has no miss left.
+
+The patch's own figures are its estimate for the ECO's targets
+(``signoff/gubbio_mbf_eco1.toml``): 496 cells copied, 48 registers and one
+lockup latch added, 295 released cells removed and 547 new nets, with about
+800 nets routed again. The targets are set from them with room for the
+router's antenna diodes and the repair's buffers: at most 700 cells added,
+exactly the 295 removed, no released cell resized or moved, and at most 1,500
+nets routed again. Setup and hold stay within the limits at every corner in
+both modes, against release 1.1's +1.369 ns setup and +0.034 ns hold.

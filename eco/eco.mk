@@ -191,3 +191,28 @@ eco1-frozen: $(ECO1)/1_patch.odb
 
 eco1-frozen-check: $(ECO1)/1_patch.odb
 	python3 eco/frozen.py $(ECO1) signoff/gubbio_mbf_eco1_frozen.toml --check
+
+#
+# Hand-off from the ECO's database: make eco1-handoff writes build/handoff as
+# make handoff does, with the top's views from build/gubbio_mbf_eco1
+#
+eco1_abstract_final := $(foreach view,gubbio_mbf.lef gubbio_mbf_ss.lib gubbio_mbf_tt.lib gubbio_mbf_ff.lib,$(ECO1)/abstract_final/$(view))
+$(eco1_abstract_final) &: $(ECO1)/final.odb $(ECO1)/final.spef $(ECO1)/final_ss.spef $(ECO1)/final_ff.spef \
+  flow/common/abstract.tcl flow/common/util.tcl flow/gubbio_mbf/settings.tcl constraints/gubbio_mbf_func.sdc
+	for corner in ss tt ff; do \
+	  LEVEL=gubbio_mbf BUILD=$(ECO1) STAGE=final CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl \
+	    > $(ECO1)/logs/abstract_final_$$corner.log 2>&1 || { tail -20 $(ECO1)/logs/abstract_final_$$corner.log; exit 1; }; \
+	done
+
+$(ECO1)/black_boxes.txt: $(ECO1)/final.odb scripts/handoff/black_boxes.tcl
+	DATABASE=$< MASTERS="$(gubbio_mbf_black_boxes)" OUT=$@ $(OPENROAD) scripts/handoff/black_boxes.tcl \
+	  > $(ECO1)/logs/black_boxes.log 2>&1 || { tail -20 $(ECO1)/logs/black_boxes.log; exit 1; }
+
+$(ECO1)/handoff.gds: $(ECO1)/final.gds $(ECO1)/black_boxes.txt $(ECO1)/klayout.lyt \
+  scripts/handoff/black_box.py scripts/handoff/placement.py
+	klayout -zz -rd gds=$< -rd out=$@ -rd placement=$(ECO1)/black_boxes.txt \
+	  -rd tech=$(ECO1)/klayout.lyt -r scripts/handoff/black_box.py
+
+.PHONY: eco1-handoff
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(ECO1) HANDOFF_TOP_SDC=eco/gubbio_mbf_eco1_func.sdc

@@ -2,7 +2,7 @@
 # level in a session of its own, times it on those parasitics, and stops when
 # nothing misses. Only a miss that the extraction shows is repaired, by
 # resizing new cells and adding buffers; every released cell is held as it
-# is (dont_touch) and in place.
+# is, never resized, and in place.
 source flow/common/util.tcl
 set input $::env(INPUT)
 proc run_session {log args} {

@@ -1,4 +1,4 @@
-include = "signoff/gubbio_mbf.limits.toml"
+include = ["signoff/gubbio_mbf.limits.toml", "signoff/gubbio_mbf_eco1_frozen.toml"]
 design = "designs/gubbio_mbf_eco1.json"
 patience = 4
 
@@ -13,6 +13,29 @@ slice_views = "abstract_final"
 synth = "build/gubbio_mbf_eco1/1_synth.v"
 odb = "build/gubbio_mbf_eco1/final.odb"
 gds = "build/gubbio_mbf_eco1/final.gds"
+
+# The ECO's own targets (Gubbio-MBF specification, Output saturation flags,
+# ECO), from the patch's estimate
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+min = 295
+max = 295
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
 
 [[mode]]
 name = "func"
