@@ -1,6 +1,5 @@
-# One repair pass of ECO 1 on a routed database (ECO_IN, with its extracted
-# ECO_IN_ss.spef and ECO_IN_ff.spef) into ECO_OUT. A pass that finds no miss
-# says so and changes nothing.
+# One repair pass of ECO 1 on a routed database (ECO_IN) into ECO_OUT, for
+# the misses that eco/check_pass.tcl found in each mode at each corner
 source flow/common/util.tcl
 source flow/common/timing.tcl
 set eco_in $::env(ECO_IN)
@@ -11,23 +10,40 @@ read_db $build/$eco_in.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set ::clock_tree_built 1
-read_spef -corner ss $build/${eco_in}_ss.spef
-read_spef -corner ff $build/${eco_in}_ff.spef
-read_constraints
-report_corners "routed, extracted"
 
-# Misses on the extracted level, at no margin
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
-set electrical [regexp -all -line {\(VIOLATED\)} $violators]
-puts [format "eco1: worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance misses" $setup $hold $electrical]
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
-  puts "eco1: no miss"
-  exit
+# the misses that the four check sessions found
+set electrical_pins [dict create]
+set hold_endpoints [dict create]
+set setup_misses 0
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    set file [open $build/${eco_in}_check_${mode}_$corner.txt]
+    foreach line [split [read $file] "\n"] {
+      switch -- [lindex $line 0] {
+        electrical {
+          lassign $line kind pin limit actual
+          set ratio [expr {$actual / $limit}]
+          if {![dict exists $electrical_pins $pin] || $ratio > [dict get $electrical_pins $pin]} {
+            dict set electrical_pins $pin $ratio
+          }
+        }
+        hold_endpoint {
+          set pin [lindex $line 1]
+          set slack [lindex $line 2]
+          if {![dict exists $hold_endpoints $pin] || $slack < [dict get $hold_endpoints $pin]} {
+            dict set hold_endpoints $pin $slack
+          }
+        }
+        setup_endpoint {
+          incr setup_misses
+          puts "eco1: setup miss at [lindex $line 1], [lindex $line 2] ns, in $mode at $corner"
+        }
+      }
+    }
+    close $file
+  }
 }
-puts $violators
+puts "eco1: [dict size $electrical_pins] slew or capacitance pins, [dict size $hold_endpoints] hold endpoints, $setup_misses setup endpoints miss"
 
 proc remove_fill {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -72,14 +88,17 @@ proc larger {master} {
 }
 
 set unresolved 0
-set nets {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $violators] {
+# each net by its worst ratio of slew or load to the limit
+set nets [dict create]
+dict for {pin ratio} $electrical_pins {
   set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-  if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
-    lappend nets [get_full_name $net]
+  if {$net eq ""} continue
+  set name [get_full_name $net]
+  if {![dict exists $nets $name] || $ratio > [dict get $nets $name]} {
+    dict set nets $name $ratio
   }
 }
-foreach net_name $nets {
+dict for {net_name ratio} $nets {
   set net [get_nets $net_name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {$driver eq ""} {
@@ -89,14 +108,38 @@ foreach net_name $nets {
   }
   set inst [get_cells -of_objects $driver]
   set inst_name [get_full_name $inst]
+  # A new driver goes up one drive step for a small miss and up to three for
+  # a large one; at its largest it gets a buffer half way to its loads.
   if {[is_new $inst_name]} {
     set master [get_property $inst ref_name]
-    set next [larger $master]
-    if {$next ne ""} {
+    set next $master
+    set steps [expr {$ratio <= 1.5 ? 1 : ($ratio <= 3.0 ? 2 : 3)}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set larger_master [larger $next]
+      if {$larger_master eq ""} break
+      set next $larger_master
+    }
+    if {$next ne $master} {
       replace_cell $inst $next
-      puts "eco1: $inst_name from $master to $next, for $net_name"
+      puts [format "eco1: %s from %s to %s, for %s at %.2f times its limit" $inst_name $master $next $net_name $ratio]
       continue
     }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set x [ord::dbu_to_microns [expr {($x + $sum_x / max($count, 1)) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y + $sum_y / max($count, 1)) / 2}]]
+    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+      -buffer_name eco1_buffer -net_name eco1_buffer_net
+    puts [format "eco1: buf_8 on %s, half way from %s at its largest" $net_name $inst_name]
+    continue
   }
   set loads {}
   set sum_x 0
@@ -110,9 +153,24 @@ foreach net_name $nets {
       incr sum_y $y
     }
   }
-  if {![llength $loads] || [is_new $inst_name]} {
-    puts "eco1: $net_name misses with no new load to part from it, left"
-    incr unresolved
+  # A released net that misses with no new load on it (its neighbours'
+  # wires changed) gets a buffer half way from its driver to its loads.
+  if {![llength $loads]} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set x [ord::dbu_to_microns [expr {($x + $sum_x / max($count, 1)) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y + $sum_y / max($count, 1)) / 2}]]
+    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+      -buffer_name eco1_buffer -net_name eco1_buffer_net
+    puts [format "eco1: buf_4 on released %s, half way from its driver, at %.2f times its limit" $net_name $ratio]
     continue
   }
   set x [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]]
@@ -123,19 +181,16 @@ foreach net_name $nets {
 }
 
 # Hold: a delay cell in front of each endpoint that misses
-if {$hold < 0.0} {
-  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set slack [get_property $path slack]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco1_hold -net_name eco1_hold_net
-    puts [format "eco1: dlygate4sd3_1 before %s, hold %.3f ns" [get_full_name $pin] $slack]
-  }
+dict for {pin_name slack} $hold_endpoints {
+  set pin [get_pins $pin_name]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco1_hold -net_name eco1_hold_net
+  puts [format "eco1: dlygate4sd3_1 before %s, hold %.3f ns" $pin_name $slack]
 }
-if {$setup < 0.0} {
-  puts [format "eco1: setup %.3f ns, which the ECO does not repair" $setup]
+if {$setup_misses} {
+  puts "eco1: setup misses, which the ECO does not repair"
   incr unresolved
 }
 if {$unresolved} {
@@ -186,11 +241,32 @@ global_connect
 check_placement
 set drc_report [report_file ${eco_out}_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+# The level's own antenna rounds, with released cells locked
+set rounds 0
+while {[check_antennas] && $rounds < $antenna_rounds} {
+  remove_fill
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement -prefix FILL_ $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  incr rounds
+}
 set markers 0
 if {[file exists $drc_report]} {
   set file [open $drc_report]
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-puts "route: $markers router markers, [check_antennas] antenna violations"
+puts "route: $markers router markers, [check_antennas] antenna violations after $rounds antenna rounds"
 write_db $build/$eco_out.odb

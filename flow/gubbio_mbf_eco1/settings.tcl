@@ -4,4 +4,4 @@
 source flow/gubbio_mbf/settings.tcl
 
 # repair passes on the extracted level before the ECO stops
-set eco1_repair_passes 4
+set eco1_repair_passes 6
