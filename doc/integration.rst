@@ -231,6 +231,14 @@ The host brings the chip up and runs lines as follows.
    The tables stay in the next half, and the lines before the tagged one run
    with the current tables and set UNDERRUN.
 
+From release 1.2 (ID version 0x02, 0x4D42_020E) the host can also watch the
+time-gain for saturation. ``SATURATION`` (0x0014) has a sticky bit for each
+output, set when the gain drove that output into 32767 or -32768. Read it
+after a line, or while lines run, and write 1 to the bits to clear them. A
+bit set in every line for one output and zone usually means that the zone's
+gain for that output is too high. Release 1.1 (version 0x01) answers 0x0014
+with ERROR, so software that supports both reads ``ID`` first.
+
 An ERROR response to a table access is the designed answer while a COMMIT is
 pending or the table path is in reset, and the access can be retried later.
 Register accesses complete, except a ``PLL_CTRL`` write while the PLL

@@ -291,13 +291,19 @@ if {[llength $to_start]} {
   # scan_in, the new hclk flops from the port inwards, a lockup latch, the
   # chain's first flop
   lassign [lindex [lindex $chains $other_chain] 0] first link_net
-  # Farthest from the first flop first, and no first stage of a
-  # synchronizer straight behind the port.
+  # Farthest from the first flop first. A synchronizer's first stage must
+  # drive only flops of its own clock, so none comes last, ahead of the
+  # latch, and none comes first, straight behind the port.
   set order [lmap entry [lsort -integer -decreasing -index 1 [lmap inst $to_start {
     list $inst [distance $inst $first]
   }]] {lindex $entry 0}]
-  set lead [lsearch -not [lmap inst $order {string match {*stage\[0\]*} [$inst getName]}] 1]
-  set order [linsert [lreplace $order $lead $lead] 0 [lindex $order $lead]]
+  set plain [lsearch -all -not [lmap inst $order {string match {*stage\[0\]*} [$inst getName]}] 1]
+  if {[llength $plain] < 2} {
+    error "eco: fewer than two flops at the start of chain $other_chain that are no first stage"
+  }
+  set lead [lindex $order [lindex $plain 0]]
+  set tail [lindex $order [lindex $plain end]]
+  set order [concat [list $lead] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $lead] $tail] [list $tail]]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1] scan_lockup_eco1_0]
   lassign [center $first] x y
   $latch setLocation $x $y
