@@ -9,7 +9,16 @@ set corner $::env(CORNER)
 
 read_views [list $corner]
 read_db $build/$eco_in.odb
-read_spef $build/${eco_in}_$corner.spef
+# The extraction writes hierarchical names with "/" as the divider, and the
+# new cells, made flat in the released database, are not found under it (their
+# nets then read with no wire, STA-1650): read a copy with "|" as the divider,
+# under which every name is flat.
+set flat_spef [file join [pwd] $build/${eco_in}_${mode}_$corner.flat.spef]
+exec sed {0,/^\*DIVIDER \//s//*DIVIDER |/} $build/${eco_in}_$corner.spef > $flat_spef
+sta::set_path_divider |
+read_spef $flat_spef
+sta::set_path_divider /
+file delete $flat_spef
 set ::clock_tree_built 1
 set files [list constraints/gubbio_mbf_$mode.sdc]
 if {$mode eq "func"} {

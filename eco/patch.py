@@ -311,10 +311,11 @@ BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
 def follow_buffers(net):
     """The net behind a chain of single-load buffers (input, repair and hold
     buffers), which carries the same value nearer its loads."""
+    start = net
     while True:
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not is_supply(iterm)
                  and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
-        if len(loads) != 1 or net.getBTerms():
+        if len(loads) != 1 or (net.getName() != start.getName() and net.getBTerms()):
             return net
         inst = loads[0].getInst()
         if not BUFFER.match(inst.getMaster().getName()):

@@ -89,25 +89,24 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
-# Clock and reset of each new register: the net of the nearest released
-# register with the same function, at most four new sinks on a clock net and
-# eight on a reset net, so that no leaf of the tree takes all of them
+# Reset of each new register: the net of the nearest released register with
+# the same reset function, at most eight new loads on one net
 proc distance {a b} {
   lassign [center $a] ax ay
   lassign [center $b] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-set added_sinks [dict create]
+set added_loads [dict create]
 foreach name $eco_new_registers {
   set inst [$block findInst $name]
-  foreach pin {CLK RESET_B SET_B} cap {4 8 8} {
+  foreach pin {RESET_B SET_B} {
     if {![info exists eco_twins($name,$pin)]} continue
     set best ""
     set best_distance 0
     foreach twin_name $eco_twins($name,$pin) {
       set twin [$block findInst $twin_name]
       set net [[$twin findITerm $pin] getNet]
-      if {[dict exists $added_sinks [$net getName]] && [dict get $added_sinks [$net getName]] >= $cap} continue
+      if {[dict exists $added_loads [$net getName]] && [dict get $added_loads [$net getName]] >= 8} continue
       set d [distance $inst $twin]
       if {$best eq "" || $d < $best_distance} {
         set best $net
@@ -117,8 +116,91 @@ foreach name $eco_new_registers {
     if {$best eq ""} {
       error "eco: no net left for $name/$pin"
     }
-    dict incr added_sinks [$best getName]
+    dict incr added_loads [$best getName]
     move_pin $inst $pin $best
+  }
+}
+
+# Clock and scan enable: the released leaves have no room for more loads
+# (four new flops on a clock leaf took its pins to 191 ps at tt, against
+# 150 ps). So the new registers go in groups of at most eight onto new leaf
+# buffers, each driven from the net that feeds the nearest released leaf
+# buffer of the same clock or enable, beside it in the tree.
+set leaf_count 0
+proc clusters {members size} {
+  set left $members
+  set groups {}
+  while {[llength $left]} {
+    set seed [lindex [lsort -command {apply {{a b} {
+      expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
+    }}} $left] 0]
+    set ranked [lsort -integer -index 1 [lmap inst $left {list $inst [distance $seed $inst]}]]
+    set group [lmap entry [lrange $ranked 0 [expr {$size - 1}]] {lindex $entry 0}]
+    lappend groups $group
+    foreach inst $group {
+      set left [lsearch -all -inline -not -exact $left $inst]
+    }
+  }
+  return $groups
+}
+proc new_leaf {group pin cell prefix twin_names} {
+  global block leaf_count new_cells
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lassign [center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set mx [expr {$sum_x / [llength $group]}]
+  set my [expr {$sum_y / [llength $group]}]
+  set parent ""
+  set best_distance 0
+  foreach twin_name $twin_names {
+    set twin [$block findInst $twin_name]
+    set iterm [$twin findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__(clkbuf|buf)_[0-9]+$} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    lassign [center $twin] x y
+    set d [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$parent eq "" || $d < $best_distance} {
+      set parent $input
+      set best_distance $d
+    }
+  }
+  if {$parent eq ""} {
+    error "eco: no buffered $pin leaf among the twins of [[lindex $group 0] getName]"
+  }
+  incr leaf_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$leaf_count]
+  $buffer setLocation $mx $my
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  set net [odb::dbNet_create $block ${prefix}_net_$leaf_count]
+  move_pin $buffer A $parent
+  move_pin $buffer X $net
+  foreach inst $group {
+    move_pin $inst $pin $net
+  }
+  puts "eco: ${prefix}_$leaf_count ($cell) from [$parent getName] to the $pin of [llength $group] new registers"
+}
+set by_clock [dict create]
+foreach name $eco_new_registers {
+  dict lappend by_clock [lindex [lsort $eco_twins($name,CLK)] 0] $name
+}
+dict for {key names} $by_clock {
+  set members [lmap name $names {$block findInst $name}]
+  foreach group [clusters $members 8] {
+    new_leaf $group CLK sky130_fd_sc_hd__clkbuf_4 eco1_clock_leaf $eco_twins([lindex $names 0],CLK)
+    new_leaf $group SCE sky130_fd_sc_hd__buf_2 eco1_enable_leaf $eco_twins([lindex $names 0],CLK)
   }
 }
 
@@ -320,19 +402,6 @@ if {[llength $to_start]} {
   move_pin $latch Q $latch_net
   move_pin $first SCD $latch_net
   puts "eco: [llength $order] new registers spliced at the start of chain $other_chain, then scan_lockup_eco1_0 into [$first getName]"
-}
-
-# Scan enable of each new register: that of the nearest released scan flop
-foreach name $eco_new_registers {
-  set inst [$block findInst $name]
-  set twin [$block findInst [lindex $eco_twins($name,CLK) 0]]
-  foreach candidate $eco_twins($name,CLK) {
-    set other [$block findInst $candidate]
-    if {[$other findITerm SCE] ne "NULL" && [distance $inst $other] < [distance $inst $twin]} {
-      set twin $other
-    }
-  }
-  move_pin $inst SCE [[$twin findITerm SCE] getNet]
 }
 
 # Legalization moves only the new cells.

@@ -9,6 +9,21 @@ out=build/signoff_run
 mkdir -p "$out"
 source scripts/steps.sh
 
+# SIGNOFF_FROM=NAME starts at that step, in a build whose earlier steps have
+# passed (their logs stay in build/signoff_run): a second start after a fix.
+if [ -n "${SIGNOFF_FROM:-}" ]; then
+    eval "real_$(declare -f step)"
+    started=0
+    step() {
+        [ "$1" = "$SIGNOFF_FROM" ] && started=1
+        if ((started)); then
+            real_step "$@"
+        else
+            echo "SKIP $1 (before $SIGNOFF_FROM)"
+        fi
+    }
+fi
+
 # Only SIGNOFF PASS is signed off. OPEN (every miss on the pending list)
 # counts as a failed step here too.
 signoff_step() {
