@@ -1024,9 +1024,16 @@ synthesis, so a register wrongly taken as unchanged would fail there.
 The fan-in cones of the changed registers are copied from the patched
 netlist into the routed database, down to register outputs, macro outputs and
 ports, which are found there by name. The released cells that then drive
-nothing are removed. The new registers take the clock and reset nets of the
-nearest released register with the same clock and reset function, at most
-four new sinks on a clock net and eight on a reset net. The new cells start
+nothing are removed. The new registers take the reset net of the nearest released register with
+the same reset function, at most eight new loads on one net. The released
+clock leaves have no room for more sinks (four new flops on one took its
+clock pins to 191 ps at tt, against 150 ps, in the first start of run 025),
+and neither have the scan enable's nets, so the new registers go in groups of
+at most eight onto new leaf buffers (``eco1_clock_leaf_*`` and
+``eco1_enable_leaf_*``), each driven from the net that feeds the nearest
+released leaf buffer of the same clock or enable. The clock leaves are new
+cells of the tree, and the ECO's ``[frozen]`` exceptions list them with the
+new registers. The new cells start
 at the mean place of the cells that they connect to, and legalization moves
 only them, with every released cell locked. The new registers become scan
 flops and are spliced into the top's chains so that the two stay balanced.

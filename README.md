@@ -150,17 +150,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-four-state reset simulation, the slice through global placement with its gates
-(unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies) and its floorplan check, the top through detailed
-placement with its floorplan check, and `signoff run --early` on the placed
-slice and the placed top. It ends with a line `N passed, N failed` and takes
-about 30 minutes on 8 cores.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
+and on the ECO configuration (release 1.2's patched RTL and bench, built by
+`make eco1-function`), the four-state reset simulation, the slice through
+global placement with its gates (unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies) and its floorplan check,
+the top through scan stitching, legalized, with its floorplan check, and
+`signoff run --early` on the placed slice and the placed top. The flow runs
+on one thread beside the three function checks, which share the rest. It
+ends with a line `N passed, N failed`; the time of the last measured run is
+under Status.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the slice,
 its routed views one corner a session, then the top on them), runs the whole
-`signoff run` on each level, and then our own checks: the reset simulation,
+`signoff run` on each level, our own checks on release 1.1's databases, and
+then ECO 1 (release 1.2) on the routed top with its own sign-off, our own
+checks on its database and the hand-off from it (`SIGNOFF_FROM=STEP` starts
+at a step, after a fix, in a build whose earlier steps passed). The checks
+on each database are: the reset simulation,
 the scan shift simulation through all ten chains with the PLL model running
 (`make scan-sim`), the slice's clock report (`make mbf_slice-clock`), flat
 timing of both levels with every slice's parasitics (`make flat-timing`),
@@ -169,6 +176,13 @@ the IR split (`make ir-split`) and the hand-off views (`make handoff`: GDS,
 LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC of each level). It takes
 hours and runs outside CI. Only SIGNOFF PASS is signed off; each miss stands
 in `signoff/pending`.
+
+ECO 1 has its own targets: `make eco1-rtl` and `make eco1-function` (the
+patched RTL and bench from `eco/rtl.patch` and `eco/tb.patch`),
+`make eco1-synth`, `make eco1-patch` (`eco/patch.py`), `make eco1-route`,
+`make eco1-final`, `make eco1-gds`, `make eco1-frozen-check`, the own checks
+`make eco1-reset-sim`, `eco1-scan-sim`, `eco1-floorplan`, `eco1-flat-timing`,
+`eco1-clock-tree`, `eco1-ir-split`, and `make eco1-handoff`.
 
 Other targets: `make bench` (all bench runs with times), `make reset-sim`,
 `make LEVEL-place`, `make LEVEL-route`, `make LEVEL-final`, `make LEVEL-gds`,
@@ -187,6 +201,7 @@ input changes.
 | `designs/`, `signoff/` | design files and sign-off configurations; `signoff/*.limits.toml` are the specification's limits |
 | `scripts/` | own checks (floorplan of each level, reset and scan shift simulations, flat timing, clock tree, IR split), pictures, CI and `make signoff` |
 | `doc/` | specification, interface, integration notes, design review |
+| `eco/` | ECO 1 (release 1.2): the RTL and bench patches, the patched top's synthesis settings and SDC addition, and the ECO's stage scripts |
 | `runs/` | run table and records |
 
 ## Open items
