@@ -1029,7 +1029,7 @@ the same reset function, at most eight new loads on one net. The released
 clock leaves have no room for more sinks (four new flops on one took its
 clock pins to 191 ps at tt, against 150 ps, in the first start of run 025),
 and neither have the scan enable's nets, so the new registers go in groups of
-at most eight onto new leaf buffers (``eco1_clock_leaf_*`` and
+at most six onto new leaf buffers (``eco1_clock_leaf_*`` and
 ``eco1_enable_leaf_*``), each driven from the net that feeds the nearest
 released leaf buffer of the same clock or enable. The clock leaves are new
 cells of the tree, and the ECO's ``[frozen]`` exceptions list them with the

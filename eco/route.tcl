@@ -123,7 +123,7 @@ foreach name $eco_new_registers {
 
 # Clock and scan enable: the released leaves have no room for more loads
 # (four new flops on a clock leaf took its pins to 191 ps at tt, against
-# 150 ps). So the new registers go in groups of at most eight onto new leaf
+# 150 ps). So the new registers go in groups of at most six onto new leaf
 # buffers, each driven from the net that feeds the nearest released leaf
 # buffer of the same clock or enable, beside it in the tree.
 set leaf_count 0
@@ -198,8 +198,8 @@ foreach name $eco_new_registers {
 }
 dict for {key names} $by_clock {
   set members [lmap name $names {$block findInst $name}]
-  foreach group [clusters $members 8] {
-    new_leaf $group CLK sky130_fd_sc_hd__clkbuf_4 eco1_clock_leaf $eco_twins([lindex $names 0],CLK)
+  foreach group [clusters $members 6] {
+    new_leaf $group CLK sky130_fd_sc_hd__clkbuf_8 eco1_clock_leaf $eco_twins([lindex $names 0],CLK)
     new_leaf $group SCE sky130_fd_sc_hd__buf_2 eco1_enable_leaf $eco_twins([lindex $names 0],CLK)
   }
 }
@@ -379,15 +379,17 @@ if {[llength $to_start]} {
   set order [lmap entry [lsort -integer -decreasing -index 1 [lmap inst $to_start {
     list $inst [distance $inst $first]
   }]] {lindex $entry 0}]
-  set plain [lsearch -all -not [lmap inst $order {string match {*stage\[0\]*} [$inst getName]}] 1]
+  set plain [lsearch -all -not [lmap inst $order {string match {*stage\[0\]*} [string map {\\ {}} [$inst getName]]}] 1]
   if {[llength $plain] < 2} {
     error "eco: fewer than two flops at the start of chain $other_chain that are no first stage"
   }
   set lead [lindex $order [lindex $plain 0]]
   set tail [lindex $order [lindex $plain end]]
   set order [concat [list $lead] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $lead] $tail] [list $tail]]
+  # The latch sits by the last new flop, on whose clock leaf it hangs; its
+  # output's long wire to the chain's first flop carries only shift data.
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1] scan_lockup_eco1_0]
-  lassign [center $first] x y
+  lassign [center $tail] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   lappend new_cells $latch

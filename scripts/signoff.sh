@@ -53,7 +53,7 @@ step ir_split make ir-split NUM_CORES="$jobs"
 
 # ECO 1 (release 1.2) on release 1.1's routed top, to GDS, with the committed
 # [frozen] exceptions held to this build's patch
-step eco1_layout make eco1-gds NUM_CORES="$jobs"
+step eco1_layout make eco1-gds eco1-function NUM_CORES="$jobs"
 step eco1_frozen_list make eco1-frozen-check
 step eco1_signoff signoff_step signoff/gubbio_mbf_eco1.toml build/signoff/gubbio_mbf_eco1
 
