@@ -154,8 +154,15 @@ eco1_flat_env := TOP_NETLIST=$(ECO1)/final.v TOP_SPEF_SS=$(ECO1)/final_ss.spef T
 eco1_flat_inputs := $(ECO1)/final.odb build/mbf_slice/final.odb
 
 .PHONY: eco1-reset-sim eco1-scan-sim eco1-flat-timing eco1-clock-tree eco1-ir-split eco1-floorplan
+# The reset simulation's bench expects release 1.2's ID (eco/reset_tb.patch,
+# on a copy made afresh each time).
 eco1-reset-sim: $(ECO1)/rtl/patched
-	RTL_DIR=$(ECO1)/rtl BUILD_DIR=$(ECO1_CHECKS)/reset_sim scripts/reset_sim/run.sh
+	rm -rf $(ECO1)/scripts
+	mkdir -p $(ECO1)/scripts/reset_sim
+	cp scripts/reset_sim/reset_tb.sv $(ECO1)/scripts/reset_sim/
+	patch -d $(ECO1) -p1 --no-backup-if-mismatch --quiet < eco/reset_tb.patch
+	RTL_DIR=$(ECO1)/rtl RESET_TB=$(ECO1)/scripts/reset_sim/reset_tb.sv BUILD_DIR=$(ECO1_CHECKS)/reset_sim \
+	  scripts/reset_sim/run.sh
 
 eco1-scan-sim: $(eco1_flat_inputs)
 	BUILD_DIR=$(ECO1_CHECKS)/scan_sim scripts/scan_sim/run.sh $(ECO1)/final.odb build/mbf_slice/final.odb

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of gubbio_mbf in Icarus Verilog.
-# Usage: scripts/reset_sim/run.sh   (RTL_DIR=folder checks another copy of rtl/, BUILD_DIR moves the build)
+# Usage: scripts/reset_sim/run.sh   (RTL_DIR=folder checks another copy of rtl/, RESET_TB another copy of the bench, BUILD_DIR moves the build)
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -32,7 +32,7 @@ sources=(
   "$here/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
   views/gubbio_pll/gubbio_pll.v
   "${design[@]}"
-  "$here/reset_tb.sv"
+  "${RESET_TB:-$here/reset_tb.sv}"
 )
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing $file"
