@@ -66,11 +66,15 @@ foreach inst [$block getInsts] {
   dict set released [$inst getName] [[$inst getMaster] getName]
 }
 set new_cells [dict create]
+# Names as the timer gives them, without the database's escapes: the new
+# registers were taken for released cells by their escaped names in the
+# first starts of run 025, and got buffers where a larger drive would do.
 foreach name [split [string trim [read [open $build/new_cells.txt]]] "\n"] {
-  dict set new_cells $name 1
+  dict set new_cells [string map {\\ {}} $name] 1
 }
 proc is_new {name} {
   global new_cells
+  set name [string map {\\ {}} $name]
   return [expr {[dict exists $new_cells $name] || [string match eco1_* $name]}]
 }
 
@@ -173,11 +177,13 @@ dict for {net_name ratio} $nets {
     puts [format "eco1: buf_4 on released %s, half way from its driver, at %.2f times its limit" $net_name $ratio]
     continue
   }
-  set x [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]
+  # half way from the driver to the new loads, so that neither wire is long
+  lassign [[sta::sta_to_db_inst $inst] getLocation] dx dy
+  set x [ord::dbu_to_microns [expr {($dx + $sum_x / [llength $loads]) / 2}]]
+  set y [ord::dbu_to_microns [expr {($dy + $sum_y / [llength $loads]) / 2}]]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
     -buffer_name eco1_buffer -net_name eco1_buffer_net
-  puts "eco1: buf_4 before [llength $loads] new loads of $net_name"
+  puts "eco1: buf_4 half way before [llength $loads] new loads of $net_name"
 }
 
 # Hold: a delay cell in front of each endpoint that misses
