@@ -373,18 +373,30 @@ if {[llength $to_start]} {
   # scan_in, the new hclk flops from the port inwards, a lockup latch, the
   # chain's first flop
   lassign [lindex [lindex $chains $other_chain] 0] first link_net
-  # Farthest from the first flop first. A synchronizer's first stage must
-  # drive only flops of its own clock, so none comes last, ahead of the
-  # latch, and none comes first, straight behind the port.
+  # Farthest from the first flop first. A synchronizer's stages before its
+  # last must drive only flops of its own clock, so none comes last, ahead of
+  # the latch (start 4 of run 025 put stage 1 there), and no first stage
+  # comes first, straight behind the port.
   set order [lmap entry [lsort -integer -decreasing -index 1 [lmap inst $to_start {
     list $inst [distance $inst $first]
   }]] {lindex $entry 0}]
-  set plain [lsearch -all -not [lmap inst $order {string match {*stage\[0\]*} [string map {\\ {}} [$inst getName]]}] 1]
-  if {[llength $plain] < 2} {
-    error "eco: fewer than two flops at the start of chain $other_chain that are no first stage"
+  set names [lmap inst $order {string map {\\ {}} [$inst getName]}]
+  set leads [lsearch -all -not [lmap name $names {string match {*stage\[0\]*} $name}] 1]
+  set tails [lsearch -all -not [lmap name $names {regexp {u_sync/stage\[[01]\]} $name}] 1]
+  if {![llength $leads] || ![llength $tails]} {
+    error "eco: no flop at the start of chain $other_chain that may lead or end it"
   }
-  set lead [lindex $order [lindex $plain 0]]
-  set tail [lindex $order [lindex $plain end]]
+  set tail [lindex $order [lindex $tails end]]
+  set lead ""
+  foreach index $leads {
+    if {[lindex $order $index] ne $tail} {
+      set lead [lindex $order $index]
+      break
+    }
+  }
+  if {$lead eq ""} {
+    error "eco: no flop at the start of chain $other_chain that may lead it"
+  }
   set order [concat [list $lead] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $lead] $tail] [list $tail]]
   # The latch sits by the last new flop, on whose clock leaf it hangs; its
   # output's long wire to the chain's first flop carries only shift data.
