@@ -429,8 +429,9 @@ the other eleven runs.
        would no longer hold.
      - The routing stage makes them scan flops and splices them into both
        top chains, balanced, with one lockup latch where the ``hclk`` flops
-       enter chain 1 ahead of a core flop. No synchronizer's first stage comes
-       straight behind a port or latch.
+       enter chain 1 ahead of a core flop. No synchronizer stage before its
+       last feeds the latch, and no first stage comes straight behind the
+       port.
      - ``make eco1-scan-sim`` and ``make eco1-floorplan`` (chains) on the
        ECO's database
    * - E3

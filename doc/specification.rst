@@ -1041,7 +1041,9 @@ The top's ``hclk`` flops all lie on chain 0, which takes 24 of the new
 ``hclk`` flops between two ``hclk`` flops. Chain 1 takes the eight core
 toggles between two ``core_clk`` flops, and the other 16 ``hclk`` flops at its
 start, behind ``scan_in[1]`` and ahead of one new lockup latch into its first
-flop. No synchronizer's first stage comes straight behind the port. The nets
+flop. No synchronizer's first stage comes straight behind the port, and no
+stage before a synchronizer's last feeds the latch, because such a stage must
+drive only the next flop of its own clock. The nets
 whose pins changed are routed again incrementally (``global_route
 -start_incremental``), with the level's own antenna rounds. The level is then
 extracted, and a repair pass runs only where the extraction shows a miss

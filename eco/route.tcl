@@ -366,6 +366,29 @@ set ranked [lsort -integer -index 1 [lmap inst $large_members {
 set to_hclk [lmap entry [lrange $ranked 0 [expr {$room_hclk - 1}]] {lindex $entry 0}]
 set to_start [lmap entry [lrange $ranked $room_hclk end] {lindex $entry 0}]
 
+# The stretch at chain 1's start needs a flop that may end it ahead of the
+# latch (no synchronizer stage before its last): if distance gave it none,
+# the nearest such flop of chain 0's share changes places with its last one.
+proc may_end {inst} {
+  expr {![regexp {u_sync/stage\[[01]\]} [string map {\\ {}} [$inst getName]]]}
+}
+if {[llength $to_start] && ![llength [lmap inst $to_start {expr {[may_end $inst] ? $inst : [continue]}}]]} {
+  set swap ""
+  foreach inst [lreverse $to_hclk] {
+    if {[may_end $inst]} {
+      set swap $inst
+      break
+    }
+  }
+  if {$swap eq ""} {
+    error "eco: no new hclk flop may end the stretch at chain 1's start"
+  }
+  set given [lindex $to_start 0]
+  set to_hclk [lreplace $to_hclk [lsearch -exact $to_hclk $swap] [lsearch -exact $to_hclk $swap] $given]
+  set to_start [lreplace $to_start 0 0 $swap]
+  puts "eco: [$swap getName] moved to chain 1's start, [$given getName] to chain 0"
+}
+
 splice [lindex $chains $hclk_chain] [lindex $large_links $hclk_chain] $to_hclk
 splice [lindex $chains $other_chain] [lindex $small_links $other_chain] $small_members
 
