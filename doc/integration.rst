@@ -263,6 +263,18 @@ chip is reset again on leaving test mode.
 Hand-off views
 --------------
 
+Release 1.2 is a functional ECO on release 1.1's routed top, and ``make
+eco1-handoff`` writes its views as ``make handoff`` does, with the top's
+views from the ECO's database. For the chip team nothing changes at the
+pins: the ports, their places and order, the outline and every released
+cell's place are kept, as the ECO's sign-off (``frozen``) checks, and the
+slice's views are release 1.1's. The top's abstract and Liberty are written
+again from the ECO's database, and its timing arcs are those that the run
+record gives. The functional SDC gains one file,
+``gubbio_mbf_eco1_func.sdc``, which bounds the new crossing and goes with
+the views. For the host software the change is the ``SATURATION`` register
+and the ID version 0x02 (Host software, above).
+
 ``make handoff`` builds the views below from the routed databases of the
 checkout and writes them to ``build/handoff``, one folder for each level and
 one for the PLL, with a SHA256SUMS file over all of them. Before it writes
