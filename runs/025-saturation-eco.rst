@@ -25,7 +25,12 @@ What was run
     failed on the new ID. The ECO's layout was then run again at commits
     10b54d5 and dad5f80 (``make eco1-gds eco1-function``, from its routing
     stage and from its repair).
-  - 03:46, commit abb73f8, ``SIGNOFF_FROM=eco1_layout``: the ECO's layout
+  - 03:46, commit abb73f8, ``SIGNOFF_FROM=eco1_layout``: the ECO's
+    sign-off failed on crossings alone (stage 1 of ``g_clip_sync[7]`` fed
+    the lockup latch). Stopped; the layout ran again at commit df28e13,
+    stopped in the splice (no flop at chain 1's start could end it), and
+    again at commit 807b3f0.
+  - 04:34, commit 20db5f6, ``SIGNOFF_FROM=eco1_layout``: the ECO's layout
     already built, its exceptions list, sign-off with ``--record``, every
     own check on its database and ``make eco1-handoff``.
 
@@ -105,6 +110,13 @@ Faults found and fixed
        ``GATE_N`` at 260 ps
      - the latch sat by the chain's first flop, far from its leaf
      - the latch sits by the last new flop (10b54d5)
+   * - start 4 sign-off
+     - crossings: stage 1 of ``g_clip_sync[7]`` fed the lockup latch
+     - every synchronizer stage before the last must feed only the next
+       flop of its clock; the splice kept only first stages away
+     - no stage before the last ends the stretch (df28e13); when distance
+       gives the stretch only such stages, one flop is exchanged with chain
+       0's share (807b3f0)
    * - second layout, repair
      - a buffer a pass before the same pin (passes 1 to 5)
      - new registers were taken for released cells by their escaped names,
@@ -115,25 +127,123 @@ Faults found and fixed
 The ECO's layout
 ----------------
 
-The third layout (commits 10b54d5 and dad5f80) placed 544 new cells, nine
-clock leaf buffers, nine enable buffers and the lockup latch with every
-released cell locked (largest move of a new cell 36.6 um). The splice put 24
-``hclk`` flops into chain 0 and the eight core toggles and 16 ``hclk`` flops
-into chain 1, which left the chains at 982 and 981 flops.
+The last layout (commit 807b3f0) placed 544 new cells, nine clock leaf
+buffers, nine enable buffers and the lockup latch with every released cell
+locked (largest move of a new cell 36.6 um). The splice put 24 ``hclk`` flops
+into chain 0 and the eight core toggles and 16 ``hclk`` flops into chain 1,
+one of them exchanged with chain 0's share, which left the chains at 982 and
+981 flops.
 
 .. code-block:: text
 
+   eco: u_rsp_sync/g_clip_sync\[6\].u_sync/stage\[2\]$_DFF_PN0_ moved to chain 1's start, u_rsp_sync/g_clip_sync\[5\].u_sync/stage\[1\]$_DFF_PN0_ to chain 0
    eco: 807 nets routed again
-   route: 0 router markers, 0 antenna violations after 1 antenna rounds
-   pass 1: eco1: 62 new or resized cells, 198 nets routed again
-   pass 2: eco1: 11 new or resized cells, 37 nets routed again
-   pass 3: eco1: 2 new or resized cells, 6 nets routed again
-   pass 4: eco1: 1 new or resized cells, 5 nets routed again
-   pass 5: eco1: no miss
+   route: 0 router markers, 1 antenna violations after 2 antenna rounds
+   pass 1: eco1: 226 slew or capacitance pins, 1 hold endpoints, 0 setup endpoints miss
+   pass 1: eco1: 56 new or resized cells, 183 nets routed again
+   pass 2: eco1: 35 slew or capacitance pins, 0 hold endpoints, 0 setup endpoints miss
+   pass 2: eco1: 8 new or resized cells, 24 nets routed again
+   pass 3: eco1: no miss
 
-Pass 1 found 239 slew or capacitance pins and one hold miss, on the released
-``u_cmd_fifo/g_read_sync[2]`` stage 0 in shift mode at ff (-0.033 ns),
-which a delay cell mended. The repair resized new cells (one to three drive
-steps by the size of the miss) and put buffers on 11 nets, two of them
-released nets whose slew had crossed the limit by 1% with no new load on
-them (``u_tgc/pending_gains[27]``, ``u_tgc/total[96]``).
+Pass 1's checks read, at ss, func setup +1.357 ns and 229 slew or
+capacitance misses, and at ff one hold miss in shift mode, on the released
+``u_cmd_fifo/g_read_sync[2]`` stage 0 (-0.037 ns), which a delay cell
+mended; its antenna round cleared the last antenna violation. The repair
+resized new cells (one to three drive steps by the size of the miss) and put
+buffers on the nets that no resize served, two of them released nets whose
+slew had crossed the limit by 1% with no new load on them
+(``u_tgc/pending_gains[27]``, ``u_tgc/total[97]``). Pass 3 found no miss in
+either mode at either corner.
+
+Results
+-------
+
+**Release 1.1, rebuilt.** The top's ``final.odb`` and ``final.def`` are
+byte-identical to run 024's. First start of ``make signoff``: slice SIGNOFF
+PASS, 28 passed; top SIGNOFF PASS, 30 passed (``--record``, setup +1.369 ns,
+hold +0.034 ns); reset simulation, scan simulation, slice clock, flat
+timing, clock tree report and IR split passed. ``--release`` on the slice:
+SIGNOFF PASS, 29 passed.
+
+**ECO 1.** Whole sign-off run (``--record``, last start):
+
+.. code-block:: text
+
+   figures: bench_latency_cycles=14 bench_element_ksps=20000 synth_cells=10264 die_area_um2=4.547e+06 core_area_um2=4.5196e+06 cell_area_um2=1.8223e+05 wire_length_um=1.2666e+06 power_mw=136.99 period_ns=50 setup_slack_ns=1.3522 hold_slack_ns=0.007866 timed_endpoints=10372 exceptions=48 excepted_endpoints=495 max_delays_ns=77.5
+   SIGNOFF PASS gubbio_mbf_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 024)
+     - release 1.2 (run 025)
+   * - setup, worst (func ss)
+     - +1.369 ns
+     - +1.352 ns
+   * - hold, worst (shift ff)
+     - +0.034 ns
+     - +0.008 ns (func ff +0.023 ns)
+   * - power, workload at tt
+     - 136.74 mW
+     - 136.99 mW
+   * - wire
+     - 1.237 m
+     - 1.267 m
+   * - frozen: cells added, removed, resized, moved; nets routed again
+     -
+     - 570, 295, 0, 0; 1,450 (targets at most 700, exactly 295, 0, 0, at most 1,500)
+   * - equivalence with the patched synthesis
+     -
+     - 1,974 of 1,974 registers, 172 of 172 outputs
+   * - bench, gate simulation, coverage, mutants
+     - passed
+     - bench 17 of 17, gatesim 24 of 24, coverage 552 of 552, mutants 30 of 30 and 18 of 20 (survivors 102 and 109, proved in release 1.1)
+
+Own checks on the ECO's database (last start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - reset simulation, patched RTL
+     - passed (it had failed on the ID read in start 3, before
+       ``eco/reset_tb.patch``)
+   * - scan shift simulation
+     - passed, ten chains; the top's 982 and 981 flops with two and one
+       lockup latches
+   * - floorplan and chain check
+     - passed; chains 982 and 981, every flop on a chain
+   * - flat timing
+     - passed: func ss setup +1.293 ns, hold +0.220 ns; func ff hold
+       +0.023 ns; shift ss setup +14.653 ns; shift ff hold +0.008 ns
+   * - clock tree report
+     - **failed at ss**: flat skew 0.687 ns (0.6 ns), the top's sinks
+       0.454 ns from the slices' mean (0.25 ns); insertion 5.073 ns (6.0
+       ns); ff 0.224 and 0.138 ns passed
+   * - IR split
+     - passed: top VPWR 0.287%, VGND 0.271%
+   * - hand-off from the ECO's database
+     - HANDOFF_RESULT
+
+**CI** on commit de800e3 (clean clone, empty HOME, ``CI_JOBS=8``, with an
+eight-thread ECO run beside it): 8 passed, 0 failed, in 608 s; the ECO's
+function checks, the longest step, took 608 s, the top's flow 376 s.
+
+What failed or went unchecked
+-----------------------------
+
+- The clock tree report on the ECO's database misses at ss (above). The ECO
+  adds eight core-clock sinks, the toggles, on two new leaf buffers fed from
+  the core tree's delay nets ``clock_delay_net8991`` and
+  ``clock_delay_net9011``. The late sink was not identified in this run, and
+  the row ``clock_tree_eco1`` stands in ``signoff/pending``.
+- The IR split and the hand-off's abstract and Liberty read the ECO's
+  extraction with ``/`` as the divider, under which the new cells' nets read
+  with no wire (STA-1650), so they may be optimistic there.
+- The repair's log before commit dad5f80 called nets driven by new
+  registers released; the runs of 025 before that commit are not the final
+  layout.
+- The ECO's mutant survivors rest on release 1.1's proofs, not run again on
+  the patched RTL.

@@ -260,6 +260,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0 both
      - drc, lvs and antenna pass at both levels
      - slice SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed (--record); --release: slice SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed
+   * - 025 release 1.1 rebuilt; ECO 1 (output saturation flags) on its routed top
+     - 1d3e67a (release 1.1); ECO layout 807b3f0, sign-off 20db5f6 (see the record)
+     - both, and the ECO configuration
+     - 025 both levels from empty to GDS, release 1.1's sign-off and own checks; ECO 1 to GDS in five starts of make signoff, its sign-off with --record, own checks and hand-off; the release runs; CI
+     - slice +1.293, top +1.369 (release 1.1, signoff); ECO +1.352 (signoff)
+     - 0
+     - slice +0.036, top +0.034 (release 1.1); ECO +0.008 (shift ff)
+     - 0
+     - drc, lvs and antenna pass at every level
+     - ECO frozen: 570 cells added, 295 removed, 0 resized, 0 moved, 1,450 nets routed again; gubbio_mbf_eco1 SIGNOFF PASS, 31 passed (--record)
 
 .. toctree::
    :maxdepth: 1
@@ -288,3 +298,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    022-tgc-region-and-clock-leaves
    023-signed-off
    024-zone-sram-share
+   025-saturation-eco

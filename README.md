@@ -6,11 +6,15 @@ each element from tables that follow depth, sums eight 4 x 4 subapertures and
 scales each sum by a time-gain. Eight 16-bit sums leave on the east edge every
 four cycles of the 80 MHz core clock. The design is one hardened partition,
 `mbf_slice`, placed four times, the top logic `gubbio_mbf` with its AHB-Lite
-slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
+slave, five sky130 SRAMs and the analog team's PLL, in sky130hd. Release
+1.2 adds the `SATURATION` register, which flags each output that the
+time-gain drove into saturation, built as a functional ECO on release 1.1's
+routed top.
 
-<img src="doc/img/gubbio_mbf_routed.png" alt="gubbio_mbf routed" width="640">
+<img src="doc/img/gubbio_mbf_eco1_routed.png" alt="gubbio_mbf routed, release 1.2" width="640">
 
-The routed top of run 024 (built from an empty build folder),
+The routed top of release 1.2 (ECO 1 on release 1.1's top, run 025, commit
+807b3f0's ECO scripts on a build of release 1.1 from an empty folder),
 3,232.0 x 1,406.9 um: the PLL (black box) in the north-west corner,
 the zone SRAM in the north-east, the top logic in the north strip, and the
 four slices in a row below it with their channels, where the forwarded
@@ -18,28 +22,40 @@ clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
 ## Targets
 
-The figures come from run 024, the build of commit d734fe5 from an empty
-build folder (Status, below).
+The top's figures come from run 025's ECO 1 (release 1.2) on release 1.1's
+routed top, and the slice's from the same build of release 1.1, which came
+out byte-identical to run 024's at the top (Status, below). Release 1.1's
+own figures are in run 024's record.
+
+| ECO 1 target (Gubbio-MBF specification, Output saturation flags, ECO) | limit | measured | source |
+|---|---|---|---|
+| cells added | at most 700 (patch's estimate 545, with diodes and repair buffers) | 570 | ECO's `signoff run` frozen figures, run 025 |
+| released cells removed | exactly 295 (the patch's) | 295 | same |
+| released cells resized or moved | 0 | 0 and 0 | same |
+| nets routed again | at most 1,500 (patch's estimate about 800) | 1,450 | same |
+| setup and hold, every mode and corner, against release 1.1's +1.369 ns and +0.034 ns | 0 | setup +1.352 ns (func ss), hold +0.008 ns (shift ff); func ff hold +0.023 ns | same, slack 42 of 42 items |
+| kept: ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions | 7 of 7 items, no unlisted change | same, frozen |
+| equivalence with the patched synthesis | every register | 1,974 of 1,974 registers and 172 of 172 outputs proved | same, equiv |
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top setup +1.369 ns, hold +0.034 ns, slack 42 of 42 items passed | `signoff run --record`, both levels, run 024 |
-| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in the top's sign-off timing (forwarded clocks generated on their ports, one corner a session; slack 42 of 42) and in the integrator's read-back at ss and ff (every group) | `signoff run` slack and `make handoff`, run 024 |
-| flat timing, both levels with every slice's parasitics | met | func ss setup +1.293 ns, hold +0.401 ns; func ff hold +0.050 ns; shift ss setup +14.650 ns, hold +0.323 ns; shift ff hold +0.034 ns | `make flat-timing`, run 024 |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 024 |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 024 |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice, run 024 |
-| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | top `signoff run` goals, run 024 |
-| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns | `make mbf_slice-clock`, run 024 |
-| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 4.886 ns at ss, 1.837 ns at ff (func); 5.140 ns and 1.915 ns (shift) | `make clock-tree`, run 024 |
-| core clock skew, flat | 0.6 ns | 0.512 ns at ss, 0.198 ns at ff (both modes) | `make clock-tree`, run 024 |
-| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | top registers 0.244 ns at ss, 0.084 ns at ff; zone SRAM 0.031 ns at ss, 0.022 ns at ff | `make clock-tree`, run 024 |
-| clock pin slew at tt | 150 ps | both levels pass (top 16 of 16 items) | `signoff run` clocks, run 024 |
-| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.282% and 0.267%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes at both levels | `make ir-split` and `signoff run` ir, run 024 |
-| DRC, LVS and antenna | clean | both levels pass drc, lvs and antenna (top lvs 11 of 11; the slice and the SRAMs as black boxes at the top) | `signoff run`, run 024 |
-| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running | `make scan-sim`, run 024 |
-| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 024 |
-| coverage, lines and branches | 90% | passes, 4 of 4 items (2 of 278 points left out by the one exclusion) | `signoff run`, run 024 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top (release 1.2) setup +1.352 ns, hold +0.008 ns, slack 42 of 42 items passed | `signoff run --record`, `mbf_slice` and `gubbio_mbf_eco1`, run 025 |
+| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in the ECO's sign-off timing (forwarded clocks generated on their ports, one corner a session; slack 42 of 42) | `signoff run`, run 025 (the integrator's read-back: Status) |
+| flat timing, both levels with every slice's parasitics | met | func ss setup +1.293 ns, hold +0.220 ns; func ff hold +0.023 ns; shift ss setup +14.653 ns, hold +0.249 ns; shift ff hold +0.008 ns | `make eco1-flat-timing`, run 025 |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, ECO's `signoff run` bench, run 025 |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, ECO's `signoff run` bench, run 025 |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run --release`, slice, run 025 |
+| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | ECO's `signoff run` goals, run 025 |
+| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.365 ns, 0.355 ns from the clock entry (flat, run 025); release 1.1's own report: ss 2.435 ns, 0.355 ns | `make eco1-clock-tree`, run 025; `make mbf_slice-clock`, run 024 |
+| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 5.073 ns at ss, 1.863 ns at ff (func); 5.328 ns and 1.941 ns (shift) | `make eco1-clock-tree`, run 025 |
+| core clock skew, flat | 0.6 ns | **missed at ss: 0.687 ns** (both modes); 0.224 ns at ff. Release 1.1: 0.512 ns | `make eco1-clock-tree`, run 025; pending row `clock_tree_eco1` |
+| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | **top registers missed at ss: 0.454 ns**, 0.138 ns at ff; zone SRAM 0.031 ns at ss, 0.021 ns at ff. Release 1.1: 0.244 ns | `make eco1-clock-tree`, run 025; pending row `clock_tree_eco1` |
+| clock pin slew at tt | 150 ps | both levels pass (the ECO's clocks 16 of 16 items) | `signoff run` clocks, run 025 |
+| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.287% and 0.271%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes | `make eco1-ir-split` and `signoff run` ir, run 025 |
+| DRC, LVS and antenna | clean | the slice and the ECO's top pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, run 025 |
+| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 982 and 981 flops | `make eco1-scan-sim`, run 025 |
+| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make eco1-scan-sim`, run 025 |
+| coverage, lines and branches | 90% | patched RTL 552 of 552 (the one exclusion matches 2 points) | ECO's `signoff run`, run 025 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and so
 are top figures that rest on the slice's abstract (the sign-off timing of
@@ -47,43 +63,65 @@ the top reads the slice by its routed Liberty views).
 
 ## Status
 
-**Both levels are signed off, and every own script passes, on the build of
-run 024** (`make signoff` in a fresh clone with an empty build folder, ten
-threads, at commit d734fe5; the build was started three times in the same
-folder as the last two ECO fixes landed, and the clock tree step ran again
-at commit 20e8662, which re-derived the top's skew share and changed no
-layout input; the run record says what ran when). `signoff/pending` is
-empty.
+**Release 1.2 (ECO 1) gives SIGNOFF PASS on the build of run 025, with one
+own check missed (the clock tree report at ss, below)**, and
+release 1.1 was rebuilt from an empty build folder in the same run with the
+same figures. `make signoff` ran in a fresh clone at eight threads: release
+1.1's two levels from empty to GDS (the top's database byte-identical to run
+024's), every release 1.1 step of `make signoff`, then ECO 1 to GDS, its
+sign-off and its own checks. It was started five times in the same folder as
+the ECO's fixes landed; each start reran only what the content of its inputs
+said, and the run record says what ran when. `signoff/pending` holds one row of our own, the ECO's clock tree report.
 
-- `mbf_slice`: SIGNOFF PASS, 28 passed (`--record`); setup +1.293 ns, hold
-  +0.036 ns, 26.57 mW. These rest on the table SRAM's typical-only Liberty
-  and its assumed power, so they are estimates there.
-- `gubbio_mbf`: SIGNOFF PASS, 30 passed (`--record`); setup +1.369 ns, hold
-  +0.034 ns, 136.74 mW, no slew, capacitance or fanout miss. Paths that
-  touch the zone SRAM and the power of the macros are estimates, as above.
-- Own checks of the same build (`make signoff`'s steps), 11 of 11 passed:
-  the reset simulation, the scan shift simulation through all ten chains,
-  the slice's clock report, flat timing in both modes at ss and ff, the
-  clock tree report (flat skew 0.512 ns at ss, the zone SRAM's pins within
-  0.031 ns and the top's registers within 0.244 ns of the slices' mean
-  against the re-derived 0.25 ns share), the IR split and `make handoff`
-  (the PLL merge check and the integrator's read-back at ss and ff). In the
-  third start the clock tree step had failed on the top's registers against
-  the old 0.2 ns share.
-- Release 1.1 (below): `signoff run --release` says SIGNOFF PASS on both
-  levels of the same build.
-- CI passed 7 of 7 on commit d734fe5.
+- `mbf_slice` (release 1.1's, used as it is): SIGNOFF PASS, 28 passed
+  (`--record`, first start); `--release` SIGNOFF PASS, 29 passed (setup
+  +1.293 ns, hold +0.036 ns, 26.57 mW; estimates where they rest on the
+  table SRAM's typical-only Liberty).
+- `gubbio_mbf` (release 1.1, rebuilt): SIGNOFF PASS, 30 passed (`--record`,
+  first start), setup +1.369 ns, hold +0.034 ns, as in run 024.
+- `gubbio_mbf_eco1` (release 1.2): SIGNOFF PASS, 31 passed (`--record`):
+  setup +1.352 ns, hold +0.008 ns, 136.99 mW, wire 1.267 m; frozen 7 of 7
+  (570 cells added, 295 removed, none resized or moved, 1,450 nets routed
+  again), equivalence 1,974 of 1,974 registers. Paths that touch the zone
+  SRAM and the macros' power are estimates.
+- Own checks: the eleven release 1.1 steps passed in the first start (reset
+  and scan simulations, slice clock, flat timing, clock tree, IR split; the
+  hand-off is now written from the ECO's database). On the ECO's database
+  (the last start): reset simulation on the patched RTL, scan shift
+  simulation (ten chains), floorplan and chain check, flat timing, IR split
+  and `make eco1-handoff` passed; **the clock tree report failed** at ss
+  (flat skew 0.687 ns against 0.6 ns, the top's sinks 0.454 ns from the
+  slices' mean against 0.25 ns), which stands in `signoff/pending`.
+- CI passed 8 of 8 on commit de800e3 in 608 s at eight jobs, while an
+  eight-thread ECO run shared the machine (run 024's serial CI took about
+  20 to 30 minutes).
 
-The closure came in runs 021 to 023: buffers at global route (021), the ECO
-routing the top afresh when a pass changes over 100 nets (021), `u_tgc`
-held west of the zone SRAM in global placement, which took the nets out of
-the SRAM's southwest corner (022), the clock tree's long branch nets and
-the SRAM's clock leaves beside their pins (022), the ECO leaving clock nets
-to the tree (022), the top's sinks balanced 0.13 ns later on the routed
-figures of run 022, and a last stage that resizes the drivers of any slew
-miss left after the ECO (023). Run 024 balanced the zone SRAM's clock pins
-to a target of their own and stopped the ECO's chains of buffers across a
-slice, which had cost the top 0.62 ns of setup in run 023.
+## Release 1.2
+
+Release 1.2 is the commit that carries run 025's record, tagged `v1.2`
+(annotated). It adds the `SATURATION` register (0x0014) and ID version 0x02
+(Gubbio-MBF interface, Registers and table windows) as ECO 1 on release
+1.1's routed top. Release 1.1's RTL and scripts stay as they were, and
+`make` still rebuilds release 1.1: run 025 did, with its top database
+byte-identical to run 024's. The RTL and bench changes are patches in
+`eco/`, applied to copies, and the ECO's stages in `eco/` work on the routed
+top (Gubbio-MBF specification, Output saturation flags).
+
+| item | result |
+|---|---|
+| `mbf_slice`, `--release` | SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, 15,182 cells) |
+| `gubbio_mbf_eco1`, `--release` | RELEASE_ECO |
+| `gubbio_mbf_eco1`, `--record` in `make signoff` | SIGNOFF PASS, 31 passed |
+| ECO's frozen figures | 570 cells added (at most 700), 295 released cells removed (exactly the patch's 295), 0 resized, 0 moved, 1,450 nets routed again (at most 1,500); every exception listed by name in `signoff/gubbio_mbf_eco1_frozen.toml`, generated by `eco/frozen.py` and held to the build by `make eco1-frozen-check` |
+| timing against release 1.1 | setup +1.352 ns (+1.369 ns), hold +0.008 ns in shift mode at ff (+0.034 ns); func ff hold +0.023 ns |
+| own scripts on the ECO's database | passed: reset simulation (patched RTL), scan shift simulation, floorplan and chain check, flat timing (func ss +1.293 ns, shift ff hold +0.008 ns), IR split, hand-off; failed: clock tree report at ss (flat skew 0.687 ns against 0.6 ns, top sinks 0.454 ns against 0.25 ns) |
+| pending rows (`signoff/pending`) | `clock_tree_eco1`, the clock tree report above, with its figures and what is known of its cause |
+| CI on de800e3 | 8 passed, 0 failed, 608 s at eight jobs |
+
+The hand-off views come from the ECO's database (`make eco1-handoff`). For
+the integrator nothing changes at the pins, and the slice's views are
+release 1.1's; for the software the new register and ID are in Gubbio-MBF
+integration notes, Host software.
 
 ## Release 1.1
 
@@ -206,8 +244,35 @@ input changes.
 
 ## Open items
 
-`signoff/pending` is empty. The items below are weaknesses and
-re-derivations that the run records 023 and 024 list.
+`signoff/pending` holds one row, `clock_tree_eco1`: on the ECO's database
+the clock tree report misses at ss (flat skew 0.687 ns against 0.6 ns, the
+top's sinks 0.454 ns from the slices' mean against the 0.25 ns share; ff
+passes). The ECO adds eight core-clock sinks, on two new leaf buffers fed
+from the core tree's delay nets; which sink is late was not identified in
+run 025, so the fix is the next work. Weaknesses that run 025 lists:
+
+- The own scripts that read a database with its SPEF (the IR split, the
+  abstract and Liberty of the hand-off) read the extraction with `/` as the
+  divider, under which the nets of the ECO's new cells read with no wire
+  (STA-1650). The ECO's checks and sign-off read them whole; flat timing
+  reads the netlist and is not affected. The IR split and the top's
+  hand-off views of release 1.2 may be optimistic on those nets.
+- The bench expects a clip in the fourth core cycle after `hresetn` rises to
+  be flagged, where the interface says it may be; the RTL meets it with no
+  wire delay. A loss of lock shorter than one `hclk` period can set a flag
+  without a clip (design review S2, not tested), and the bench never stops
+  `hclk` (S9).
+- The mutant survivors of the ECO configuration (top 102 and 109, in the
+  unchanged `zone_seq`) rest on release 1.1's proofs, which were not run
+  again on the patched RTL.
+- Repeats in the ECO's scripts (`duplicates --change --base 1d3e67a`, nine
+  pairs): its antenna rounds, fill removal and half-way buffer placement
+  repeat one another and `flow/common/eco_pass.tcl`. A change to them
+  reruns the ECO's layout, so they stay for now.
+- CI's 608 s was measured with an eight-thread ECO run sharing the machine.
+
+The items below are weaknesses and re-derivations that the run records 023
+and 024 list.
 
 - The top's skew share (top registers and zone SRAM from the slices' mean)
   was re-derived from 0.2 to 0.25 ns in run 024, after its attempt: the
