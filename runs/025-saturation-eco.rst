@@ -158,6 +158,10 @@ either mode at either corner.
 Results
 -------
 
+**Release runs.** ``signoff run --release`` on 025's build, checkout of
+commit 20db5f6: ``mbf_slice`` SIGNOFF PASS, 29 passed; ``gubbio_mbf_eco1``
+SIGNOFF PASS, 32 passed. The pending row below was written after them.
+
 **Release 1.1, rebuilt.** The top's ``final.odb`` and ``final.def`` are
 byte-identical to run 024's. First start of ``make signoff``: slice SIGNOFF
 PASS, 28 passed; top SIGNOFF PASS, 30 passed (``--record``, setup +1.369 ns,
@@ -225,7 +229,7 @@ Own checks on the ECO's database (last start):
    * - IR split
      - passed: top VPWR 0.287%, VGND 0.271%
    * - hand-off from the ECO's database
-     - HANDOFF_RESULT
+     - passed: the PLL merge check (11 of 11 pins) and the integrator's read-back of the top's abstract and Liberty at ss and ff (every group)
 
 **CI** on commit de800e3 (clean clone, empty HOME, ``CI_JOBS=8``, with an
 eight-thread ECO run beside it): 8 passed, 0 failed, in 608 s; the ECO's
