@@ -238,11 +238,16 @@ function checks, the longest step, took 608 s, the top's flow 376 s.
 What failed or went unchecked
 -----------------------------
 
-- The clock tree report on the ECO's database misses at ss (above). The ECO
-  adds eight core-clock sinks, the toggles, on two new leaf buffers fed from
-  the core tree's delay nets ``clock_delay_net8991`` and
-  ``clock_delay_net9011``. The late sink was not identified in this run, and
-  the row ``clock_tree_eco1`` stands in ``signoff/pending``.
+- The clock tree report on the ECO's database misses at ss (above). A probe
+  of the final database at ss found the cause: the eight new core toggles
+  sit one buffer deeper than their released neighbours, since their new
+  leaf buffers (``eco1_clock_leaf_15`` and ``17``, clkbuf_8) hang below the
+  released leaf buffers ``clock_delay8997`` and ``clock_delay9017`` rather
+  than beside them, adding 0.38 to 0.40 ns: ``clip_toggle_core[0]`` is
+  clocked at 5.05 ns, ``toggle_core[0]`` at 4.57 ns. The fix is to hang the new
+  leaves at the depth of the released flops beside them, and to check each
+  new sink's arrival before routing. The row ``clock_tree_eco1`` stands
+  in ``signoff/pending``.
 - The IR split and the hand-off's abstract and Liberty read the ECO's
   extraction with ``/`` as the divider, under which the new cells' nets read
   with no wire (STA-1650), so they may be optimistic there.

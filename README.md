@@ -247,9 +247,13 @@ input changes.
 `signoff/pending` holds one row, `clock_tree_eco1`: on the ECO's database
 the clock tree report misses at ss (flat skew 0.687 ns against 0.6 ns, the
 top's sinks 0.454 ns from the slices' mean against the 0.25 ns share; ff
-passes). The ECO adds eight core-clock sinks, on two new leaf buffers fed
-from the core tree's delay nets; which sink is late was not identified in
-run 025, so the fix is the next work. Weaknesses that run 025 lists:
+passes). A probe of run 025's database found the cause: the eight new core
+toggles sit one buffer deeper than their released neighbours, because their
+new leaf buffers hang below the released leaf buffers (`clock_delay8997`
+and `clock_delay9017`) rather than beside them, which adds 0.38 to 0.40 ns
+(`clip_toggle_core[0]` is clocked at 5.05 ns at ss, `toggle_core[0]` at
+4.57 ns). The fix, to hang the new leaves at the depth of the released flops
+beside them, is the next work. Weaknesses that run 025 lists:
 
 - The own scripts that read a database with its SPEF (the IR split, the
   abstract and Liberty of the hand-off) read the extraction with `/` as the
