@@ -126,6 +126,14 @@ foreach name $eco_new_registers {
 # 150 ps). So the new registers go in groups of at most six onto new leaf
 # buffers, each driven from the net that feeds the nearest released leaf
 # buffer of the same clock or enable, beside it in the tree.
+# A clock leaf's feed may come from a weak balancing cell (a clkbuf_1 or a
+# delay cell with one load), and a new leaf with its wire on such a net slowed
+# the released leaf beside it by 0.42 ns at ss (run 025: 32 released sinks
+# from 4.65 to 5.07 ns, the flat skew 0.687 ns). So a new clock leaf hangs
+# from the nearest net above whose driver is strong (clkbuf or buf of drive 8
+# or more), through new copies of the buffers and delay cells that lie between
+# that net and the released leaf: the new registers then see the released
+# leaf's depth, and the released branch only one more input on a strong net.
 set leaf_count 0
 proc clusters {members size} {
   set left $members
@@ -143,7 +151,15 @@ proc clusters {members size} {
   }
   return $groups
 }
-proc new_leaf {group pin cell prefix twin_names} {
+proc driver_of {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+proc new_leaf {group pin cell prefix twin_names {copy_chain 0}} {
   global block leaf_count new_cells
   set sum_x 0
   set sum_y 0
@@ -180,12 +196,44 @@ proc new_leaf {group pin cell prefix twin_names} {
     error "eco: no buffered $pin leaf among the twins of [[lindex $group 0] getName]"
   }
   incr leaf_count
+  # the weak cells between the nearest strong net above and the leaf, top first
+  set chain {}
+  if {$copy_chain} {
+    while {[llength $chain] < 8} {
+      set driver [driver_of $parent]
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[regexp {__(clkbuf|buf)_(8|12|16)$} $master]} break
+      if {![regexp {__(clkbuf_[124]|buf_[124]|clkdlybuf4s[0-9]+_[12]|dlygate4sd[0-9]_1|dlymetal6s[0-9]s_1)$} $master]} {
+        puts "eco: ${prefix}_$leaf_count: [$driver getName] ($master) above the leaf is no buffer, the leaf hangs below it"
+        break
+      }
+      set chain [linsert $chain 0 $master]
+      set parent [[$driver findITerm A] getNet]
+    }
+  }
+  set feed $parent
+  set step 0
+  foreach master $chain {
+    incr step
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_${leaf_count}_chain_$step]
+    $copy setLocation $mx $my
+    $copy setPlacementStatus PLACED
+    lappend new_cells $copy
+    set copy_net [odb::dbNet_create $block ${prefix}_net_${leaf_count}_chain_$step]
+    move_pin $copy A $feed
+    move_pin $copy X $copy_net
+    set feed $copy_net
+  }
+  if {[llength $chain]} {
+    puts "eco: ${prefix}_$leaf_count fed from [$parent getName] through copies of [join [lmap master $chain {string map {sky130_fd_sc_hd__ {}} $master}] {, }]"
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$leaf_count]
   $buffer setLocation $mx $my
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   set net [odb::dbNet_create $block ${prefix}_net_$leaf_count]
-  move_pin $buffer A $parent
+  move_pin $buffer A $feed
   move_pin $buffer X $net
   foreach inst $group {
     move_pin $inst $pin $net
@@ -199,7 +247,7 @@ foreach name $eco_new_registers {
 dict for {key names} $by_clock {
   set members [lmap name $names {$block findInst $name}]
   foreach group [clusters $members 6] {
-    new_leaf $group CLK sky130_fd_sc_hd__clkbuf_8 eco1_clock_leaf $eco_twins([lindex $names 0],CLK)
+    new_leaf $group CLK sky130_fd_sc_hd__clkbuf_8 eco1_clock_leaf $eco_twins([lindex $names 0],CLK) 1
     new_leaf $group SCE sky130_fd_sc_hd__buf_2 eco1_enable_leaf $eco_twins([lindex $names 0],CLK)
   }
 }
