@@ -315,6 +315,9 @@ HANDOFF_CHECKS := build/handoff_checks
 # own SDC additions (HANDOFF_TOP_SDC) join the views
 HANDOFF_TOP ?= build/gubbio_mbf
 HANDOFF_TOP_SDC ?=
+# the script that writes the top's hand-off Liberty (ECO 1 gives a wrapper
+# that reads its SPEF by flat names)
+HANDOFF_LIB_SCRIPT ?= scripts/handoff/forwarded_liberty.tcl
 handoff_dir = $(if $(filter gubbio_mbf,$(1)),$(HANDOFF_TOP),build/$(1))
 handoff_files = $(foreach level,$(levels),$(call handoff_dir,$(level))/handoff.gds \
   $(call handoff_dir,$(level))/final.odb $(call handoff_dir,$(level))/final.v \
@@ -330,12 +333,12 @@ top_handoff_libs := $(foreach corner,ss tt ff,$(HANDOFF_TOP)/handoff_lib/gubbio_
 $(top_handoff_libs) &: $(foreach view,gubbio_mbf.lef gubbio_mbf_ss.lib gubbio_mbf_tt.lib gubbio_mbf_ff.lib,$(HANDOFF_TOP)/abstract_final/$(view)) \
   $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef \
   $(HANDOFF_TOP)/final_ss.spef $(HANDOFF_TOP)/final_ff.spef scripts/handoff/forwarded_liberty.tcl \
-  flow/common/util.tcl constraints/gubbio_mbf_func.sdc
+  $(HANDOFF_LIB_SCRIPT) flow/common/util.tcl constraints/gubbio_mbf_func.sdc
 	mkdir -p $(HANDOFF_TOP)/handoff_lib
 	for corner in ss tt ff; do \
 	  LEVEL=gubbio_mbf BUILD=$(HANDOFF_TOP) STAGE=final CORNER=$$corner \
 	    IN_LIB=$(HANDOFF_TOP)/abstract_final/gubbio_mbf_$$corner.lib \
-	    OUT_LIB=$(HANDOFF_TOP)/handoff_lib/gubbio_mbf_$$corner.lib $(OPENROAD) scripts/handoff/forwarded_liberty.tcl \
+	    OUT_LIB=$(HANDOFF_TOP)/handoff_lib/gubbio_mbf_$$corner.lib $(OPENROAD) $(HANDOFF_LIB_SCRIPT) \
 	    > $(HANDOFF_TOP)/logs/handoff_lib_$$corner.log 2>&1 || { tail -20 $(HANDOFF_TOP)/logs/handoff_lib_$$corner.log; exit 1; }; \
 	  grep '^forwarded_liberty' $(HANDOFF_TOP)/logs/handoff_lib_$$corner.log; \
 	done

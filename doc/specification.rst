@@ -1031,9 +1031,16 @@ clock pins to 191 ps at tt, against 150 ps, in the first start of run 025),
 and neither have the scan enable's nets, so the new registers go in groups of
 at most six onto new leaf buffers (``eco1_clock_leaf_*`` and
 ``eco1_enable_leaf_*``), each driven from the net that feeds the nearest
-released leaf buffer of the same clock or enable. The clock leaves are new
-cells of the tree, and the ECO's ``[frozen]`` exceptions list them with the
-new registers. The new cells start
+released leaf buffer of the same clock or enable. Where that net's driver is
+weak (a clkbuf_1 or a delay cell that balances one released leaf), a new
+clock leaf with its wire there slows the released leaf beside it: in run 025
+it took 32 released sinks from 4.65 to 5.07 ns at ss. So a new clock leaf
+hangs instead from the nearest net above whose driver has a drive of 8 or
+more, through new copies (``eco1_clock_leaf_N_chain_K``) of the buffers and
+delay cells between that net and the released leaf, and its registers see the
+released leaf's depth. The clock leaves and their copies are new cells of the
+tree, and the ECO's ``[frozen]`` exceptions list them with the new
+registers. The new cells start
 at the mean place of the cells that they connect to, and legalization moves
 only them, with every released cell locked. The new registers become scan
 flops and are spliced into the top's chains so that the two stay balanced.

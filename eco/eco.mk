@@ -111,13 +111,13 @@ $(ECO1)/2_repair.odb: $(ECO1)/stamps/2_repair
 	grep -E '^(pass|eco1)' $(ECO1)/logs/2_repair.log
 
 # final database, DEF, netlist and SPEF, as for the levels
-$(ECO1)/stamps/final: $(ECO1)/2_repair.odb flow/common/final.tcl flow/common/timing.tcl flow/common/rc.tcl \
-  $(eco1_stage_inputs) FORCE
+$(ECO1)/stamps/final: $(ECO1)/2_repair.odb eco/final.tcl eco/spef_names.tcl flow/common/final.tcl \
+  flow/common/timing.tcl flow/common/rc.tcl $(eco1_stage_inputs) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(ECO1)/final.odb: $(ECO1)/stamps/final
 	LEVEL=gubbio_mbf_eco1 STAGE=final INPUT=2_repair \
-	  $(OPENROAD) flow/common/final.tcl > $(ECO1)/logs/final.log 2>&1 || { tail -20 $(ECO1)/logs/final.log; exit 1; }
+	  $(OPENROAD) eco/final.tcl > $(ECO1)/logs/final.log 2>&1 || { tail -20 $(ECO1)/logs/final.log; exit 1; }
 
 $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef $(ECO1)/final_ss.spef $(ECO1)/final_ff.spef: $(ECO1)/final.odb
 	test -f $@
@@ -180,7 +180,7 @@ eco1-clock-tree: $(eco1_flat_inputs)
 eco1-ir-split: $(eco1_flat_inputs)
 	mkdir -p $(ECO1_CHECKS)
 	TOP_DATABASE=$(ECO1)/final.odb TOP_SPEF=$(ECO1)/final.spef TOP_MACROS=$(ECO1)/macros OUT_DIR=$(ECO1_CHECKS) \
-	  THREADS=4 $(OPENROAD) scripts/ir_split.tcl | tee $(ECO1_CHECKS)/ir_split.log
+	  IR_PRELUDE=eco/spef_names.tcl THREADS=4 $(OPENROAD) scripts/ir_split.tcl | tee $(ECO1_CHECKS)/ir_split.log
 	grep -q '^ir split: all passed' $(ECO1_CHECKS)/ir_split.log
 
 # floorplan and chain checks of the ECO's routed database
@@ -205,9 +205,10 @@ eco1-frozen-check: $(ECO1)/1_patch.odb
 #
 eco1_abstract_final := $(foreach view,gubbio_mbf.lef gubbio_mbf_ss.lib gubbio_mbf_tt.lib gubbio_mbf_ff.lib,$(ECO1)/abstract_final/$(view))
 $(eco1_abstract_final) &: $(ECO1)/final.odb $(ECO1)/final.spef $(ECO1)/final_ss.spef $(ECO1)/final_ff.spef \
-  flow/common/abstract.tcl flow/common/util.tcl flow/gubbio_mbf/settings.tcl constraints/gubbio_mbf_func.sdc
+  eco/abstract.tcl eco/spef_names.tcl flow/common/abstract.tcl flow/common/util.tcl flow/gubbio_mbf/settings.tcl \
+  constraints/gubbio_mbf_func.sdc
 	for corner in ss tt ff; do \
-	  LEVEL=gubbio_mbf BUILD=$(ECO1) STAGE=final CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl \
+	  LEVEL=gubbio_mbf BUILD=$(ECO1) STAGE=final CORNER=$$corner $(OPENROAD) eco/abstract.tcl \
 	    > $(ECO1)/logs/abstract_final_$$corner.log 2>&1 || { tail -20 $(ECO1)/logs/abstract_final_$$corner.log; exit 1; }; \
 	done
 
@@ -222,4 +223,5 @@ $(ECO1)/handoff.gds: $(ECO1)/final.gds $(ECO1)/black_boxes.txt $(ECO1)/klayout.l
 
 .PHONY: eco1-handoff
 eco1-handoff:
-	$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(ECO1) HANDOFF_TOP_SDC=eco/gubbio_mbf_eco1_func.sdc
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(ECO1) HANDOFF_TOP_SDC=eco/gubbio_mbf_eco1_func.sdc \
+	  HANDOFF_LIB_SCRIPT=eco/forwarded_liberty.tcl

@@ -74,6 +74,11 @@ if {$level eq "gubbio_mbf"} {
   read_liberty views/gubbio_pll/gubbio_pll__tt_025C_1v80.lib
 }
 read_db [expr {$level eq "mbf_slice" ? $slice_database : $top_database}]
+# a script of the caller's ahead of the parasitics (IR_PRELUDE), such as ECO
+# 1's read_spef by flat names (eco/spef_names.tcl); none for release 1.1
+if {[info exists ::env(IR_PRELUDE)] && $::env(IR_PRELUDE) ne ""} {
+  source $::env(IR_PRELUDE)
+}
 read_spef [expr {$level eq "mbf_slice" ? $slice_spef : $top_spef}]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
