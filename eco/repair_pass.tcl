@@ -11,6 +11,22 @@ source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
+# half way from a driver to the mean of all its net's loads, in microns
+proc half_way {inst net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+  return [list [ord::dbu_to_microns [expr {($x + $sum_x / max($count, 1)) / 2}]] \
+    [ord::dbu_to_microns [expr {($y + $sum_y / max($count, 1)) / 2}]]]
+}
+
 # the misses that the four check sessions found
 set electrical_pins [dict create]
 set hold_endpoints [dict create]
@@ -128,18 +144,7 @@ dict for {net_name ratio} $nets {
       puts [format "eco1: %s from %s to %s, for %s at %.2f times its limit" $inst_name $master $next $net_name $ratio]
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
-    set x [ord::dbu_to_microns [expr {($x + $sum_x / max($count, 1)) / 2}]]
-    set y [ord::dbu_to_microns [expr {($y + $sum_y / max($count, 1)) / 2}]]
+    lassign [half_way $inst $net] x y
     insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
       -buffer_name eco1_buffer -net_name eco1_buffer_net
     puts [format "eco1: buf_8 on %s, half way from %s at its largest" $net_name $inst_name]
@@ -160,18 +165,7 @@ dict for {net_name ratio} $nets {
   # A released net that misses with no new load on it (its neighbours'
   # wires changed) gets a buffer half way from its driver to its loads.
   if {![llength $loads]} {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
-    set x [ord::dbu_to_microns [expr {($x + $sum_x / max($count, 1)) / 2}]]
-    set y [ord::dbu_to_microns [expr {($y + $sum_y / max($count, 1)) / 2}]]
+    lassign [half_way $inst $net] x y
     insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
       -buffer_name eco1_buffer -net_name eco1_buffer_net
     puts [format "eco1: buf_4 on released %s, half way from its driver, at %.2f times its limit" $net_name $ratio]

@@ -47,6 +47,16 @@ proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+proc middle {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
 
 # Start places: each new cell at the mean of the cells on its nets, repeated
 # so that cells joined only to new cells settle between their neighbours.
@@ -161,27 +171,14 @@ proc driver_of {net} {
 }
 proc new_leaf {group pin cell prefix twin_names {copy_chain 0}} {
   global block leaf_count new_cells
-  set sum_x 0
-  set sum_y 0
-  foreach inst $group {
-    lassign [center $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set mx [expr {$sum_x / [llength $group]}]
-  set my [expr {$sum_y / [llength $group]}]
+  lassign [middle $group] mx my
   set parent ""
   set best_distance 0
   foreach twin_name $twin_names {
     set twin [$block findInst $twin_name]
     set iterm [$twin findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
+    set driver [driver_of [$iterm getNet]]
     if {$driver eq "" || ![regexp {__(clkbuf|buf)_[0-9]+$} [[$driver getMaster] getName]]} continue
     set input [[$driver findITerm A] getNet]
     if {$input eq "NULL"} continue
@@ -327,15 +324,7 @@ set target [expr {([lindex $lengths 0] + [lindex $lengths 1] + $all_new + 1) / 2
 proc best_link {chain domain members} {
   # the link A->B with A and B in the domain, nearest the members' middle;
   # no lockup latch lies between two flops of one domain
-  set sum_x 0
-  set sum_y 0
-  foreach inst $members {
-    lassign [center $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set mx [expr {$sum_x / [llength $members]}]
-  set my [expr {$sum_y / [llength $members]}]
+  lassign [middle $members] mx my
   set best -1
   set best_distance 0
   for {set index 1} {$index < [llength $chain]} {incr index} {
