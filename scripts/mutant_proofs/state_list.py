@@ -5,7 +5,7 @@ sby = (d / 'proof.sby').read_text()
 srcs = [l for l in sby.split('[files]')[1].split('\n') if l.strip()]
 common = [s for s in srcs if s.endswith('.v')]
 sv = [s for s in srcs if s.endswith('.sv')]
-order = [s for s in sv if '/work/' in s] + [s for s in sv if 'sram' in pathlib.Path(s).name and '/work/' not in s] + [s for s in sv if s.endswith('mut.sv')] + [s for s in sv if s.endswith('harness.sv')]
+order = [s for s in sv if not s.endswith(('mut.sv', 'harness.sv'))] + [s for s in sv if s.endswith('mut.sv')] + [s for s in sv if s.endswith('harness.sv')]
 script = (f"read_verilog -formal {' '.join(c for c in common if 'clock' in c or 'unknown' in c or 'hold' in c)}; "
           f"read_verilog {' '.join(c for c in common if 'cells' in c)}; "
           f"read_slang --top harness {' '.join(order)}; hierarchy -top harness; proc; flatten; write_json {d}/state.json")
