@@ -247,7 +247,10 @@ What failed or went unchecked
   clocked at 5.05 ns, ``toggle_core[0]`` at 4.57 ns. The fix is to hang the new
   leaves at the depth of the released flops beside them, and to check each
   new sink's arrival before routing. The row ``clock_tree_eco1`` stands
-  in ``signoff/pending``.
+  in ``signoff/pending``. Run 026 found this reading of the probe
+  incomplete: the latest sinks were 32 released flops on
+  ``clkbuf_leaf_70`` and ``69``, slowed by 0.42 ns because the new leaf and
+  its wire loaded the clkbuf_1 that feeds their leaf (record of run 026).
 - The IR split and the hand-off's abstract and Liberty read the ECO's
   extraction with ``/`` as the divider, under which the new cells' nets read
   with no wire (STA-1650), so they may be optimistic there.
