@@ -63,6 +63,20 @@ the top reads the slice by its routed Liberty views).
 
 ## Status
 
+**Run 026 (in progress when this was written).** The ECO's clock leaf
+fix (commit a32d55d) and the ECO's SPEF reading by flat names (commit
+024820a) are being checked by `make signoff` (`SIGNOFF_JOBS=8`) in a fresh
+clone of commit d17ed64 with an empty build folder, on a replaced machine
+(both levels to GDS took 4 h 36 min, against 2 h 13 min in run 025, with
+CI and the slice's release run beside it for part of the time). So far: release 1.1's
+slice and top rebuilt from empty to GDS with the same figures (top setup
++1.369 ns, hold +0.034 ns in the final stage's report; ECO passes of 70, 34,
+9, 4, 4, 3, 2, 2, 2 and 1 cells as in run 024); `signoff run --release` on
+the rebuilt slice SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns,
+26.57 mW). ECO 1's layout, sign-off and own checks run on a copy of that
+build. The figures below are run 025's until run 026's record gives its
+own.
+
 **Release 1.2 (ECO 1) gives SIGNOFF PASS on the build of run 025, with one
 own check missed (the clock tree report at ss, below)**, and
 release 1.1 was rebuilt from an empty build folder in the same run with the
@@ -244,36 +258,45 @@ input changes.
 
 ## Open items
 
-`signoff/pending` holds one row, `clock_tree_eco1`: on the ECO's database
-the clock tree report misses at ss (flat skew 0.687 ns against 0.6 ns, the
-top's sinks 0.454 ns from the slices' mean against the 0.25 ns share; ff
-passes). A probe of run 025's database found the cause: the eight new core
-toggles sit one buffer deeper than their released neighbours, because their
-new leaf buffers hang below the released leaf buffers (`clock_delay8997`
-and `clock_delay9017`) rather than beside them, which adds 0.38 to 0.40 ns
-(`clip_toggle_core[0]` is clocked at 5.05 ns at ss, `toggle_core[0]` at
-4.57 ns). The fix, to hang the new leaves at the depth of the released flops
-beside them, is the next work. Weaknesses that run 025 lists:
+`signoff/pending` holds one row, `clock_tree_eco1`: on run 025's ECO
+database the clock tree report misses at ss (flat skew 0.687 ns against
+0.6 ns, the top's sinks 0.454 ns from the slices' mean against the 0.25 ns
+share; ff passes). Run 026's probe of that database found the cause: the
+new clkbuf_8 leaf buffers hung on the nets of clkbuf_1 balancing cells
+(`clock_delay8997` and `clock_delay9017`), whose extra load slowed those
+cells and the 32 released flops on `clkbuf_leaf_70` and `69` by 0.42 ns.
+Since commit a32d55d a new core-clock leaf hangs from the nearest tree net
+driven by a drive-8 or stronger buffer, through copies of the weak cells in
+between. A probe of run 026's trial ECO database read the top's sinks at
+4.388 to 4.740 ns at ss (release 1.1: 4.374 to 4.732 ns), but the own
+check has not yet passed on a rebuilt ECO database: run 026's rebuild from
+an empty folder had not reached it when this was written (record of run
+026). Weaknesses that runs 025 and 026 list:
 
-- The own scripts that read a database with its SPEF (the IR split, the
-  abstract and Liberty of the hand-off) read the extraction with `/` as the
-  divider, under which the nets of the ECO's new cells read with no wire
-  (STA-1650). The ECO's checks and sign-off read them whole; flat timing
-  reads the netlist and is not affected. The IR split and the top's
-  hand-off views of release 1.2 may be optimistic on those nets.
+- The IR split and the hand-off's abstract and Liberty now read the ECO's
+  SPEF by flat names (`eco/spef_names.tcl`, commit 024820a), which stops on
+  any net not found; in run 025 they had read it with `/` as the divider,
+  under which the new cells' nets read with no wire (STA-1650). The fix
+  was tried on the trial's abstract at ss (no STA-1650 left) and has not
+  yet run in a whole `make signoff`.
 - The bench expects a clip in the fourth core cycle after `hresetn` rises to
   be flagged, where the interface says it may be; the RTL meets it with no
   wire delay. A loss of lock shorter than one `hclk` period can set a flag
   without a clip (design review S2, not tested), and the bench never stops
   `hclk` (S9).
 - The mutant survivors of the ECO configuration (top 102 and 109, in the
-  unchanged `zone_seq`) rest on release 1.1's proofs, which were not run
-  again on the patched RTL.
-- Repeats in the ECO's scripts (`duplicates --change --base 1d3e67a`, nine
-  pairs): its antenna rounds, fill removal and half-way buffer placement
-  repeat one another and `flow/common/eco_pass.tcl`. A change to them
-  reruns the ECO's layout, so they stay for now.
-- CI's 608 s was measured with an eight-thread ECO run sharing the machine.
+  unchanged `zone_seq`) were proved again on the patched RTL in run 026
+  (k-induction; `scripts/mutant_proofs/README.txt`), outside CI.
+- Repeats in the ECO's scripts (`duplicates --change --base 1d3e67a`, seven
+  pairs since commit 12d96d5): the antenna rounds and detailed-route blocks
+  of `eco/route.tcl` and `eco/repair_pass.tcl` repeat one another and
+  `flow/common/eco_pass.tcl`, `detail_route.tcl` and `eco_upsize.tcl`, with
+  antenna repair and cell locking in a different order in each.
+- CI's 608 s (run 025) was measured with an eight-thread ECO run sharing
+  the machine. On the replaced machine of run 026, CI on commit d17ed64
+  passed 8 of 8 in 1,655 s at `CI_JOBS=6` beside an eight-thread layout;
+  the longest lane was the slice's function checks (1,654 s, on one
+  thread at that setting). No measurement on an idle machine was made.
 
 The items below are weaknesses and re-derivations that the run records 023
 and 024 list.
