@@ -71,7 +71,9 @@ clone of commit d17ed64 with an empty build folder, on a replaced machine
 CI and the slice's release run beside it for part of the time). So far: release 1.1's
 slice and top rebuilt from empty to GDS with the same figures (top setup
 +1.369 ns, hold +0.034 ns in the final stage's report; ECO passes of 70, 34,
-9, 4, 4, 3, 2, 2, 2 and 1 cells as in run 024); `signoff run --release` on
+9, 4, 4, 3, 2, 2, 2 and 1 cells as in run 024); `signoff run --record` in
+`make signoff` SIGNOFF PASS on both (slice 28 passed, top 30 passed, setup
++1.369 ns, hold +0.034 ns), with `runs/signoff.csv` unchanged; `signoff run --release` on
 the rebuilt slice SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns,
 26.57 mW). ECO 1's layout, sign-off and own checks run on a copy of that
 build. The figures below are run 025's until run 026's record gives its
