@@ -47,9 +47,9 @@ own figures are in run 024's record.
 | slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run --release`, slice, run 025 |
 | die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | ECO's `signoff run` goals, run 025 |
 | slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.365 ns, 0.355 ns from the clock entry (flat, run 025); release 1.1's own report: ss 2.435 ns, 0.355 ns | `make eco1-clock-tree`, run 025; `make mbf_slice-clock`, run 024 |
-| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 5.073 ns at ss, 1.863 ns at ff (func); 5.328 ns and 1.941 ns (shift) | `make eco1-clock-tree`, run 025 |
-| core clock skew, flat | 0.6 ns | **missed at ss: 0.687 ns** (both modes); 0.224 ns at ff. Release 1.1: 0.512 ns | `make eco1-clock-tree`, run 025; pending row `clock_tree_eco1` |
-| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | **top registers missed at ss: 0.454 ns**, 0.138 ns at ff; zone SRAM 0.031 ns at ss, 0.021 ns at ff. Release 1.1: 0.244 ns | `make eco1-clock-tree`, run 025; pending row `clock_tree_eco1` |
+| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | run 026: 4.886 ns at ss, 1.837 ns at ff (func); 5.141 ns and 1.915 ns (shift) | `make eco1-clock-tree`, run 026 |
+| core clock skew, flat | 0.6 ns | run 026: 0.501 ns at ss (both modes), 0.198 ns at ff; run 025 missed it (0.687 ns). Release 1.1: 0.512 ns | `make eco1-clock-tree`, run 026 |
+| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | run 026: top registers 0.233 ns at ss, 0.082 ns at ff; zone SRAM 0.032 ns at ss, 0.021 ns at ff; run 025 missed it (0.454 ns). Release 1.1: 0.244 ns | `make eco1-clock-tree`, run 026 |
 | clock pin slew at tt | 150 ps | both levels pass (the ECO's clocks 16 of 16 items) | `signoff run` clocks, run 025 |
 | static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.287% and 0.271%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes | `make eco1-ir-split` and `signoff run` ir, run 025 |
 | DRC, LVS and antenna | clean | the slice and the ECO's top pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, run 025 |
@@ -76,8 +76,14 @@ slice and top rebuilt from empty to GDS with the same figures (top setup
 +1.369 ns, hold +0.034 ns), with `runs/signoff.csv` unchanged; `signoff run --release` on
 the rebuilt slice SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns,
 26.57 mW). ECO 1's layout, sign-off and own checks run on a copy of that
-build. The figures below are run 025's until run 026's record gives its
-own.
+build. ECO 1's layout came out byte-identical to the trial's through its
+repair (final stage: ss setup +1.330 ns, ff hold +0.002 ns in shift mode),
+its exceptions list passed, and **the clock tree report, which run 025
+missed, passed on it** (flat skew 0.501 ns, top sinks 0.233 ns from the
+slices' mean at ss); `signoff/pending` is empty. The ECO's sign-off and
+other own checks were running when this was written. The clock rows of
+Targets are run 026's; the other figures below are run 025's until run
+026's record gives its own.
 
 **Release 1.2 (ECO 1) gives SIGNOFF PASS on the build of run 025, with one
 own check missed (the clock tree report at ss, below)**, and
@@ -260,20 +266,15 @@ input changes.
 
 ## Open items
 
-`signoff/pending` holds one row, `clock_tree_eco1`: on run 025's ECO
-database the clock tree report misses at ss (flat skew 0.687 ns against
-0.6 ns, the top's sinks 0.454 ns from the slices' mean against the 0.25 ns
-share; ff passes). Run 026's probe of that database found the cause: the
-new clkbuf_8 leaf buffers hung on the nets of clkbuf_1 balancing cells
-(`clock_delay8997` and `clock_delay9017`), whose extra load slowed those
-cells and the 32 released flops on `clkbuf_leaf_70` and `69` by 0.42 ns.
-Since commit a32d55d a new core-clock leaf hangs from the nearest tree net
-driven by a drive-8 or stronger buffer, through copies of the weak cells in
-between. A probe of run 026's trial ECO database read the top's sinks at
-4.388 to 4.740 ns at ss (release 1.1: 4.374 to 4.732 ns), but the own
-check has not yet passed on a rebuilt ECO database: run 026's rebuild from
-an empty folder had not reached it when this was written (record of run
-026). Weaknesses that runs 025 and 026 list:
+`signoff/pending` is empty. Run 025's ECO database missed the clock tree
+report at ss (flat skew 0.687 ns against 0.6 ns, the top's sinks 0.454 ns
+from the slices' mean against 0.25 ns): its new clkbuf_8 leaf buffers hung
+on the nets of clkbuf_1 balancing cells, whose extra load slowed the 32
+released flops on `clkbuf_leaf_70` and `69` by 0.42 ns. Since commit
+a32d55d a new core-clock leaf hangs from the nearest tree net driven by a
+drive-8 or stronger buffer, through copies of the weak cells in between;
+on run 026's ECO, rebuilt from empty, the report passed (flat skew 0.501
+ns, top sinks 0.233 ns at ss). Weaknesses that runs 025 and 026 list:
 
 - The IR split and the hand-off's abstract and Liberty now read the ECO's
   SPEF by flat names (`eco/spef_names.tcl`, commit 024820a), which stops on
