@@ -273,13 +273,13 @@ named. Hold before the clock tree is not meaningful and is left out.
    * - 026 ECO 1's clock leaves at the tree's strong nets; release 1.1 and 1.2 rebuilt from empty on a replaced machine
      - d17ed64 (ECO scripts of a32d55d, 024820a, 12d96d5)
      - both, and the ECO configuration
-     - 026 both levels from empty to GDS and release 1.1's steps; ECO 1 to GDS, its sign-off and own checks on a copy of that build (see the record for what had finished)
-     - top +1.369 (release 1.1, final stage); slice +1.293 (signoff --release)
+     - 026 both levels from empty to GDS and release 1.1's steps; ECO 1 to GDS, its sign-off with --record, own checks and hand-off in a second clone on a copy of the layouts; the release runs; CI
+     - slice +1.293, top +1.369 (release 1.1, signoff); ECO +1.330 (signoff)
      - 0
-     - top +0.034 (release 1.1, final stage); slice +0.036 (signoff --release)
+     - slice +0.036, top +0.034 (release 1.1); ECO +0.002 (shift ff)
      - 0
-     - slice drc, lvs and antenna pass (--release)
-     - slice SIGNOFF PASS, 29 passed (--release); the ECO's results in the record
+     - drc, lvs and antenna pass at every level
+     - ECO frozen: 579 cells added, 295 removed, 0 resized, 0 moved, 1,429 nets routed again; gubbio_mbf_eco1 SIGNOFF PASS, 31 passed (--record), 32 passed (--release); clock tree report passes (flat skew 0.501 ns)
 
 .. toctree::
    :maxdepth: 1

@@ -16,19 +16,19 @@ gubbio_mbf,timed_endpoints,10130
 gubbio_mbf,wire_length_um,1.23675e+06
 gubbio_mbf_eco1,bench_element_ksps,20000
 gubbio_mbf_eco1,bench_latency_cycles,14
-gubbio_mbf_eco1,cell_area_um2,182234
+gubbio_mbf_eco1,cell_area_um2,182266
 gubbio_mbf_eco1,core_area_um2,4.5196e+06
 gubbio_mbf_eco1,die_area_um2,4.547e+06
 gubbio_mbf_eco1,excepted_endpoints,495
 gubbio_mbf_eco1,exceptions,48
-gubbio_mbf_eco1,hold_slack_ns,0.007866
+gubbio_mbf_eco1,hold_slack_ns,0.001731
 gubbio_mbf_eco1,max_delays_ns,77.5
 gubbio_mbf_eco1,period_ns,50
-gubbio_mbf_eco1,power_mw,136.99
-gubbio_mbf_eco1,setup_slack_ns,1.35225
+gubbio_mbf_eco1,power_mw,137.001
+gubbio_mbf_eco1,setup_slack_ns,1.33021
 gubbio_mbf_eco1,synth_cells,10264
 gubbio_mbf_eco1,timed_endpoints,10372
-gubbio_mbf_eco1,wire_length_um,1.26663e+06
+gubbio_mbf_eco1,wire_length_um,1.26654e+06
 mbf_slice,bench_element_ksps,20000
 mbf_slice,bench_latency_cycles,14
 mbf_slice,cell_area_um2,189173

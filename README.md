@@ -13,8 +13,8 @@ routed top.
 
 <img src="doc/img/gubbio_mbf_eco1_routed.png" alt="gubbio_mbf routed, release 1.2" width="640">
 
-The routed top of release 1.2 (ECO 1 on release 1.1's top, run 025, commit
-807b3f0's ECO scripts on a build of release 1.1 from an empty folder),
+The routed top of release 1.2 (ECO 1 on release 1.1's top, run 026, commit
+d17ed64 on a build of release 1.1 from an empty folder),
 3,232.0 x 1,406.9 um: the PLL (black box) in the north-west corner,
 the zone SRAM in the north-east, the top logic in the north strip, and the
 four slices in a row below it with their channels, where the forwarded
@@ -22,40 +22,40 @@ clocks `sample_clk0` to `sample_clk3` leave on the south edge.
 
 ## Targets
 
-The top's figures come from run 025's ECO 1 (release 1.2) on release 1.1's
-routed top, and the slice's from the same build of release 1.1, which came
-out byte-identical to run 024's at the top (Status, below). Release 1.1's
-own figures are in run 024's record.
+The top's figures come from run 026's ECO 1 (release 1.2) on release 1.1's
+routed top, and the slice's from the same build of release 1.1, rebuilt
+from empty with the same figures (Status, below). Release 1.1's own
+figures are in run 024's record.
 
 | ECO 1 target (Gubbio-MBF specification, Output saturation flags, ECO) | limit | measured | source |
 |---|---|---|---|
-| cells added | at most 700 (patch's estimate 545, with diodes and repair buffers) | 570 | ECO's `signoff run` frozen figures, run 025 |
+| cells added | at most 700 (patch's estimate 545, with diodes and repair buffers) | 579 | ECO's `signoff run` frozen figures, run 026 |
 | released cells removed | exactly 295 (the patch's) | 295 | same |
 | released cells resized or moved | 0 | 0 and 0 | same |
-| nets routed again | at most 1,500 (patch's estimate about 800) | 1,450 | same |
-| setup and hold, every mode and corner, against release 1.1's +1.369 ns and +0.034 ns | 0 | setup +1.352 ns (func ss), hold +0.008 ns (shift ff); func ff hold +0.023 ns | same, slack 42 of 42 items |
+| nets routed again | at most 1,500 (patch's estimate about 800) | 1,429 | same |
+| setup and hold, every mode and corner, against release 1.1's +1.369 ns and +0.034 ns | 0 | setup +1.330 ns (func ss), hold +0.002 ns (shift ff); func ff hold +0.057 ns | same, slack 42 of 42 items |
 | kept: ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions | 7 of 7 items, no unlisted change | same, frozen |
 | equivalence with the patched synthesis | every register | 1,974 of 1,974 registers and 172 of 172 outputs proved | same, equiv |
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top (release 1.2) setup +1.352 ns, hold +0.008 ns, slack 42 of 42 items passed | `signoff run --record`, `mbf_slice` and `gubbio_mbf_eco1`, run 025 |
-| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in the ECO's sign-off timing (forwarded clocks generated on their ports, one corner a session; slack 42 of 42) | `signoff run`, run 025 (the integrator's read-back: Status) |
-| flat timing, both levels with every slice's parasitics | met | func ss setup +1.293 ns, hold +0.220 ns; func ff hold +0.023 ns; shift ss setup +14.653 ns, hold +0.249 ns; shift ff hold +0.008 ns | `make eco1-flat-timing`, run 025 |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, ECO's `signoff run` bench, run 025 |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, ECO's `signoff run` bench, run 025 |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run --release`, slice, run 025 |
-| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | ECO's `signoff run` goals, run 025 |
-| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.365 ns, 0.355 ns from the clock entry (flat, run 025); release 1.1's own report: ss 2.435 ns, 0.355 ns | `make eco1-clock-tree`, run 025; `make mbf_slice-clock`, run 024 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top (release 1.2) setup +1.330 ns, hold +0.002 ns, slack 42 of 42 items passed | `signoff run --record`, `mbf_slice` and `gubbio_mbf_eco1`, run 026 |
+| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in the ECO's sign-off timing (forwarded clocks generated on their ports, one corner a session; slack 42 of 42) | `signoff run`, run 026 (the integrator's read-back: Status) |
+| flat timing, both levels with every slice's parasitics | met | func ss setup +1.293 ns, hold +0.340 ns; func ff hold +0.050 ns; shift ss setup +14.653 ns, hold +0.323 ns; shift ff hold +0.002 ns | `make eco1-flat-timing`, run 026 |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, ECO's `signoff run` bench, run 026 |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, ECO's `signoff run` bench, run 026 |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run --release`, slice, run 026 |
+| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | ECO's `signoff run` goals, run 026 |
+| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.363 ns, 0.355 ns from the clock entry (flat, run 026); release 1.1's own report: ss 2.435 ns, 0.355 ns | `make eco1-clock-tree`, run 026; `make mbf_slice-clock`, run 024 |
 | core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | run 026: 4.886 ns at ss, 1.837 ns at ff (func); 5.141 ns and 1.915 ns (shift) | `make eco1-clock-tree`, run 026 |
 | core clock skew, flat | 0.6 ns | run 026: 0.501 ns at ss (both modes), 0.198 ns at ff; run 025 missed it (0.687 ns). Release 1.1: 0.512 ns | `make eco1-clock-tree`, run 026 |
 | top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | run 026: top registers 0.233 ns at ss, 0.082 ns at ff; zone SRAM 0.032 ns at ss, 0.021 ns at ff; run 025 missed it (0.454 ns). Release 1.1: 0.244 ns | `make eco1-clock-tree`, run 026 |
-| clock pin slew at tt | 150 ps | both levels pass (the ECO's clocks 16 of 16 items) | `signoff run` clocks, run 025 |
-| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.287% and 0.271%, VDDA 0.155% (VSSA 0.154%); `signoff run` ir passes | `make eco1-ir-split` and `signoff run` ir, run 025 |
-| DRC, LVS and antenna | clean | the slice and the ECO's top pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, run 025 |
-| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 982 and 981 flops | `make eco1-scan-sim`, run 025 |
-| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make eco1-scan-sim`, run 025 |
-| coverage, lines and branches | 90% | patched RTL 552 of 552 (the one exclusion matches 2 points) | ECO's `signoff run`, run 025 |
+| clock pin slew at tt | 150 ps | both levels pass (the ECO's clocks 16 of 16 items, worst 122.9 ps) | `signoff run` clocks, run 026 |
+| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.288% and 0.272%; VDDA and VSSA 0.186% (`signoff run` ir, which passes) | `make eco1-ir-split` and `signoff run` ir, run 026 |
+| DRC, LVS and antenna | clean | the slice and the ECO's top pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, run 026 |
+| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 982 and 981 flops | `make eco1-scan-sim`, run 026 |
+| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make eco1-scan-sim`, run 026 |
+| coverage, lines and branches | 90% | patched RTL: lines 552 of 552, branches 218 of 218 (the one exclusion matches 2 points) | ECO's `signoff run`, run 026 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and so
 are top figures that rest on the slice's abstract (the sign-off timing of
@@ -63,82 +63,66 @@ the top reads the slice by its routed Liberty views).
 
 ## Status
 
-**Run 026 (in progress when this was written).** The ECO's clock leaf
-fix (commit a32d55d) and the ECO's SPEF reading by flat names (commit
-024820a) are being checked by `make signoff` (`SIGNOFF_JOBS=8`) in a fresh
-clone of commit d17ed64 with an empty build folder, on a replaced machine
-(both levels to GDS took 4 h 36 min, against 2 h 13 min in run 025, with
-CI and the slice's release run beside it for part of the time). So far: release 1.1's
-slice and top rebuilt from empty to GDS with the same figures (top setup
-+1.369 ns, hold +0.034 ns in the final stage's report; ECO passes of 70, 34,
-9, 4, 4, 3, 2, 2, 2 and 1 cells as in run 024); `signoff run --record` in
-`make signoff` SIGNOFF PASS on both (slice 28 passed, top 30 passed, setup
-+1.369 ns, hold +0.034 ns), with `runs/signoff.csv` unchanged; `signoff run --release` on
-the rebuilt slice SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns,
-26.57 mW). ECO 1's layout, sign-off and own checks run on a copy of that
-build. ECO 1's layout came out byte-identical to the trial's through its
-repair (final stage: ss setup +1.330 ns, ff hold +0.002 ns in shift mode),
-its exceptions list passed, and **the clock tree report, which run 025
-missed, passed on it** (flat skew 0.501 ns, top sinks 0.233 ns from the
-slices' mean at ss); `signoff/pending` is empty. The ECO's sign-off and
-other own checks were running when this was written. The clock rows of
-Targets are run 026's; the other figures below are run 025's until run
-026's record gives its own.
+**Release 1.2 (ECO 1) gives SIGNOFF PASS on the build of run 026, and
+every own check on its database passes**, the clock tree report that run
+025 missed among them; `signoff/pending` is empty. Run 026 rebuilt release
+1.1 from an empty build folder on a replaced machine with the same figures,
+then ECO 1 on it (run record 026 says what ran where and when):
 
-**Release 1.2 (ECO 1) gives SIGNOFF PASS on the build of run 025, with one
-own check missed (the clock tree report at ss, below)**, and
-release 1.1 was rebuilt from an empty build folder in the same run with the
-same figures. `make signoff` ran in a fresh clone at eight threads: release
-1.1's two levels from empty to GDS (the top's database byte-identical to run
-024's), every release 1.1 step of `make signoff`, then ECO 1 to GDS, its
-sign-off and its own checks. It was started five times in the same folder as
-the ECO's fixes landed; each start reran only what the content of its inputs
-said, and the run record says what ran when. `signoff/pending` holds one row of our own, the ECO's clock tree report.
-
-- `mbf_slice` (release 1.1's, used as it is): SIGNOFF PASS, 28 passed
-  (`--record`, first start); `--release` SIGNOFF PASS, 29 passed (setup
-  +1.293 ns, hold +0.036 ns, 26.57 mW; estimates where they rest on the
-  table SRAM's typical-only Liberty).
-- `gubbio_mbf` (release 1.1, rebuilt): SIGNOFF PASS, 30 passed (`--record`,
-  first start), setup +1.369 ns, hold +0.034 ns, as in run 024.
-- `gubbio_mbf_eco1` (release 1.2): SIGNOFF PASS, 31 passed (`--record`):
-  setup +1.352 ns, hold +0.008 ns, 136.99 mW, wire 1.267 m; frozen 7 of 7
-  (570 cells added, 295 removed, none resized or moved, 1,450 nets routed
-  again), equivalence 1,974 of 1,974 registers. Paths that touch the zone
-  SRAM and the macros' power are estimates.
-- Own checks: the eleven release 1.1 steps passed in the first start (reset
-  and scan simulations, slice clock, flat timing, clock tree, IR split; the
-  hand-off is now written from the ECO's database). On the ECO's database
-  (the last start): reset simulation on the patched RTL, scan shift
-  simulation (ten chains), floorplan and chain check, flat timing, IR split
-  and `make eco1-handoff` passed; **the clock tree report failed** at ss
-  (flat skew 0.687 ns against 0.6 ns, the top's sinks 0.454 ns from the
-  slices' mean against 0.25 ns), which stands in `signoff/pending`.
-- CI passed 8 of 8 on commit de800e3 in 608 s at eight jobs, while an
-  eight-thread ECO run shared the machine (run 024's serial CI took about
-  20 to 30 minutes).
+- Release 1.1's two levels: `make signoff` (`SIGNOFF_JOBS=8`) in a fresh
+  clone of commit d17ed64 with an empty build folder, both levels to GDS in
+  4 h 36 min (run 025: 2 h 13 min; CI and the slice's release run shared
+  the machine for part of it), top setup +1.369 ns and hold +0.034 ns as in
+  runs 024 and 025; `signoff run --record` SIGNOFF PASS on the slice (28
+  passed) and the top (30 passed) with `runs/signoff.csv` unchanged; the
+  reset and scan simulations, slice clock, flat timing, clock tree report
+  and IR split passed. That clone was then stopped, since the ECO ran in a
+  second one.
+- `mbf_slice`, `--release`: SIGNOFF PASS, 29 passed (setup +1.293 ns, hold
+  +0.036 ns, 26.57 mW; estimates where they rest on the table SRAM's
+  typical-only Liberty).
+- ECO 1: `SIGNOFF_FROM=eco1_layout make signoff` (`SIGNOFF_JOBS=6`) in a
+  second fresh clone of d17ed64, on a copy of the first clone's two layout
+  folders. Its patch and repair databases matched run 026's trial by MD5
+  (the first eight digits noted for the trial), its exceptions list passed, and its first sign-off failed levels
+  and lvs, because the copy had left out the slice's own sign-off run (the
+  top's power then read 30.7 mW, without the slices). With the slice's
+  `--record` run copied in, `gubbio_mbf_eco1` SIGNOFF PASS, 31 passed (`--record`): setup +1.330 ns, hold +0.002 ns, 137.00 mW, wire 1.267 m; equivalence 1,974 of 1,974 registers; `--release`: SIGNOFF PASS, 32 passed (setup +1.330 ns, hold +0.002 ns, 137.00 mW, wire 1.267 m; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power; its record check compared with run 025's recorded figures).
+- ECO 1's frozen figures: 579 cells added (at most 700), 295 released cells removed (exactly the patch's 295), 0 resized, 0 moved, 1,429 nets routed again (at most 1,500).
+- Own checks on the ECO's database: reset simulation (patched RTL), scan
+  shift simulation (ten chains), floorplan and chain check (982 and 981
+  flops), flat timing (func ss setup +1.293 ns, shift ff hold +0.002 ns),
+  clock tree report (flat skew 0.501 ns, top sinks 0.233 ns from the
+  slices' mean at ss), IR split (top VPWR 0.288%, VGND 0.272%) and `make
+  eco1-handoff` (PLL merge check, read-back at ss and ff), all passed. The
+  abstract, Liberty and IR split read the ECO's SPEF by flat names with no
+  net left unread.
+- CI passed 8 of 8 on commit d17ed64 in 1,655 s at `CI_JOBS=6`, beside the
+  eight-thread layout (run 025: 608 s at eight jobs on the earlier
+  machine).
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries run 025's record, tagged `v1.2`
-(annotated). It adds the `SATURATION` register (0x0014) and ID version 0x02
+Release 1.2 is the commit that carries run 026's record, tagged `v1.2`
+(annotated; moved from run 025's commit, whose ECO missed the clock tree
+report). It adds the `SATURATION` register (0x0014) and ID version 0x02
 (Gubbio-MBF interface, Registers and table windows) as ECO 1 on release
 1.1's routed top. Release 1.1's RTL and scripts stay as they were, and
-`make` still rebuilds release 1.1: run 025 did, with its top database
-byte-identical to run 024's. The RTL and bench changes are patches in
-`eco/`, applied to copies, and the ECO's stages in `eco/` work on the routed
-top (Gubbio-MBF specification, Output saturation flags).
+`make` still rebuilds release 1.1: runs 025 and 026 did, with the same
+figures. The RTL and bench changes are patches in `eco/`, applied to
+copies, and the ECO's stages in `eco/` work on the routed top (Gubbio-MBF
+specification, Output saturation flags).
 
 | item | result |
 |---|---|
-| `mbf_slice`, `--release` | SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, 15,182 cells) |
-| `gubbio_mbf_eco1`, `--release` | SIGNOFF PASS, 32 passed (setup +1.352 ns, hold +0.008 ns, 136.99 mW, wire 1.267 m; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power), run in the checkout of commit 20db5f6, whose `signoff/pending` was still empty |
-| `gubbio_mbf_eco1`, `--record` in `make signoff` | SIGNOFF PASS, 31 passed |
-| ECO's frozen figures | 570 cells added (at most 700), 295 released cells removed (exactly the patch's 295), 0 resized, 0 moved, 1,450 nets routed again (at most 1,500); every exception listed by name in `signoff/gubbio_mbf_eco1_frozen.toml`, generated by `eco/frozen.py` and held to the build by `make eco1-frozen-check` |
-| timing against release 1.1 | setup +1.352 ns (+1.369 ns), hold +0.008 ns in shift mode at ff (+0.034 ns); func ff hold +0.023 ns |
-| own scripts on the ECO's database | passed: reset simulation (patched RTL), scan shift simulation, floorplan and chain check, flat timing (func ss +1.293 ns, shift ff hold +0.008 ns), IR split, hand-off; failed: clock tree report at ss (flat skew 0.687 ns against 0.6 ns, top sinks 0.454 ns against 0.25 ns) |
-| pending rows (`signoff/pending`) | `clock_tree_eco1`, the clock tree report above, with its figures and what is known of its cause |
-| CI on de800e3 | 8 passed, 0 failed, 608 s at eight jobs |
+| `mbf_slice`, `--release` | SIGNOFF PASS, 29 passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, 15,182 cells), run 026 |
+| `gubbio_mbf_eco1`, `--release` | SIGNOFF PASS, 32 passed (setup +1.330 ns, hold +0.002 ns, 137.00 mW, wire 1.267 m; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power; its record check compared with run 025's recorded figures), run 026 |
+| `gubbio_mbf_eco1`, `--record` | SIGNOFF PASS, 31 passed (`--record`): setup +1.330 ns, hold +0.002 ns, 137.00 mW, wire 1.267 m; equivalence 1,974 of 1,974 registers, run 026 |
+| ECO's frozen figures | 579 cells added (at most 700), 295 released cells removed (exactly the patch's 295), 0 resized, 0 moved, 1,429 nets routed again (at most 1,500); every exception listed by name in `signoff/gubbio_mbf_eco1_frozen.toml`, generated by `eco/frozen.py` and held to the build by `make eco1-frozen-check` |
+| timing against release 1.1 | setup +1.330 ns (+1.369 ns), hold +0.002 ns in shift mode at ff (+0.034 ns); func ff hold +0.057 ns |
+| own scripts on the ECO's database | 7 passed: reset simulation, scan shift simulation, floorplan and chain check, flat timing, clock tree report, IR split, hand-off |
+| pending rows (`signoff/pending`) | none |
+| CI on d17ed64 | 8 passed, 0 failed, 1,655 s at `CI_JOBS=6` beside an eight-thread layout |
 
 The hand-off views come from the ECO's database (`make eco1-handoff`). For
 the integrator nothing changes at the pins, and the slice's views are
@@ -276,12 +260,18 @@ drive-8 or stronger buffer, through copies of the weak cells in between;
 on run 026's ECO, rebuilt from empty, the report passed (flat skew 0.501
 ns, top sinks 0.233 ns at ss). Weaknesses that runs 025 and 026 list:
 
-- The IR split and the hand-off's abstract and Liberty now read the ECO's
-  SPEF by flat names (`eco/spef_names.tcl`, commit 024820a), which stops on
-  any net not found; in run 025 they had read it with `/` as the divider,
-  under which the new cells' nets read with no wire (STA-1650). The fix
-  was tried on the trial's abstract at ss (no STA-1650 left) and has not
-  yet run in a whole `make signoff`.
+- `make signoff` in one folder was not run through ECO 1 on the replaced
+  machine: run 026 built the ECO in a second clone on a copy of the first
+  one's layout folders, and the ECO's first sign-off there failed levels
+  and lvs until the slice's own sign-off run was copied in (record of run
+  026). Both clones ran the committed scripts of d17ed64.
+- The ECO's thinnest margin is hold +0.002 ns in shift mode at ff, from a
+  new toggle flop into its synchronizer's first stage; the repair acts
+  only on a miss.
+- Flat timing and the clock tree report (release 1.1's and the ECO's) warn
+  STA-1650 on six nets inside slices 1 to 3 (`sum_valid`,
+  `sum_zone_start`), whose wires are then not read there: flat timing
+  through them may be optimistic. The cause was not looked into.
 - The bench expects a clip in the fourth core cycle after `hresetn` rises to
   be flagged, where the interface says it may be; the RTL meets it with no
   wire delay. A loss of lock shorter than one `hclk` period can set a flag
