@@ -35,7 +35,10 @@ What was run
   each in its own output folder.
 - **CI**: ``.ci/run`` in clean clones with an empty HOME and a bare
   environment (``env -i``): on commit d17ed64 at ``CI_JOBS=6`` beside the
-  release run's slice layout (8 passed, 0 failed, 1,655 s).
+  release run's slice layout (8 passed, 0 failed, 1,655 s), and on commit
+  053db23 (this record's results) at the default eight jobs on the idle
+  machine: 8 passed, 0 failed, 1,262 s (slice flow 315 s, slice function
+  919 s, top function 906 s, ECO function 1,126 s).
 
 Cause of run 025's clock tree miss
 ----------------------------------

@@ -97,9 +97,12 @@ then ECO 1 on it (run record 026 says what ran where and when):
   eco1-handoff` (PLL merge check, read-back at ss and ff), all passed. The
   abstract, Liberty and IR split read the ECO's SPEF by flat names with no
   net left unread.
-- CI passed 8 of 8 on commit d17ed64 in 1,655 s at `CI_JOBS=6`, beside the
-  eight-thread layout (run 025: 608 s at eight jobs on the earlier
-  machine).
+- CI passed 8 of 8 on commit 053db23 in 1,262 s at eight jobs on the idle
+  replaced machine (clean clone, empty HOME, bare environment), and on
+  d17ed64 in 1,655 s at `CI_JOBS=6` beside the eight-thread layout (run
+  025: 608 s at eight jobs on the earlier machine). The 20-minute aim is
+  missed by 62 s here: the ECO's function checks, the longest lane, took
+  1,126 s.
 
 ## Release 1.2
 
@@ -122,7 +125,7 @@ specification, Output saturation flags).
 | timing against release 1.1 | setup +1.330 ns (+1.369 ns), hold +0.002 ns in shift mode at ff (+0.034 ns); func ff hold +0.057 ns |
 | own scripts on the ECO's database | 7 passed: reset simulation, scan shift simulation, floorplan and chain check, flat timing, clock tree report, IR split, hand-off |
 | pending rows (`signoff/pending`) | none |
-| CI on d17ed64 | 8 passed, 0 failed, 1,655 s at `CI_JOBS=6` beside an eight-thread layout |
+| CI on 053db23 | 8 passed, 0 failed, 1,262 s at eight jobs, idle machine |
 
 The hand-off views come from the ECO's database (`make eco1-handoff`). For
 the integrator nothing changes at the pins, and the slice's views are
@@ -285,11 +288,9 @@ ns, top sinks 0.233 ns at ss). Weaknesses that runs 025 and 026 list:
   of `eco/route.tcl` and `eco/repair_pass.tcl` repeat one another and
   `flow/common/eco_pass.tcl`, `detail_route.tcl` and `eco_upsize.tcl`, with
   antenna repair and cell locking in a different order in each.
-- CI's 608 s (run 025) was measured with an eight-thread ECO run sharing
-  the machine. On the replaced machine of run 026, CI on commit d17ed64
-  passed 8 of 8 in 1,655 s at `CI_JOBS=6` beside an eight-thread layout;
-  the longest lane was the slice's function checks (1,654 s, on one
-  thread at that setting). No measurement on an idle machine was made.
+- CI takes 1,262 s at eight jobs on the replaced machine (commit 053db23,
+  run 026), over the 20-minute aim; its function checks (slice 919 s, top
+  906 s, ECO 1,126 s) are the long lanes.
 
 The items below are weaknesses and re-derivations that the run records 023
 and 024 list.
