@@ -389,6 +389,10 @@ handoff: $(handoff_files) $(top_handoff_libs)
 reset-sim:
 	scripts/reset_sim/run.sh
 
+.PHONY: reset-race
+reset-race:
+	scripts/reset_race/run.sh
+
 # Own flat checks of both levels on the final databases: timing with every
 # slice's parasitics, clock insertion and skew from the PLL pin, IR split
 .PHONY: flat-timing clock-tree ir-split
@@ -427,5 +431,10 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# ECO 1 (release 1.2) on the routed top
-include eco/eco.mk
+# The top's floorplan and scan targets on its final database
+.PHONY: top-floorplan
+top-floorplan: build/gubbio_mbf/final.odb
+	mkdir -p $(FLAT_CHECKS)
+	DATABASE=$< SETTINGS=flow/gubbio_mbf/settings.tcl \
+	  $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(FLAT_CHECKS)/check_floorplan.log
+	grep -q 'top floorplan check: all passed' $(FLAT_CHECKS)/check_floorplan.log

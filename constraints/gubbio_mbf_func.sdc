@@ -122,6 +122,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_cmd_fifo/g_read
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_rsp_sync/g_toggle_sync*/stage?0?*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_rsp_sync/g_toggle_sync*/stage?0?*/D]
 
+# Output clips, core to fabric: a toggle per output into its synchronizer.
+# Clips come at most once a frame (50 ns), so with the path bounded to the
+# core period every level of a toggle lasts 37.5 ns at the first stage and is
+# taken by an hclk edge with full setup and hold (Gubbio-MBF specification,
+# Output saturation flags).
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_rsp_sync/g_clip_sync*/stage?0?*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_rsp_sync/g_clip_sync*/stage?0?*/D]
+
 # Responses, core to fabric: the table read data, held by the loader until
 # the next read and taken when the read toggle has been synchronized
 set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_table_loader/read_data*] -to [get_clocks hclk]
@@ -183,8 +191,8 @@ if {[llength $lockups]} {
 #
 
 # core_rst_n and the PLL's lock assert the core reset synchronizer at any
-# time and release it through its two stages. They are bounded to one core
-# period so that the release reaches both stages in the same cycle. The
+# time and release it through its twelve stages. They are bounded to one core
+# period so that the release reaches every stage in the same cycle. The
 # PLL's Liberty launches lock on ref_clk only to give it a start, so its
 # bounds name that clock.
 set_max_delay 12.5 -from [get_ports core_rst_n] -to [get_pins u_clk_rst/u_core_reset/stage*/RESET_B]

@@ -17,7 +17,9 @@ sign-off check and own check named passed, the clock tree report against
 the top's skew share as re-derived in that run (R12). In run 023 the clock
 tree report had missed the zone SRAM's share. CI, with the floorplan
 checks, passed on commit d734fe5. The project overview (Gubbio-MBF, section
-Targets) keeps the figures.
+Targets) keeps the figures. Two checks named below, the bench run
+``test=lock_pulse`` and the structural check of ``hresetn`` races, ``make
+reset-race``, are being written, and no result of theirs is recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +42,13 @@ Targets) keeps the figures.
        accesses get ERROR while either side is in reset, and each reset's
        minimum length covers the clocks that must see it. Since commit
        1f6c259 ``hresetn`` leaves the PLL control handshake as it is, so a
-       write in flight completes, and only ``ref_rst_n`` clears it.
+       write in flight completes, and only ``ref_rst_n`` clears it. The
+       handshake takes a write from a flop without reset and a copy of the
+       bus data one edge later, so a write that ``hresetn`` meets at the edge
+       ending its data phase completes whole or is not made.
      - bench runs ``test=reset_core``, ``test=reset_fabric``,
-       ``test=reset_ref``, ``test=reset_all``
+       ``test=reset_ref``, ``test=reset_all``; ``make reset-race`` (being
+       written)
    * - R2
      - high
      - Nothing tied the frame phase to the ADC row order. A ``line_start``
@@ -335,10 +341,16 @@ with the change itself (commit 5ef00b4).
      - high
      - A loss of lock in the middle of a line leaves the core running on an
        unlocked clock and the serializer seeing a restart mid-line.
-     - The core reset is asserted while the raw lock is low, so a loss of
-       lock ends the line, clears ``sum_valid`` and ``TABLES_VALID``, and no
-       line runs until the host commits tables again.
-     - ``test=reset_pll_wait``
+     - The core reset is asserted while the raw lock is low and released on
+       the twelfth core edge after lock rises, so every loss of lock, however
+       short, resets the core for more than 137.5 ns, longer than the
+       minimum length of ``core_rst_n``. The fabric side sees it, clears its side of the
+       command FIFO and masks the cleared toggles and LINE_COUNT, so no old
+       command runs again. The line ends, ``sum_valid`` and ``TABLES_VALID``
+       clear, and no line runs until the host loads and commits tables again.
+     - ``test=reset_pll_wait``; ``test=lock_pulse`` (lock dropped for 1 to
+       200 ns at several phases to ``hclk``, checks that nothing replays and
+       that TABLES_VALID stays 0, being written)
    * - F5
      - medium
      - ``line_start``'s width and spacing were undefined; a second start in
@@ -389,16 +401,17 @@ with the change itself (commit 5ef00b4).
      - top sign-off timing of the forwarded-clock ports (met in run 023)
 
 
-Output saturation flags (release 1.2)
--------------------------------------
+Output saturation flags
+-----------------------
 
-Rows E1 to E3 come from the review of the architecture change that adds the
-SATURATION register as a functional ECO on release 1.1. Rows S1 to S11 come
-from a review of that section of the specification and of the interface,
-given with the requirements only to a reviewer who had no part in the
-change. Its fixes are in both documents. The bench rows name the run
-``saturation`` of the ECO configuration's bench, which passed in run 025 with
-the other eleven runs.
+Rows E1 to E3 come from the review of the architecture change that added the
+SATURATION register. Rows S1 to S11 come from a review of that section of the
+specification and of the interface, given with the requirements only to a
+reviewer who had no part in the change. Its fixes are in both documents. The
+bench rows name the run ``test=saturation`` of the top's bench, which passed
+in run 025 on release 1.2's RTL. Release 1.3 is laid out from its RTL as a
+whole, and rows E1, E2 and S10, which concerned building the register into a
+routed top, state how release 1.3 meets them.
 
 .. list-table::
    :header-rows: 1
@@ -416,24 +429,20 @@ the other eleven runs.
        one-hot state) changes. Copying the new cones leaves the old ones
        driving nothing, and removing them, or moving a cell in legalization,
        fails the frozen placement.
-     - The released cells that the patch removes are listed by name under
-       ``[frozen]`` ``except``, generated from the patch's record and held to
-       it by ``make eco1-frozen-check``. Legalization locks every released
-       cell, and the repair never resizes one.
-     - the ECO configuration's ``frozen`` and ``equivalence`` checks, and its
-       goals on cells added, removed, resized and moved
+     - Release 1.3 is laid out from its RTL as a whole, so no released cell
+       is kept and the case does not arise.
+     - not checked, since the case does not arise
    * - E2
      - medium
      - The new registers come from synthesis as plain flops after the chains
        were stitched, and the interface's count of flops outside the chains
        would no longer hold.
-     - The routing stage makes them scan flops and splices them into both
-       top chains, balanced, with one lockup latch where the ``hclk`` flops
-       enter chain 1 ahead of a core flop. No synchronizer stage before its
-       last feeds the latch, and no first stage comes straight behind the
-       port.
-     - ``make eco1-scan-sim`` and ``make eco1-floorplan`` (chains) on the
-       ECO's database
+     - In release 1.3 our own scripts insert and stitch the chains with these
+       registers as with every other, so only the 16 flops of the reset and
+       lock synchronizers stay outside them (Gubbio-MBF interface, Test
+       mode).
+     - ``make scan-sim`` and ``make top-floorplan`` (chains) on the final
+       databases
    * - E3
      - low
      - A toggle shared by several outputs would cancel two clips of one
@@ -456,11 +465,13 @@ the other eleven runs.
      - medium
      - A loss of lock shorter than one ``hclk`` period resets the core side
        but can end before ``core_down`` rises, so a toggle left at 1 sets
-       CLIPPED without a clip. UNDERRUN and LATE_COMMIT share the weakness
-       since release 1.0.
-     - None in release 1.2, because the clock and reset unit is not part of
-       the change. The interface states the case.
-     - not tested: the bench's PLL model drops lock only when disabled
+       CLIPPED without a clip. UNDERRUN and LATE_COMMIT cross the same way.
+     - The core reset is released on the twelfth core edge after lock rises,
+       so every loss of lock resets the core for more than 137.5 ns.
+       ``core_down`` rises and masks the cleared toggles until they have
+       arrived (Gubbio-MBF specification, Clocks, modes and resets), so no
+       flag is set without its event.
+     - ``test=lock_pulse`` (being written)
    * - S3
      - medium
      - The interface gave two to three cycles for every status flag, while
@@ -509,12 +520,11 @@ the other eleven runs.
    * - S10
      - low
      - The ECO had no named constraints, configuration or clock connection.
-     - ``eco/gubbio_mbf_eco1_func.sdc`` bounds the new crossing,
-       ``signoff/gubbio_mbf_eco1.toml`` is the ECO's configuration, and the
-       new registers join the leaves of the nearest released register of
-       their clock.
-     - ``make eco1-clock-tree`` and ``make eco1-flat-timing`` on the ECO's
-       database
+     - In release 1.3 the functional SDC bounds the clip crossing with the
+       other crossings, the top's sign-off configuration lists it, and the
+       clock tree is built with these registers as with every other.
+     - top sign-off timing, ``make flat-timing`` and ``make clock-tree`` on
+       the final databases
    * - S11
      - low
      - The specification said every crossing unit is reset on both sides,

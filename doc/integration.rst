@@ -87,9 +87,10 @@ Serializer
 The serializer receives eight 16-bit sums and ``sum_valid``. Sum 2k is
 subaperture A of partition k and sum 2k+1 its subaperture B. During a line
 ``sum_valid`` is high for one cycle in every four, once per frame, and the
-sums hold their values until the next ``sum_valid``, so the serializer may
-take them in any of the four cycles. After the last zone of a line, and while
-the core is in reset, ``sum_valid`` stays low.
+sums hold their values until the next ``sum_valid`` or a core reset, which
+clears them, so the serializer may take them in any of the four cycles. After
+the last zone of a line, and while the core is in reset, ``sum_valid`` stays
+low.
 
 The latency is 14 core cycles from the south pins to the east pins whatever
 the programmed delays, so eight chips on one array stay aligned. The
@@ -150,14 +151,19 @@ views or the specification do not give an item, the table says so.
        and the host polls ``STATUS.PLL_LOCK``.
      - host bring-up, bench run times
    * - lock pulses
-     - no short pulse either way: assumed by the digital side, for the
-       analog team to confirm. Any low level on ``lock`` clears the core
-       reset synchronizer and the forwarded clocks' enable at once, so a
-       short low pulse resets the core and stops the forwarded clocks. Both
-       are released by two-flop synchronizers on the core clock, on the
-       second core edge after ``lock`` rises, so a high pulse shorter than
-       that releases nothing. A ``lock`` that stays high while ``clk_out``
-       is out of specification is not detected.
+     - any length either way. Any low level on ``lock`` asserts the core
+       reset and clears the forwarded clocks' enable at once. The core reset
+       is released on the twelfth core edge after ``lock`` rises, so every
+       loss of lock, 1 ns included, resets the core for more than 137.5 ns
+       of running core clock, longer than a ``core_rst_n`` pulse of the
+       minimum length, and ``STATUS.CORE_READY`` falls. The enable is released on the
+       second core edge after ``lock`` rises. A high pulse that ends before
+       that edge releases nothing, and one that ends before the twelfth core
+       edge releases only the forwarded clocks. A runt pulse that clears only
+       some stages of the synchronizer can give a shorter core reset, so
+       ``lock`` must reach full logic levels: assumed by the digital side,
+       for the analog team to confirm. A ``lock`` that stays high while
+       ``clk_out`` is out of specification is not detected.
      - core reset, forwarded clocks' enable
    * - jitter
      - 150 ps, in the core clock's setup uncertainty (specification), taken
@@ -218,9 +224,10 @@ The host brings the chip up and runs lines as follows.
 6. Start the line with ``line_start``. The halves swap, ``TABLES_VALID`` is
    set and ``COMMIT_PENDING`` clears.
 7. While that line runs, load the next line's tables and commit them with the
-   next number, well before its ``line_start``. The COMMIT passes the command
-   FIFO behind the table writes, and one that reaches the core after its line
-   has started is late.
+   next number. The COMMIT passes the command FIFO behind the table writes.
+   It is used if it completes at least 75 ns before the core edge L that
+   samples its ``line_start`` (62.5 ns before the ``ref_clk`` edge that
+   registers it), and it is late if it completes less than 50 ns before L.
 8. Check ``STATUS.UNDERRUN`` and ``STATUS.LATE_COMMIT`` after each line, and
    write 1 to clear them. UNDERRUN means that a line found no commit and ran
    with the tables it had, or did not run if ``TABLES_VALID`` was 0.
@@ -231,13 +238,13 @@ The host brings the chip up and runs lines as follows.
    The tables stay in the next half, and the lines before the tagged one run
    with the current tables and set UNDERRUN.
 
-From release 1.2 (ID version 0x02, 0x4D42_020E) the host can also watch the
-time-gain for saturation. ``SATURATION`` (0x0014) has a sticky bit for each
-output, set when the gain drove that output into 32767 or -32768. Read it
-after a line, or while lines run, and write 1 to the bits to clear them. A
-bit set in every line for one output and zone usually means that the zone's
-gain for that output is too high. Release 1.1 (version 0x01) answers 0x0014
-with ERROR, so software that supports both reads ``ID`` first.
+The host can also watch the time-gain for saturation. ``SATURATION``
+(0x0014) has a sticky bit for each output, set when the gain drove that
+output into 32767 or -32768. Read it after a line, or while lines run, and
+write 1 to the bits to clear them. A bit set in every line for one output
+and zone usually means that the zone's gain for that output is too high.
+Release 1.2 added the register. Release 1.1 (ID version 0x01) answers 0x0014
+with ERROR, so software that also supports release 1.1 reads ``ID`` first.
 
 An ERROR response to a table access is the designed answer while a COMMIT is
 pending or the table path is in reset, and the access can be retried later.
@@ -251,31 +258,22 @@ Each reset pin may be asserted at any time, alone or with the others, and must
 stay low for at least its minimum length (see Gubbio-MBF interface, Clocks and
 resets). ``hresetn`` must be released synchronously to ``hclk``, as AMBA
 requires. The minimum length of ``core_rst_n`` counts only while the core
-clock runs. After a core reset the SRAM contents are kept but not trusted, so
+clock runs. A loss of PLL lock of any length is a core reset of at least that
+length. After a core reset the SRAM contents are kept but not trusted, so
 the host loads and commits a full table set again.
 
-``test_mode`` may change only while all three resets are asserted. With
-``test_mode`` at 1 every flop runs on ``test_clk``, the PLL is held off
-(``pll_en``, ``cp_trim`` and ``vco_band`` at 0) and ``scan_en`` at 1 shifts
-the ten chains at up to 25 MHz, with 16 ns in and out on the scan ports. The
-chip is reset again on leaving test mode.
+``test_mode`` changes only while all three resets are asserted and
+``ref_rst_n`` has been low for at least its minimum length (150 ns), when the
+PLL has stopped. With ``test_mode`` at 1 every flop runs on ``test_clk``, the
+PLL is held off (``pll_en``, ``cp_trim`` and ``vco_band`` at 0) and
+``scan_en`` at 1 shifts the ten chains at up to 25 MHz, with 16 ns in and out
+on the scan ports. The chip is reset again on leaving test mode.
 
 Hand-off views
 --------------
 
-Release 1.2 is a functional ECO on release 1.1's routed top, and ``make
-eco1-handoff`` writes its views as ``make handoff`` does, with the top's
-views from the ECO's database. For the chip team nothing changes at the
-pins: the ports, their places and order, the outline and every released
-cell's place are kept, as the ECO's sign-off (``frozen``) checks, and the
-slice's views are release 1.1's. The top's abstract and Liberty are written
-again from the ECO's database, and its timing arcs are those that the run
-record gives. The functional SDC gains one file,
-``gubbio_mbf_eco1_func.sdc``, which bounds the new crossing and goes with
-the views. For the host software the change is the ``SATURATION`` register
-and the ID version 0x02 (Host software, above).
-
-``make handoff`` builds the views below from the routed databases of the
+Release 1.3 is laid out from its RTL as a whole, so its views are made as
+below. ``make handoff`` builds the views below from the routed databases of the
 checkout and writes them to ``build/handoff``, one folder for each level and
 one for the PLL, with a SHA256SUMS file over all of them. Before it writes
 anything it runs the PLL merge check on the chip's GDS and reads the chip's

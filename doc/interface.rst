@@ -59,7 +59,8 @@ taken from the PLL, so it runs only while the PLL is enabled and locked.
        (below)
      - 4 ``hclk`` periods (100 ns)
    * - ``core_rst_n``
-     - any time; two-flop synchronizer on ``core_clk``
+     - any time; twelve-flop synchronizer on ``core_clk``, released on the
+       twelfth core clock edge after the request ends
      - everything on ``core_clk`` (slices, sequencer, fetch, loader, time-gain,
        outputs), both sides of the command FIFO and read response path, and
        the commit state
@@ -72,28 +73,43 @@ taken from the PLL, so it runs only while the PLL is enabled and locked.
      - 3 ``ref_clk`` periods (150 ns)
 
 The core reset is also asserted, asynchronously, while the PLL's ``lock``
-output is low. After ``lock`` rises, the core leaves reset two core clock
-cycles later. A reset of ``ref_rst_n`` therefore also resets the core until
-the PLL has locked again. The PLL's behavioural model locks on the 64th
-``ref_clk`` edge after ``pll_en`` rises (3.2 us); the lock time of the analog
-design is not stated and is listed for the analog team to confirm in
-Gubbio-MBF integration notes, PLL.
+output is low. Whether ``core_rst_n`` or ``lock`` asserts it, it is released
+on the twelfth core clock edge after the request ends, so every core reset
+lasts more than eleven core periods (137.5 ns) of running core clock, the
+minimum length of ``core_rst_n``, however short the request. A loss of lock
+of 1 ns therefore resets the core as a ``core_rst_n`` pulse of the minimum
+length does, and ``STATUS.CORE_READY`` reads 0 for a while. After ``lock``
+rises, the core leaves reset twelve core clock edges later. A reset of
+``ref_rst_n`` therefore also resets the core until the PLL has locked again.
+The PLL's behavioural model locks on the 64th ``ref_clk`` edge after
+``pll_en`` rises (3.2 us); the lock time of the analog design is not stated
+and is listed for the analog team to confirm in Gubbio-MBF integration
+notes, PLL.
 
 A reset of one domain alone is seen as follows.
 
 * ``hresetn`` alone: the registers return to their reset values, except the
   PLL controls, which are owned by the ``ref_clk`` side and stay as they were.
-  A PLL_CTRL write whose handshake is in flight completes: PLL_BUSY stays 1
-  until the ``ref_clk`` side has taken the value, and a new PLL_CTRL write
-  waits for it.
+  TABLES_VALID, PLL_LOCK and LINE_COUNT read 0 after the release and then
+  their live values, on the edges given in Registers and table windows
+  counted from the release. CORE_READY shows the core's state from the first
+  read. A PLL_CTRL write whose handshake is in flight completes: PLL_BUSY
+  stays 1 until the ``ref_clk`` side has taken the value, and a new PLL_CTRL
+  write waits for it. A PLL_CTRL write that ``hresetn`` meets at the edge
+  ending its data phase either completes whole or is not made.
   Table writes queued in the command FIFO and not yet written are discarded,
-  and so is a COMMIT that is queued or held in the core. The core keeps
-  beamforming with its current tables, and ``line_start`` keeps working.
+  and so is a COMMIT that is queued or held in the core. A table write that
+  completed 50 ns or more before ``hresetn`` asserts is written, and a later
+  one may be discarded. The core keeps beamforming with its current tables,
+  and ``line_start`` keeps working.
 * ``core_rst_n`` alone (or loss of lock): the sequencer stops, ``sum_valid``
   goes low, and the table state is cleared: ``TABLES_VALID`` is 0, the current
-  half is 0 and the next half 1, COMMIT_PENDING is cleared. The SRAM contents
-  are kept but are not trusted, so a table set must be loaded and committed
-  again. The register file on ``hclk`` keeps its values.
+  half is 0 and the next half 1, COMMIT_PENDING is cleared. Table writes and
+  a COMMIT queued in the command FIFO are discarded, and none of them is
+  carried out after the reset. The SRAM contents are kept but are not
+  trusted, so a table set must be loaded and committed again. The register
+  file on ``hclk`` keeps its values. An UNDERRUN, LATE_COMMIT or clip event
+  less than 75 ns before the core reset asserts may be lost.
 * ``ref_rst_n`` alone: the PLL control registers return to their reset values
   (``PLL_EN`` = 1, so the PLL relocks) and the core is reset while ``lock`` is
   low.
@@ -102,8 +118,13 @@ While the command FIFO, the read response path or the commit state is in reset
 on either side, table reads and writes and COMMIT writes get an ERROR
 response, and PLL_CTRL writes get an ERROR response while the PLL control
 handshake is in reset (``ref_rst_n``). Register reads and the other register
-writes complete normally. While the core is in reset, ``line_start`` and the
-samples are ignored and ``sum_valid`` is 0.
+writes complete normally. The fabric side learns of a core or reference
+reset through two flops, so a table write, COMMIT or PLL_CTRL write whose
+address phase ends before the fourth ``hclk`` edge after the reset asserts
+can still get OKAY, and the reset then discards it. A table read that has
+not completed when the fabric side learns of a core reset gets ERROR. While
+the core is in reset, ``line_start`` and the samples are ignored and
+``sum_valid`` is 0.
 
 A reset released in one domain only ends after the other domain of each
 crossing unit has also seen it: ``STATUS.CORE_READY`` rises two ``hclk``
@@ -113,16 +134,18 @@ from the next transfer on.
 Test mode
 ---------
 
-``test_mode`` is static and changes only while all three resets are asserted.
-With ``test_mode`` = 1 every flop is clocked by ``test_clk`` through the three
-clock multiplexers, the reset pins and ``lock`` are gated off ahead of their
-synchronizers, and the PLL controls are held at ``pll_en`` = 0,
-``cp_trim`` = 0 and ``vco_band`` = 0 at the PLL pins. ``scan_en`` = 1 shifts
-the ten chains. The six flops of the core and reference reset synchronizers
-and of the forwarded clocks' lock synchronizer are in no chain; in test mode
-their outputs are held inactive. ``sample_clk0`` to ``sample_clk3`` and
-``serial_clk`` stay low throughout test mode, while the data outputs follow
-their shifting registers.
+``test_mode`` is static. It changes only while all three resets are asserted
+and ``ref_rst_n`` has been low for at least its minimum length (150 ns), when
+the PLL has stopped. With ``test_mode`` = 1 every flop is clocked by
+``test_clk`` through the three clock multiplexers, the reset pins and
+``lock`` are gated off ahead of their synchronizers, and the PLL controls are
+held at ``pll_en`` = 0, ``cp_trim`` = 0 and ``vco_band`` = 0 at the PLL pins.
+``scan_en`` = 1 shifts the ten chains. The 16 flops of the core reset
+synchronizer (twelve), the reference reset synchronizer (two) and the forwarded
+clocks' lock synchronizer (two) are in no chain. In test mode their outputs
+are held inactive. ``sample_clk0`` to ``sample_clk3`` and ``serial_clk`` stay
+low throughout test mode, while the data outputs follow their shifting
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +206,7 @@ Ports of ``gubbio_mbf``
      - serial_clk
      - east
      - high for one cycle when new sums are presented; the sums hold their
-       value until the next ``sum_valid``
+       value until the next ``sum_valid`` or a core reset, which clears them
    * - ``serial_clk``
      - out
      - (forwarded ``core_clk``)
@@ -378,7 +401,11 @@ At each accepted line start, with N its line number:
      - ``UNDERRUN`` set, no line runs and ``sum_valid`` stays low, but the line
        is counted
 
-A COMMIT that reaches the core in the same cycle as the line start edge is
+A COMMIT or table write reaches the core at most 75 ns after the ``hclk``
+edge that ends its data phase. A COMMIT that completes at least 75 ns before
+edge L, 62.5 ns before the ``ref_clk`` edge R that registers the line start,
+is used by that line start, and one that completes less than 50 ns before L
+is late. A COMMIT that reaches the core in the cycle that begins at edge L is
 judged after that line start, so it is late if its tag names that line.
 
 While ``COMMIT_PENDING`` is set, table reads and writes and a further COMMIT
@@ -403,7 +430,7 @@ Registers and table windows
 Addresses are byte offsets on ``ahb_haddr[15:0]``. Registers take word
 transfers only (``ahb_hsize`` = 2); any other size gets ERROR. Writes to
 read-only registers and fields are ignored. An address that is not listed
-gets ERROR.
+gets ERROR. Bits that the table does not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +443,8 @@ gets ERROR.
    * - 0x0000
      - ID
      - RO
-     - [31:16] 0x4D42, [15:8] version 0x02, [7:0] ``BINS``
-     - 0x4D42_020E
+     - [31:16] 0x4D42, [15:8] version 0x03, [7:0] ``BINS``
+     - 0x4D42_030E
    * - 0x0004
      - STATUS
      - RO, W1C
@@ -462,15 +489,17 @@ TABLES_VALID, CORE_READY, PLL_LOCK, LINE_COUNT, UNDERRUN, LATE_COMMIT and
 CLIPPED come from other clock domains and are synchronized to ``hclk``. Counted
 in ``hclk`` rising edges after the source changes, a read whose address phase
 ends on the given edge or later sees the change: TABLES_VALID, CORE_READY and
-PLL_LOCK (two flops) on the second or third edge, LINE_COUNT (a Gray code
-through three flops) on the third or fourth, and UNDERRUN, LATE_COMMIT and
-CLIPPED (event toggles through three flops) on the fourth or fifth. A read
-returns the register's value after the edge that ends its address phase, and
-a write takes effect at the edge that ends its data phase. A transfer answered
-with ERROR changes no register.
+PLL_LOCK (two flops) on the third or fourth edge, LINE_COUNT (a Gray code
+through three flops) on the fourth or fifth, and UNDERRUN, LATE_COMMIT and
+CLIPPED (event toggles through three flops) on the fourth or fifth. For a
+line start, TABLES_VALID, UNDERRUN and the use of a held COMMIT change at
+core edge L+1, and LINE_COUNT at L+2. A read returns the register's value
+after the edge that ends its address phase, and a write takes effect at the
+edge that ends its data phase. A transfer answered with ERROR changes no
+register.
 
-Release 1.2 adds SATURATION and sets the ID version to 0x02. Release 1.1 has
-version 0x01, and there an access to 0x0014 gets ERROR.
+Release 1.2 added SATURATION. In release 1.1 (ID version 0x01) an access to
+0x0014 gets ERROR.
 
 CLIPPED bit j is set when the time-gain saturated output j in any frame since
 the bit was last cleared, that is, when the rounded product (y x g + 128) >> 8
@@ -499,23 +528,27 @@ flagged, those at the third and fourth may be, and those from the fifth on
 always are. ``core_rst_n`` and loss of lock, and ``ref_rst_n`` through them
 (``pll_en`` falls at the next ``ref_clk`` edge, and the PLL drops ``lock``),
 leave the flags as they are, and the bits can still be read and cleared. A
-clip in a frame within 75 ns before the core reset asserts may be lost, and a
-core reset of the minimum length sets no bit. A loss of lock shorter than one
-``hclk`` period can set the bit of an output that clipped an odd number of
-times since the last reset of either side, without a new clip.
+core reset sets no bit, because every core reset, a loss of lock of any
+length included, lasts at least the minimum length. Clips lost at a core
+reset are given under ``core_rst_n`` alone in Clocks and resets.
 
 Table windows take byte, halfword and word writes, which write only the
 addressed bytes, and reads of any size, which return the whole word. A table
 write is posted: it completes with no wait state while the command FIFO has
-room, and with wait states while it is full. A table read completes with
-wait states once the word has been read from the SRAM and returned to
-``hclk``. Accesses are carried out in order, so a read after a write to the
-same word returns the written data.
+room, and with wait states while it is full. A COMMIT is queued the same way
+and waits while the FIFO is full. The command FIFO holds four entries, and
+the fabric side sees an entry freed three or four ``hclk`` edges after the
+core takes it, so table writes back to back get two to four wait states
+after every four. A table read completes with wait states once the word has
+been read from the SRAM and returned to ``hclk``. Accesses are carried out in
+order, so a read after a write to the same word returns the written data.
 
 A PLL_CTRL write completes at once and is carried to the ``ref_clk`` side by
 a handshake, during which PLL_BUSY is 1. A second PLL_CTRL write during the
 handshake gets wait states until it ends. The PLL pins change on a
-``ref_clk`` edge.
+``ref_clk`` edge, at most 275 ns after the edge that ends the write's data
+phase. A read whose address phase ends 450 ns (18 ``hclk`` cycles) or more
+after that edge returns PLL_BUSY 0.
 
 AHB responses
 -------------
@@ -529,17 +562,23 @@ AHB responses
      - OKAY, no wait state
    * - register access of another size, or an unlisted address
      - ERROR
-   * - table write, FIFO has room, no COMMIT pending, both sides out of reset
+   * - table write or COMMIT, FIFO has room, no COMMIT pending, both sides out
+       of reset
      - OKAY, no wait state
-   * - table write, FIFO full
+   * - table write or COMMIT, FIFO full
      - wait states, then as above
    * - table read, no COMMIT pending, both sides out of reset
      - wait states, then OKAY with the data
    * - table access or COMMIT while COMMIT_PENDING is set or either side of
        the table path is in reset
      - ERROR
+   * - PLL_CTRL write while PLL_BUSY is 1
+     - wait states until the handshake ends, then OKAY
    * - PLL_CTRL write while the PLL control handshake is in reset
      - ERROR
+
+A table read completes after at most 14 wait states, a table write or COMMIT
+waits at most 4 for room in the FIFO, and a second PLL_CTRL write at most 18.
 
 ERROR is the two-cycle AHB response: ``ahb_hreadyout`` low with ``ahb_hresp``
 high, then both high. IDLE and BUSY transfers get OKAY with no wait state.

@@ -89,22 +89,28 @@ There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, and the three static clock muxes (``u_core_clk_mux``,
 ``u_hclk_mux`` and ``u_ref_clk_mux``) put every flop on ``test_clk`` while the
 PLL's reference pin stays on ``ref_clk``. ``test_mode`` only changes while all
-three resets are asserted, so the muxes need no glitch protection. ``hclk`` is
-timed as asynchronous to the other two. ``core_clk`` is four times ``ref_clk``
-and locked to it by the PLL, so the SDC defines it as a generated clock of
-``ref_clk`` at the PLL output, with the PLL's phase between its two pins in
-the PLL's timing views (Forwarded clocks and line start, below). The
+three resets are asserted and ``ref_rst_n`` has been low for its minimum
+length, when the PLL has stopped, so the muxes need no glitch protection.
+``hclk`` is timed as asynchronous to the other two. ``core_clk`` is four times
+``ref_clk`` and locked to it by the PLL, so the SDC defines it as a generated
+clock of ``ref_clk`` at the PLL output, with the PLL's phase between its two
+pins in the PLL's timing views (Forwarded clocks and line start, below). The
 crossings between the two that do not carry ``line_start`` keep their
 synchronizers and bounds, which hold under either definition.
 
-Each domain has its own reset pin. ``core_rst_n`` and ``ref_rst_n`` assert
-asynchronously and are released through a two-flop synchronizer in their
-domain. ``hresetn`` is released synchronously to ``hclk`` by the system, as
+Each domain has its own reset pin. ``ref_rst_n`` asserts asynchronously and is
+released through a two-flop synchronizer on ``ref_clk``. The core reset has
+two requests, ``core_rst_n`` and a low level on the raw PLL ``lock``, and
+either asserts it asynchronously. Its synchronizer (``u_core_reset``) has
+twelve stages and releases it on the twelfth core edge after the request ends,
+so every core reset lasts more than eleven core periods (137.5 ns) of running
+core clock, however short the request (Core reset length, below).
+``hresetn`` is released synchronously to ``hclk`` by the system, as
 AMBA requires, and resets the AHB slave directly, with recovery and removal
 timed. Because of this, a transfer in the first cycle after release is taken
-rather than lost behind a synchronizer. The core reset is also asserted while
-the raw PLL ``lock`` is low. The PLL control registers reset synchronously on
-``ref_clk``, so their pins never change against the PLL's 2 ns setup.
+rather than lost behind a synchronizer. The PLL control registers reset
+synchronously on ``ref_clk``, so their pins never change against the PLL's
+2 ns setup.
 
 A crossing unit (``cmd_fifo``, ``rsp_sync``, the ``pll_ctrl`` handshake and the
 commit state) is reset on both sides when either domain is reset, with one
@@ -112,7 +118,16 @@ exception. ``hresetn`` leaves the ``pll_ctrl`` handshake as it is: its fabric
 side keeps its toggle, value and acknowledge synchronizer, because ``hclk``
 runs through the fabric reset, and the reference side takes no request while
 it sees the fabric reset. A PLL_CTRL write in flight therefore completes, and
-only ``ref_rst_n`` clears the handshake (commit 1f6c259). We take the
+only ``ref_rst_n`` clears the handshake (commit 1f6c259). The write strobe is
+decoded from the AHB slave's state, which ``hresetn`` clears asynchronously,
+so at the edge where ``hresetn`` falls the strobe may fall while it is
+sampled. The fabric side therefore takes the strobe into one flop without
+reset (``write_taken``) and the written fields into a copy of the bus data
+taken at every ``hclk`` edge (``write_data``), and the request toggle and
+value load from those one edge later. The one flop settles to one outcome for
+the toggle and all six value bits, so a write that ``hresetn`` meets at the
+edge ending its data phase either completes whole or is not made. PLL_BUSY
+and the read-back cover the capture cycle. We take the
 foreign reset's assertion into the running side through two flops, fewer than
 the three stages of the Gray pointers, so the running side stops before the
 pointer that it samples can change. Clearing that side asynchronously would let
@@ -139,9 +154,10 @@ alone.
      - 100 ns (4 ``hclk`` periods)
    * - ``core_rst_n``
      - ``core_clk``, ``hclk`` (near side of the crossing units)
-     - two ``hclk`` periods for the hclk side and two ``core_clk`` periods for
-       the core synchronizer, 75 ns, rounded up to whole ``hclk`` periods with
-       margin
+     - the fabric side must see the core reset and clear its side of the
+       crossing units before the core side runs again, within 100 ns (Core
+       reset length, below). The core reset synchronizer holds every core
+       reset at least this long, whatever its request
      - 100 ns (4 ``hclk`` periods), with ``core_clk`` running
    * - ``ref_rst_n``
      - ``ref_clk``, ``hclk`` (near side of the handshake)
@@ -152,6 +168,34 @@ alone.
 The pulse of ``ref_rst_n`` need not cover the PLL's lock time, because the
 core is held in reset while ``lock`` is low and ``STATUS.CORE_READY`` tells
 the host when it is out.
+
+**Core reset length.** The core side's FIFO pointers, event toggles, clip
+toggles and LINE_COUNT's Gray register return to 0 as soon as the core reset
+asserts. The fabric side keeps its own values until it has seen the reset, so
+the core reset must last until then, or the core would pop old entries again
+against a read pointer of 0 and the fabric side would take the cleared
+toggles as events. By the rule for the first stage of a synchronizer
+(Crossing times, below), the fabric side's first flop (``u_core_down_host``)
+takes the assertion within 50 ns, ``core_down`` rises one ``hclk`` edge
+later, within 75 ns, and ``cmd_fifo`` clears its write pointer at the next
+edge, within 100 ns. The synchronizer releases the core reset on the twelfth
+core edge after the request ends, more than 137.5 ns after the assertion,
+and the core side's write-pointer synchronizer first samples on the
+thirteenth, more than 150 ns after it. By then the cleared pointer has reached its first
+stage, because that crossing is bounded to 12.5 ns. The cleared toggles and
+Gray code pass three flops on ``hclk``, one more than ``core_down``, whose
+first stage takes the assertion at most one edge after theirs, so
+``core_down`` masks them from the edge on which they arrive at the latest.
+They leave the third stage within 100 ns, and the one-cycle events that they
+would make are over within 125 ns. ``core_down`` falls only when the release has
+passed its two flops, more than 162.5 ns after the assertion, so nothing that
+the reset cleared is seen as an event and no old command runs again. A
+``core_rst_n`` pulse or a loss of lock of 1 ns gives such a reset, with
+37.5 ns (three core periods) to spare on both counts. The minimum length of
+``core_rst_n`` stays 100 ns, so that the pin's own pulse clears every flop
+of the synchronizer. Runt pulses on ``lock`` that clear only some of its
+stages are outside this derivation (Gubbio-MBF integration notes, PLL). The forwarded clocks' enable has its own two-flop synchronizer, which
+releases it on the second core edge after ``lock`` rises.
 
 Every crossing is listed below. Each is bounded by ``set_max_delay
 -ignore_clock_latency`` to the shorter period of its two clocks, with
@@ -174,7 +218,8 @@ The assertion of ``hresetn`` into the core and reference sides is bounded to
        until the next read and taken only when the toggle has crossed
    * - PLL controls, ``hclk`` to ``ref_clk``
      - ``pll_ctrl``
-     - request and acknowledge toggles through three flops, PLL_BUSY while
+     - the write taken into ``write_taken`` and ``write_data``, then
+       request and acknowledge toggles through three flops, PLL_BUSY while
        the handshake runs
    * - TABLES_VALID, ``core_clk`` to ``hclk``
      - ``rsp_sync``
@@ -191,18 +236,94 @@ The assertion of ``hresetn`` into the core and reference sides is bounded to
    * - LINE_COUNT, ``core_clk`` to ``hclk``
      - ``rsp_sync``
      - Gray code through three flops
-   * - SATURATION clips (release 1.2), ``core_clk`` to ``hclk``
+   * - SATURATION clips, ``core_clk`` to ``hclk``
      - ``rsp_sync``
      - a toggle per output through three flops (Output saturation flags,
        below)
    * - PLL ``lock`` (asynchronous) to ``core_clk`` and ``hclk``
      - ``clk_rst``, ``pll_ctrl``
      - asynchronous assertion of the core reset and of the forwarded clocks'
-       enable, each released by two flops on ``core_clk``; PLL_LOCK through
-       two flops on ``hclk``
+       enable, the core reset released by its twelve flops on ``core_clk`` and
+       the enable by two; PLL_LOCK through two flops on ``hclk``
    * - reset assertion into the far side of each crossing unit
      - ``clk_rst``
      - two flops in the receiving domain
+
+Crossing times
+--------------
+
+The interface's bounds on the PLL control handshake, the bus's wait states
+and the arrival of a COMMIT follow from one rule. The first stage of a
+synchronizer takes a change on the first edge of its clock after the change
+when the crossing's delay and setup fit before that edge, and otherwise on
+the second (an edge inside the setup and hold window may resolve either
+way). That is at most two periods of its clock after the change, since two
+periods always hold one edge with full setup and hold. Each further stage
+adds one period. We count every crossing at this bound, so the figures below
+are upper bounds.
+
+**PLL control handshake.** Let h0 be the ``hclk`` edge that ends a PLL_CTRL
+write's data phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - at most after h0
+   * - ``write_taken`` and ``write_data`` take the write at h0, and the
+       request toggle and value load from them at the next ``hclk`` edge
+     - 25 ns
+   * - the request's first stage on ``ref_clk``, on the first or second edge
+       after that
+     - 125 ns
+   * - its third stage, two ``ref_clk`` edges later, and the control
+       registers and PLL pins at the next edge
+     - 275 ns
+   * - the acknowledge toggle, one ``ref_clk`` edge after the controls
+     - 325 ns
+   * - the acknowledge's first stage on ``hclk``, on the first or second
+       edge after that, and its third stage two edges later, where PLL_BUSY
+       falls
+     - 425 ns
+   * - the next edge: a read whose address phase ends here returns PLL_BUSY
+       0, and the wait states of a waiting PLL_CTRL write end
+     - 450 ns (18 ``hclk`` cycles)
+
+A second PLL_CTRL write ends its address phase at h0 at the earliest, so it
+gets at most 18 wait states.
+
+**Command FIFO.** Take an entry pushed at ``hclk`` edge P, the edge that
+ends its data phase. The write pointer's first stage on ``core_clk`` takes it
+within 25 ns and its third stage two core edges later, and the loader takes
+the entry at the next core edge, 37.5 to 62.5 ns after P. A COMMIT is held by
+``zone_seq`` one core edge later, at most 75 ns after P, and a line start
+uses it if that edge is no later than edge L. A COMMIT pushed less than 50 ns
+before L is taken by the loader at L or later, is judged after the line
+start and is late. The loader takes no entry once the core sees ``hresetn``
+through ``host_down``, two ``core_clk`` flops, which is no earlier than the
+second core edge after ``hresetn`` asserts, more than 12.5 ns later. A table
+write pushed 50 ns or more before ``hresetn`` asserts has been taken by then,
+and the loader, which runs through ``hresetn``, writes it.
+
+The fabric side sees an entry freed when the read pointer has passed its
+three ``hclk`` flops. Its first stage takes the loader's pop on the first or
+second ``hclk`` edge after it, so the free count rises on the third or fourth
+edge after the pop, at most 150 ns after P. A table write or COMMIT that
+finds the FIFO full at the edge E that ends its address phase came at least
+75 ns after the push of the oldest entry, since four pushes take four edges.
+Its wait states end at the edge after the free count rises, at most 175 ns
+after that push and 100 ns after E, so it waits at most 4 cycles.
+
+**Table read.** With room in the FIFO, a table read is pushed at the edge
+after E. The loader takes it at most 62.5 ns later and issues it to port 0,
+the slice returns the word two core edges after taking the request, and the
+read-done toggle changes one edge after the loader captures it, at most
+125 ns after the push (a zone SRAM read is two core cycles shorter). The
+toggle's first stage on ``hclk`` takes it within 50 ns, its third stage two
+edges later, and the slave ends the wait at the next edge, at most 250 ns
+after the push and 275 ns after E. Behind a full FIFO the read is pushed when
+the free count rises, at most 100 ns after E instead of 25 ns, so a table read
+gets at most 14 wait states.
 
 Slice
 -----
@@ -879,17 +1000,14 @@ PLL guard, pin sides, macro orientation, chains and routing layers). The
 workload run of the bench reports ``element_ksps`` (20,000 expected) and
 ``latency_cycles`` (at most 16). In run 023 it reported 20,000 and 14.
 
-Output saturation flags (release 1.2)
--------------------------------------
+Output saturation flags
+-----------------------
 
-The host programs a time-gain for each output and zone, and in release 1.1 it
-cannot see when a gain drives an output into saturation. Release 1.2 adds the
-register SATURATION (Gubbio-MBF interface, Registers and table windows), in
-which bit j records that the time-gain clipped output j in some frame since the
-bit was last cleared. The ID register's version field becomes 0x02. Nothing
-else at the ports or in the registers changes, and the slice is not touched.
-Release 1.2 is built as a functional ECO on the routed top of release 1.1
-(ECO, below).
+The host programs a time-gain for each output and zone, and the register
+SATURATION (Gubbio-MBF interface, Registers and table windows) shows it when
+a gain drives an output into saturation. Bit j records that the time-gain
+clipped output j in some frame since the bit was last cleared. The flags
+live in the top logic, and the slice takes no part in them.
 
 Detection
 ~~~~~~~~~
@@ -905,7 +1023,7 @@ output that equals 32767 or -32768 without clipping has those six bits equal
 and sets nothing. ``tgc`` raises ``clipped[j]`` in the cycle in which
 ``scaled_valid`` loads that frame into the east output register, so the clip
 belongs to the frame that ``sum_valid`` presents on the next cycle. Clips of
-``y`` inside a slice, before the multiply, are not flagged in this release.
+``y`` inside a slice, before the multiply, are not flagged.
 
 Crossing
 ~~~~~~~~
@@ -947,11 +1065,10 @@ Latency
 
 The toggle changes at core edge t, which loads the clipped frame into the east
 outputs. Call h1 the first ``hclk`` edge after t that the first stage takes it
-on: the first edge after t when the crossing delay and setup fit before it,
-otherwise the second (an edge inside the setup and hold window may resolve
-either way). The third stage holds the change after h3, the event is then
-present, and a read whose address phase ends at h4 returns the bit set, as does
-every later read until the bit is cleared. So h4 is the fourth or the fifth
+on, the first or the second edge after t (Crossing times, above). The third
+stage holds the change after h3, the event is then present, and a read whose
+address phase ends at h4 returns the bit set, as does every later read until
+the bit is cleared. So h4 is the fourth or the fifth
 ``hclk`` edge after t, and a read that ends its address phase on the fifth edge
 after t, 125 ns at most, always sees the clip. A read that ends its address
 phase on the third edge after t or earlier never does. The same count gives
@@ -986,83 +1103,13 @@ toggles are.
        seen on the fabric side (``core_down``, two ``hclk`` flops) is lost,
        which can happen only within 75 ns before the reset. The toggles
        return to 0 with the core reset, and the fabric side masks that change
-       with ``core_down``, which arrives one stage ahead of it, so a reset of
-       the minimum length sets no flag. A loss of lock shorter than one
-       ``hclk`` period can end before ``core_down`` rises, and then a toggle
-       left at 1 reaches CLIPPED as a clip (design review, S2)
+       with ``core_down``, which arrives one stage ahead of it. Every core
+       reset, a loss of lock of any length included, lasts until the change
+       has passed (Clocks, modes and resets, core reset length), so a core
+       reset sets no flag
    * - ``ref_rst_n``
      - kept
      - ``pll_en`` falls at the first ``ref_clk`` edge after ``ref_rst_n``
        falls, the PLL drops ``lock`` at once and the core is reset, as for
        ``core_rst_n``. The controls return to their reset values and the PLL
        relocks after ``ref_rst_n`` rises
-
-ECO
-~~~
-
-Both levels of release 1.1 are closed, and the change is small and local to
-the top logic, so release 1.2 is a functional ECO on release 1.1's routed top.
-Release 1.1's RTL, constraints and scripts stay as they are, and ``make`` still
-rebuilds its databases with the same figures. The RTL change is a patch in
-``eco/``, applied to a copy, and the ECO's stages in ``eco/`` work on a copy of
-the routed top. The slice's released database and views are used as they are.
-
-The patched top is synthesized as the released one was (``eco/config.mk``),
-and ``eco/patch.py`` compares it with release 1.1's synthesized netlist
-register by register. A random simulation of 256 patterns, with every
-register output, macro output and port named alike in both netlists as an
-input, gives each register's next-state function. A register whose function
-differs, or which is new, is changed. The read path's registers
-(``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and the slave's state) change
-only for an access to 0x0014 and in the ID constant, a decode that random
-patterns reach too rarely, so they are named as changed. Synthesis keeps the
-two low bits of ``register_index`` as ``command_index[1:0]`` in the patched
-netlist, and the comparison matches them by their function. Sign-off's
-equivalence check then proves the ECO's netlist against the patched
-synthesis, so a register wrongly taken as unchanged would fail there.
-
-The fan-in cones of the changed registers are copied from the patched
-netlist into the routed database, down to register outputs, macro outputs and
-ports, which are found there by name. The released cells that then drive
-nothing are removed. The new registers take the reset net of the nearest released register with
-the same reset function, at most eight new loads on one net. The released
-clock leaves have no room for more sinks (four new flops on one took its
-clock pins to 191 ps at tt, against 150 ps, in the first start of run 025),
-and neither have the scan enable's nets, so the new registers go in groups of
-at most six onto new leaf buffers (``eco1_clock_leaf_*`` and
-``eco1_enable_leaf_*``), each driven from the net that feeds the nearest
-released leaf buffer of the same clock or enable. Where that net's driver is
-weak (a clkbuf_1 or a delay cell that balances one released leaf), a new
-clock leaf with its wire there slows the released leaf beside it: in run 025
-it took 32 released sinks from 4.65 to 5.07 ns at ss. So a new clock leaf
-hangs instead from the nearest net above whose driver has a drive of 8 or
-more, through new copies (``eco1_clock_leaf_N_chain_K``) of the buffers and
-delay cells between that net and the released leaf, and its registers see the
-released leaf's depth. The clock leaves and their copies are new cells of the
-tree, and the ECO's ``[frozen]`` exceptions list them with the new
-registers. The new cells start
-at the mean place of the cells that they connect to, and legalization moves
-only them, with every released cell locked. The new registers become scan
-flops and are spliced into the top's chains so that the two stay balanced.
-The top's ``hclk`` flops all lie on chain 0, which takes 24 of the new
-``hclk`` flops between two ``hclk`` flops. Chain 1 takes the eight core
-toggles between two ``core_clk`` flops, and the other 16 ``hclk`` flops at its
-start, behind ``scan_in[1]`` and ahead of one new lockup latch into its first
-flop. No synchronizer's first stage comes straight behind the port, and no
-stage before a synchronizer's last feeds the latch, because such a stage must
-drive only the next flop of its own clock. The nets
-whose pins changed are routed again incrementally (``global_route
--start_incremental``), with the level's own antenna rounds. The level is then
-extracted, and a repair pass runs only where the extraction shows a miss
-(negative setup or hold slack, or a slew or capacitance limit), by resizing
-new cells and adding buffers, with every released cell held as it is. The
-passes stop when the extracted level has no miss left.
-
-The patch's own figures are its estimate for the ECO's targets
-(``signoff/gubbio_mbf_eco1.toml``): 496 cells copied, 48 registers and one
-lockup latch added, 295 released cells removed and 547 new nets, with about
-800 nets routed again. The targets are set from them with room for the
-router's antenna diodes and the repair's buffers: at most 700 cells added,
-exactly the 295 removed, no released cell resized or moved, and at most 1,500
-nets routed again. Setup and hold stay within the limits at every corner in
-both modes, against release 1.1's +1.369 ns setup and +0.034 ns hold.

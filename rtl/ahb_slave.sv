@@ -36,6 +36,7 @@ module ahb_slave #(
   input  logic        late_commit,
   input  logic        tables_valid,
   input  logic [15:0] line_count,
+  input  logic [7:0]  clip,
   input  logic        pll_down,
   input  logic        pll_busy,
   input  logic        pll_lock,
@@ -50,6 +51,7 @@ module ahb_slave #(
   localparam logic [2:0] REG_COMMIT = 3'd2;
   localparam logic [2:0] REG_LINE_COUNT = 3'd3;
   localparam logic [2:0] REG_PLL_CTRL = 3'd4;
+  localparam logic [2:0] REG_SATURATION = 3'd5;
 
   // command kinds
   localparam logic [1:0] KIND_WRITE = 2'd0;
@@ -66,7 +68,7 @@ module ahb_slave #(
   localparam logic [2:0] S_PLL = 3'd6;
   localparam logic [2:0] S_ERROR = 3'd7;
 
-  localparam logic [31:0] ID_VALUE = {16'h4D42, 8'h01, 8'(BINS)};
+  localparam logic [31:0] ID_VALUE = {16'h4D42, 8'h03, 8'(BINS)};
 
   logic [2:0]  state;
   logic [2:0]  state_next;
@@ -82,6 +84,7 @@ module ahb_slave #(
   logic        commit_access;
   logic        pll_access;
   logic        status_access;
+  logic        saturation_access;
   logic        blocked;
   logic        push_now;
   logic        room;
@@ -96,6 +99,9 @@ module ahb_slave #(
   logic        underrun_next;
   logic        late_flag;
   logic        late_next;
+  logic        saturation_clear;
+  logic [7:0]  clipped;
+  logic [7:0]  clipped_next;
   logic        pll_busy_next;
   logic [5:0]  pll_value_next;
   logic [31:0] status_value;
@@ -107,7 +113,7 @@ module ahb_slave #(
   // address phase decode
   assign take = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign accept = take && ahb_hreadyout;
-  assign register_select = ahb_haddr[15:5] == 11'd0 && ahb_haddr[1:0] == 2'd0 && ahb_haddr[4:2] <= REG_PLL_CTRL;
+  assign register_select = ahb_haddr[15:5] == 11'd0 && ahb_haddr[1:0] == 2'd0 && ahb_haddr[4:2] <= REG_SATURATION;
   assign zone_select = ahb_haddr[15:9] == 7'b0001_000;
   assign slice_select = ahb_haddr[15:12] == 4'b0010;
   assign word_size = ahb_hsize == 3'd2;
@@ -115,6 +121,7 @@ module ahb_slave #(
   assign commit_access = register_select && word_size && ahb_hwrite && ahb_haddr[4:2] == REG_COMMIT;
   assign pll_access = register_select && word_size && ahb_hwrite && ahb_haddr[4:2] == REG_PLL_CTRL;
   assign status_access = register_select && word_size && ahb_hwrite && ahb_haddr[4:2] == REG_STATUS;
+  assign saturation_access = register_select && word_size && ahb_hwrite && ahb_haddr[4:2] == REG_SATURATION;
   assign blocked = commit_pending || core_down;
 
   always_comb begin
@@ -152,7 +159,7 @@ module ahb_slave #(
       end else begin
         address_state = S_WRITE;
       end
-    end else if (status_access) begin
+    end else if (status_access || saturation_access) begin
       address_state = S_WRITE;
     end else begin
       address_state = S_IDLE;
@@ -272,6 +279,8 @@ module ahb_slave #(
   assign status_clear = register_write && register_index == REG_STATUS;
   assign underrun_next = underrun || (underrun_flag && !(status_clear && ahb_hwdata[8]));
   assign late_next = late_commit || (late_flag && !(status_clear && ahb_hwdata[9]));
+  assign saturation_clear = register_write && register_index == REG_SATURATION;
+  assign clipped_next = clip | (clipped & ~({8{saturation_clear}} & ahb_hwdata[7:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,11 +288,13 @@ module ahb_slave #(
       commit_tag <= 8'd0;
       underrun_flag <= 1'b0;
       late_flag <= 1'b0;
+      clipped <= 8'd0;
     end else begin
       commit_pending <= commit_pending_next;
       commit_tag <= commit_tag_next;
       underrun_flag <= underrun_next;
       late_flag <= late_next;
+      clipped <= clipped_next;
     end
   end
 
@@ -302,6 +313,7 @@ module ahb_slave #(
       REG_STATUS: register_value = status_value;
       REG_COMMIT: register_value = {24'd0, commit_tag_next};
       REG_LINE_COUNT: register_value = {16'd0, line_count};
+      REG_SATURATION: register_value = {24'd0, clipped_next};
       default: register_value = {22'd0, pll_value_next[5:4], 1'b0, pll_value_next[3:1], 3'd0, pll_value_next[0]};
     endcase
   end

@@ -6,6 +6,13 @@
 // synchronizers, one stage fewer than the pointers and toggles of the crossing
 // units, so a running side always stops before a cleared value from the other
 // side can reach it.
+//
+// Every core reset lasts longer than the fabric side needs to see it and
+// clear its side of the crossing units, whatever asserts it: the
+// synchronizer releases on the twelfth core edge after the request ends, so
+// even a loss of lock of a few nanoseconds holds the core side in reset for
+// more than eleven core periods (137.5 ns). The fabric side has cleared its
+// FIFO pointer within 100 ns and masks the cleared toggles until 125 ns.
 module clk_rst (
   input  logic pll_clk,
   input  logic hclk,
@@ -35,6 +42,10 @@ module clk_rst (
   logic host_up_ref;
   logic lock_core;
 
+  // Twelve edges: more than eleven core periods from the end of the
+  // request to the release, however short the request.
+  localparam int CORE_RESET_STAGES = 12;
+
   // clock selection
   mbf_clock_mux u_core_clk_mux (
     .clk0  (pll_clk),
@@ -61,8 +72,10 @@ module clk_rst (
   // takes it without a synchronizer.
   assign host_reset_n = hresetn | test_mode;
 
-  // own resets
-  mbf_reset_sync u_core_reset (
+  // own resets; the core's request is the pin or a loss of lock
+  mbf_reset_sync #(
+    .STAGES(CORE_RESET_STAGES)
+  ) u_core_reset (
     .clk       (core_clk),
     .rst_n     (core_rst_n & pll_lock),
     .test_mode (test_mode),

@@ -3,7 +3,13 @@
 // Gray pointers cross through three-flop synchronizers, and the entry words
 // are read only where the synchronized write pointer says they are full. A
 // reset seen from the other side clears this side's pointer and stops reads
-// before the other side's cleared pointer can arrive.
+// before the other side's cleared pointer can arrive. Every core reset lasts
+// long enough for the fabric side to see it and clear its pointer before the
+// core side runs again (clk_rst).
+//
+// The entry words have no reset and take the push, which hresetn can cut at
+// an edge. A word so written is never read: hresetn clears both pointers,
+// and a push writes a whole word before the write pointer marks it full.
 module cmd_fifo #(
   parameter int WIDTH = 49
 ) (

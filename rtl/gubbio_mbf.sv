@@ -107,6 +107,7 @@ module gubbio_mbf (
   logic        late_commit;
   logic        tables_valid;
   logic [15:0] line_count;
+  logic [7:0]  clip;
   logic        commit_strobe;
   logic [7:0]  commit_tag;
 
@@ -152,6 +153,7 @@ module gubbio_mbf (
   logic             transport_zone_start;
   logic [7:0][15:0] scaled;
   logic             scaled_valid;
+  logic [7:0]       clip_core;
   logic [7:0][15:0] out_sums;
 
   // clocks, resets and PLL
@@ -281,6 +283,7 @@ module gubbio_mbf (
     .late_commit    (late_commit),
     .tables_valid   (tables_valid),
     .line_count     (line_count),
+    .clip           (clip),
     .pll_down       (ref_down_host),
     .pll_busy       (pll_busy),
     .pll_lock       (pll_lock_status),
@@ -321,6 +324,7 @@ module gubbio_mbf (
     .late_commit_core (late_commit_core),
     .tables_valid_core(tables_valid_core),
     .line_count_core  (line_count_core),
+    .clip_core        (clip_core),
     .host_clk         (host_clk),
     .host_rst_n       (host_reset_n),
     .core_down        (core_down_host),
@@ -330,7 +334,8 @@ module gubbio_mbf (
     .underrun         (underrun),
     .late_commit      (late_commit),
     .tables_valid     (tables_valid),
-    .line_count       (line_count)
+    .line_count       (line_count),
+    .clip             (clip)
   );
 
   // core side of the tables
@@ -561,7 +566,8 @@ module gubbio_mbf (
     .sums        (transport_sums),
     .sums_valid  (transport_valid),
     .scaled      (scaled),
-    .scaled_valid(scaled_valid)
+    .scaled_valid(scaled_valid),
+    .clipped     (clip_core)
   );
 
   assign sum0_data = out_sums[0];

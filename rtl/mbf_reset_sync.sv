@@ -1,13 +1,16 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge.
-module mbf_reset_sync (
+// Reset synchronizer: asserts at once, releases on the STAGES-th clock edge
+// after its input rises.
+module mbf_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
   output logic rst_sync_n
 );
 
-  logic       armed_n;
-  logic [1:0] stage;
+  logic              armed_n;
+  logic [STAGES-1:0] stage;
 
   // The pin is gated off in test mode, and the output is held inactive so
   // that the chains can shift through these flops.
@@ -15,12 +18,12 @@ module mbf_reset_sync (
 
   always_ff @(posedge clk or negedge armed_n) begin
     if (!armed_n) begin
-      stage <= 2'b00;
+      stage <= '0;
     end else begin
-      stage <= {stage[0], 1'b1};
+      stage <= {stage[STAGES-2:0], 1'b1};
     end
   end
 
-  assign rst_sync_n = stage[1] | test_mode;
+  assign rst_sync_n = stage[STAGES-1] | test_mode;
 
 endmodule

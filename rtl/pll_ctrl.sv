@@ -28,6 +28,8 @@ module pll_ctrl (
   // {VCO_BAND, CP_TRIM, PLL_EN} of PLL_CTRL = 0x141
   localparam logic [5:0] RESET_VALUE = 6'b01_100_1;
 
+  logic       write_taken;
+  logic [5:0] write_data;
   logic       request_toggle;
   logic [5:0] request_value;
   logic       ack_host;
@@ -44,13 +46,27 @@ module pll_ctrl (
   // it. Cleared by hresetn, a write in flight handed the reference side the
   // reset value, and a stale acknowledge showed PLL_BUSY after the release
   // (bench run reset_fabric).
+  //
+  // The write strobe is decoded from the AHB slave's state, which hresetn
+  // clears asynchronously, so at an edge where hresetn falls the strobe may
+  // fall while it is sampled. The toggle and the value therefore take the
+  // write from one flop without reset (write_taken), which settles to one
+  // value for all of them, and the value from a copy of the bus data taken
+  // at every edge (write_data), which hresetn does not touch: a write that
+  // hresetn meets at the end of its data phase either completes whole or is
+  // not made.
+  always_ff @(posedge host_clk) begin
+    write_taken <= write;
+    write_data <= write_value;
+  end
+
   always_ff @(posedge host_clk) begin
     if (ref_down) begin
       request_toggle <= 1'b0;
       request_value <= RESET_VALUE;
-    end else if (write) begin
+    end else if (write_taken) begin
       request_toggle <= ~request_toggle;
-      request_value <= write_value;
+      request_value <= write_data;
     end
   end
 
@@ -63,7 +79,8 @@ module pll_ctrl (
     .q    (ack_host)
   );
 
-  assign busy = request_toggle != ack_host && !ref_down;
+  // A write in its capture cycle is already busy.
+  assign busy = (request_toggle != ack_host || write_taken) && !ref_down;
 
   // The readback chains have no reset: hclk runs through hresetn, and the
   // controls are kept over a fabric reset, so a read just after it must see them.
@@ -81,6 +98,8 @@ module pll_ctrl (
   always_comb begin
     if (ref_down) begin
       value = RESET_VALUE;
+    end else if (write_taken) begin
+      value = write_data;
     end else if (busy) begin
       value = request_value;
     end else begin

@@ -3,7 +3,8 @@
 // Each zone's gains wait in a pending register from the zone switch until
 // the first frame of that zone arrives here, so every frame is scaled by its
 // own zone's gains. A gain is unsigned Q4.8, and each product is rounded,
-// shifted right by 8 and saturated to 16 bits.
+// shifted right by 8 and saturated to 16 bits. A lane whose frame is
+// saturated raises its bit of clipped in the cycle that the frame leaves.
 module tgc (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,7 +14,8 @@ module tgc (
   input  logic [7:0][15:0] sums,
   input  logic             sums_valid,
   output logic [7:0][15:0] scaled,
-  output logic             scaled_valid
+  output logic             scaled_valid,
+  output logic [7:0]       clipped
 );
 
   logic [95:0]      pending_gains;
@@ -65,6 +67,8 @@ module tgc (
         scaled[index] = 16'h7FFF;
       end
     end
+
+    assign clipped[index] = scaled_valid && rounded[index][20:15] != 6'b000000 && rounded[index][20:15] != 6'b111111;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,18 +8,17 @@ out=build/ci
 mkdir -p "$out"
 source scripts/steps.sh
 
-# Four lanes run side by side, with the threads shared among them. The flow
+# Three lanes run side by side, with the threads shared among them. The flow
 # lane gets one, because its stages run no faster on more: the top's global
 # placement of commit 1d3e67a took 249 s on one thread and 253 s on eight,
 # and wrote the same database. Each function check spends much of its time
 # in one compile or simulation at a time (in the CI of commit a891173 the
-# top's took 472 s at -j 3 and used 2.0 threads on average), so the three run
-# at once, each on its share of the rest. Below four threads every lane
-# still gets one.
+# top's took 472 s at -j 3 and used 2.0 threads on average), so the two run
+# at once, each on half of the rest. Below three threads every lane still
+# gets one.
 flow_jobs=1
-slice_jobs=$((jobs >= 4 ? (jobs - 1) / 3 : 1))
-eco1_jobs=$((jobs >= 4 ? (jobs - 1 - slice_jobs) / 2 : 1))
-top_jobs=$((jobs >= 4 ? jobs - 1 - slice_jobs - eco1_jobs : 1))
+slice_jobs=$((jobs >= 3 ? (jobs - 1) / 2 : 1))
+top_jobs=$((jobs >= 3 ? jobs - 1 - slice_jobs : 1))
 
 # signoff's verdict is its last line; PARTIAL is the best that --only or --early can give
 signoff_step() {
@@ -30,13 +29,6 @@ signoff_step() {
     local status=$?
     cat "$log.run"
     [ $status -eq 0 ] && tail -1 "$log.run" | grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)'
-}
-
-# ECO 1 sources: the patched RTL and bench in build/gubbio_mbf_eco1
-eco1_function() {
-    make eco1-function &&
-        signoff_step "$eco1_jobs" "$out/eco1_function" signoff/gubbio_mbf_eco1.toml \
-            --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_eco1_function"
 }
 
 flow_lane() {
@@ -52,16 +44,16 @@ flow_lane() {
 
     # own checks on the RTL
     step reset_sim scripts/reset_sim/run.sh
+    step reset_race scripts/reset_race/run.sh
 }
 
 flow_lane &
 
-# lock, design, bench, coverage and mutants of both levels and of ECO 1
+# lock, design, bench, coverage and mutants of both levels
 step top_function signoff_step "$top_jobs" "$out/top_function" signoff/gubbio_mbf.toml \
     --only lock,design,bench,coverage,mutants --out "$out/signoff/gubbio_mbf_function" &
 step slice_function signoff_step "$slice_jobs" "$out/slice_function" signoff/mbf_slice.toml \
     --only lock,design,bench,coverage,mutants --out "$out/signoff/mbf_slice_function" &
-step eco1_function eco1_function &
 wait
 
 # eight steps: a lane that died leaves a step without a verdict

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # make signoff: both levels to GDS, the sign-off command on each, our own
-# checks, then ECO 1 on the routed top with its own sign-off and checks
+# checks and the hand-off views
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,20 +51,9 @@ step flat_timing make flat-timing NUM_CORES="$jobs"
 step clock_tree make clock-tree NUM_CORES="$jobs"
 step ir_split make ir-split NUM_CORES="$jobs"
 
-# ECO 1 (release 1.2) on release 1.1's routed top, to GDS, with the committed
-# [frozen] exceptions held to this build's patch
-step eco1_layout make eco1-gds eco1-function NUM_CORES="$jobs"
-step eco1_frozen_list make eco1-frozen-check
-step eco1_signoff signoff_step signoff/gubbio_mbf_eco1.toml build/signoff/gubbio_mbf_eco1
-
-# our own checks on the ECO's database, and the hand-off from it
-step eco1_reset_sim make eco1-reset-sim
-step eco1_scan_sim make eco1-scan-sim NUM_CORES="$jobs"
-step eco1_floorplan make eco1-floorplan NUM_CORES="$jobs"
-step eco1_flat_timing make eco1-flat-timing NUM_CORES="$jobs"
-step eco1_clock_tree make eco1-clock-tree NUM_CORES="$jobs"
-step eco1_ir_split make eco1-ir-split NUM_CORES="$jobs"
-step eco1_handoff make eco1-handoff NUM_CORES="$jobs"
+step top_floorplan make top-floorplan NUM_CORES="$jobs"
+step reset_race make reset-race
+step handoff make handoff NUM_CORES="$jobs"
 
 # figures of every step, for the README and runs/
 grep -h -E '^(PASS|FAIL|FIGURE|timing:|route:|cts:|floorplan:|SIGNOFF)' "$out"/*.log > "$out/figures.txt"

@@ -103,6 +103,12 @@ stages = 3
 reason = "event toggles (read done, commit used or dropped, underrun, late commit) and LINE_COUNT in Gray code"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rsp_sync.clip_toggle_core"]
+stages = 3
+reason = "a toggle per output for the time-gain's clips, each level held for at least one frame of 50 ns, bounded to 12.5 ns into its first stage"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_table_loader.read_data"]
 reason = "table read data, held by the loader until the next read and loaded into HRDATA only when the read toggle has crossed"
@@ -141,7 +147,7 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clk_rst.u_core_reset.stage"]
 modes = ["func"]
-reason = "core_rst_n asserts the core reset synchronizer at once, released by its two flops"
+reason = "core_rst_n and a loss of lock assert the core reset synchronizer at once, released by its twelve flops"
 
 [[crossing]]
 scheme = "reset"
@@ -159,7 +165,7 @@ reason = "the fabric reset's assertion into the core and reference sides of the 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clk_rst.u_core_reset.stage[1]", "u_clk_rst.u_ref_reset.stage[1]"]
+from = ["u_clk_rst.u_core_reset.stage[11]", "u_clk_rst.u_ref_reset.stage[1]"]
 to = ["u_clk_rst.u_core_down_host.stage", "u_clk_rst.u_ref_down_host.stage"]
 modes = ["func"]
 reason = "the core and reference resets' assertion into the fabric side of the crossing units, two flops each"
