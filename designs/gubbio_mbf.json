@@ -79,9 +79,9 @@
       "+test=reset_fabric +seed=7",
       "+test=reset_ref +seed=8",
       "+test=reset_all +seed=9",
-      "+test=reset_waits +seed=10",
       "+test=reset_pll_wait +seed=11",
-      "+test=long_zone +seed=12"
+      "+test=lock_pulse +seed=13",
+      "+test=saturation +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@ module mbf_adc_model #(
   input  logic        sample_start,
   input  logic [31:0] seed,
   input  logic [2:0]  next_pattern,
+  input  logic [9:0]  fixed_sample,
   output logic [79:0] adc_data,
   output int          row_phase,
   output int          starts
@@ -17,6 +18,7 @@ module mbf_adc_model #(
   localparam int PATTERN_HIGH = 2;
   localparam int PATTERN_SPLIT = 3;
   localparam int PATTERN_SMALL = 4;
+  localparam int PATTERN_FIXED = 5;
 
   // Row 0 of a line is captured this many edges after the edge that sampled the start
   localparam int ROW_LEAD = 3;
@@ -57,6 +59,7 @@ module mbf_adc_model #(
       PATTERN_HIGH: return 511;
       PATTERN_SPLIT: return element < 16 ? -512 : 511;
       PATTERN_SMALL: return int'(h[3:0]) - 8;
+      PATTERN_FIXED: return int'($signed(fixed_sample));
       default: return int'(h[9:0]) - 512;
     endcase
   endfunction

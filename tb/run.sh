@@ -56,20 +56,8 @@ make -s -C "$build/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 O
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  runs=(
-    "+test=workload +seed=1"
-    "+test=tables +seed=2"
-    "+test=zones +seed=3"
-    "+test=ahb +seed=4"
-    "+test=line_start +seed=5"
-    "+test=reset_core +seed=6"
-    "+test=reset_fabric +seed=7"
-    "+test=reset_ref +seed=8"
-    "+test=reset_all +seed=9"
-    "+test=reset_waits +seed=10"
-    "+test=reset_pll_wait +seed=11"
-    "+test=long_zone +seed=12"
-  )
+  mapfile -t runs < <(jq -r '.bench.plusargs[]' designs/gubbio_mbf.json)
+  [ ${#runs[@]} -gt 0 ] || { echo "no bench runs listed in designs/gubbio_mbf.json"; exit 1; }
 fi
 
 status=0
