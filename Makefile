@@ -311,12 +311,11 @@ pictures: build/mbf_slice/picture.png build/gubbio_mbf/picture.png
 #
 
 HANDOFF_CHECKS := build/handoff_checks
-# The top's build folder: release 1.1's, or an ECO's (HANDOFF_TOP), whose
-# own SDC additions (HANDOFF_TOP_SDC) join the views
+# The top's build folder (HANDOFF_TOP), and any SDC additions of its own
+# (HANDOFF_TOP_SDC) that join the views
 HANDOFF_TOP ?= build/gubbio_mbf
 HANDOFF_TOP_SDC ?=
-# the script that writes the top's hand-off Liberty (ECO 1 gives a wrapper
-# that reads its SPEF by flat names)
+# the script that writes the top's hand-off Liberty
 HANDOFF_LIB_SCRIPT ?= scripts/handoff/forwarded_liberty.tcl
 handoff_dir = $(if $(filter gubbio_mbf,$(1)),$(HANDOFF_TOP),build/$(1))
 handoff_files = $(foreach level,$(levels),$(call handoff_dir,$(level))/handoff.gds \
