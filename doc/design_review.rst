@@ -17,9 +17,9 @@ sign-off check and own check named passed, the clock tree report against
 the top's skew share as re-derived in that run (R12). In run 023 the clock
 tree report had missed the zone SRAM's share. CI, with the floorplan
 checks, passed on commit d734fe5. The project overview (Gubbio-MBF, section
-Targets) keeps the figures. Two checks named below, the bench run
-``test=lock_pulse`` and the structural check of ``hresetn`` races, ``make
-reset-race``, are being written, and no result of theirs is recorded here.
+Targets) keeps the figures. The bench run ``test=lock_pulse`` and the
+structural check of ``hresetn`` races, ``make reset-race``, named below,
+passed in run 027 on release 1.3's RTL and failed on release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +47,7 @@ reset-race``, are being written, and no result of theirs is recorded here.
        bus data one edge later, so a write that ``hresetn`` meets at the edge
        ending its data phase completes whole or is not made.
      - bench runs ``test=reset_core``, ``test=reset_fabric``,
-       ``test=reset_ref``, ``test=reset_all``; ``make reset-race`` (being
-       written)
+       ``test=reset_ref``, ``test=reset_all``; ``make reset-race``
    * - R2
      - high
      - Nothing tied the frame phase to the ADC row order. A ``line_start``
@@ -350,7 +349,7 @@ with the change itself (commit 5ef00b4).
        clear, and no line runs until the host loads and commits tables again.
      - ``test=reset_pll_wait``; ``test=lock_pulse`` (lock dropped for 1 to
        200 ns at several phases to ``hclk``, checks that nothing replays and
-       that TABLES_VALID stays 0, being written)
+       that TABLES_VALID stays 0)
    * - F5
      - medium
      - ``line_start``'s width and spacing were undefined; a second start in
@@ -471,7 +470,7 @@ routed top, state how release 1.3 meets them.
        ``core_down`` rises and masks the cleared toggles until they have
        arrived (Gubbio-MBF specification, Clocks, modes and resets), so no
        flag is set without its event.
-     - ``test=lock_pulse`` (being written)
+     - ``test=lock_pulse``
    * - S3
      - medium
      - The interface gave two to three cycles for every status flag, while

@@ -281,6 +281,17 @@ named. Hold before the clock tree is not meaningful and is left out.
      - drc, lvs and antenna pass at every level
      - ECO frozen: 579 cells added, 295 removed, 0 resized, 0 moved, 1,429 nets routed again; gubbio_mbf_eco1 SIGNOFF PASS, 31 passed (--record), 32 passed (--release); clock tree report passes (flat skew 0.501 ns)
 
+   * - 027 release 1.3's RTL (short losses of lock, PLL_CTRL capture) laid out from empty
+     - cf78332 (layout inputs), e22b61b
+     - both
+     - 027 slice to GDS and its sign-off; top to the ECO stage's second pass, not finished
+     - slice +1.293 (signoff); top +1.133 (ECO pass 1, extracted)
+     - 0
+     - slice +0.036; top +0.003 (ff, ECO pass 1, extracted)
+     - 0
+     - slice passes drc; top: 0 markers after ECO pass 1, 4 antenna violations, pass 2 at 83 violations
+     - slice SIGNOFF PASS, 28 passed (--record); top not signed off
+
 .. toctree::
    :maxdepth: 1
 
@@ -310,3 +321,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    024-zone-sram-share
    025-saturation-eco
    026-clock-leaves-and-release
+   027-lock-pulses-and-release-1-3-layout

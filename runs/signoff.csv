@@ -38,7 +38,7 @@ mbf_slice,excepted_endpoints,0
 mbf_slice,exceptions,4
 mbf_slice,hold_slack_ns,0.035771
 mbf_slice,period_ns,12.5
-mbf_slice,power_mw,26.5686
+mbf_slice,power_mw,26.5646
 mbf_slice,setup_slack_ns,1.29301
 mbf_slice,synth_cells,15182
 mbf_slice,timed_endpoints,11582

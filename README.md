@@ -6,10 +6,15 @@ each element from tables that follow depth, sums eight 4 x 4 subapertures and
 scales each sum by a time-gain. Eight 16-bit sums leave on the east edge every
 four cycles of the 80 MHz core clock. The design is one hardened partition,
 `mbf_slice`, placed four times, the top logic `gubbio_mbf` with its AHB-Lite
-slave, five sky130 SRAMs and the analog team's PLL, in sky130hd. Release
-1.2 adds the `SATURATION` register, which flags each output that the
-time-gain drove into saturation, built as a functional ECO on release 1.1's
-routed top.
+slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
+
+The main branch holds release 1.3's RTL: the `SATURATION` register (added in
+release 1.2 as an ECO) is now part of it, every core reset, a loss of lock
+of any length included, lasts long enough for the fabric side to see it, and
+a PLL_CTRL write that `hresetn` meets is made whole or not at all. Release
+1.3 is laid out from its RTL, and its layout has not reached sign-off yet
+(Status). The last signed-off release is 1.2 (tag `v1.2`), whose figures
+follow.
 
 <img src="doc/img/gubbio_mbf_eco1_routed.png" alt="gubbio_mbf routed, release 1.2" width="640">
 
@@ -18,14 +23,15 @@ d17ed64 on a build of release 1.1 from an empty folder),
 3,232.0 x 1,406.9 um: the PLL (black box) in the north-west corner,
 the zone SRAM in the north-east, the top logic in the north strip, and the
 four slices in a row below it with their channels, where the forwarded
-clocks `sample_clk0` to `sample_clk3` leave on the south edge.
+clocks `sample_clk0` to `sample_clk3` leave on the south edge. Release
+1.3 keeps this floorplan.
 
 ## Targets
 
-The top's figures come from run 026's ECO 1 (release 1.2) on release 1.1's
-routed top, and the slice's from the same build of release 1.1, rebuilt
-from empty with the same figures (Status, below). Release 1.1's own
-figures are in run 024's record.
+These are release 1.2's figures: the top's come from run 026's ECO 1 on
+release 1.1's routed top, and the slice's from the same build of release
+1.1, rebuilt from empty with the same figures. Release 1.1's own figures are
+in run 024's record. Release 1.3's figures so far are under Status.
 
 | ECO 1 target (Gubbio-MBF specification, Output saturation flags, ECO) | limit | measured | source |
 |---|---|---|---|
@@ -63,46 +69,45 @@ the top reads the slice by its routed Liberty views).
 
 ## Status
 
-**Release 1.2 (ECO 1) gives SIGNOFF PASS on the build of run 026, and
-every own check on its database passes**, the clock tree report that run
-025 missed among them; `signoff/pending` is empty. Run 026 rebuilt release
-1.1 from an empty build folder on a replaced machine with the same figures,
-then ECO 1 on it (run record 026 says what ran where and when):
+**Release 1.3's RTL, bench and documents have landed and pass every check
+that runs without its layout; its layout (run 027) had not finished when
+this landing was made, so release 1.3 is not signed off.** Release 1.2
+(below) stays the signed-off release. Run 027, on commit e22b61b's layout
+inputs, eight threads, from an empty build folder:
 
-- Release 1.1's two levels: `make signoff` (`SIGNOFF_JOBS=8`) in a fresh
-  clone of commit d17ed64 with an empty build folder, both levels to GDS in
-  4 h 36 min (run 025: 2 h 13 min; CI and the slice's release run shared
-  the machine for part of it), top setup +1.369 ns and hold +0.034 ns as in
-  runs 024 and 025; `signoff run --record` SIGNOFF PASS on the slice (28
-  passed) and the top (30 passed) with `runs/signoff.csv` unchanged; the
-  reset and scan simulations, slice clock, flat timing, clock tree report
-  and IR split passed. That clone was then stopped, since the ECO ran in a
-  second one.
-- `mbf_slice`, `--release`: SIGNOFF PASS, 29 passed (setup +1.293 ns, hold
-  +0.036 ns, 26.57 mW; estimates where they rest on the table SRAM's
-  typical-only Liberty).
-- ECO 1: `SIGNOFF_FROM=eco1_layout make signoff` (`SIGNOFF_JOBS=6`) in a
-  second fresh clone of d17ed64, on a copy of the first clone's two layout
-  folders. Its patch and repair databases matched run 026's trial by MD5
-  (the first eight digits noted for the trial), its exceptions list passed, and its first sign-off failed levels
-  and lvs, because the copy had left out the slice's own sign-off run (the
-  top's power then read 30.7 mW, without the slices). With the slice's
-  `--record` run copied in, `gubbio_mbf_eco1` SIGNOFF PASS, 31 passed (`--record`): setup +1.330 ns, hold +0.002 ns, 137.00 mW, wire 1.267 m; equivalence 1,974 of 1,974 registers; `--release`: SIGNOFF PASS, 32 passed (setup +1.330 ns, hold +0.002 ns, 137.00 mW, wire 1.267 m; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power; its record check compared with run 025's recorded figures).
-- ECO 1's frozen figures: 579 cells added (at most 700), 295 released cells removed (exactly the patch's 295), 0 resized, 0 moved, 1,429 nets routed again (at most 1,500).
-- Own checks on the ECO's database: reset simulation (patched RTL), scan
-  shift simulation (ten chains), floorplan and chain check (982 and 981
-  flops), flat timing (func ss setup +1.293 ns, shift ff hold +0.002 ns),
-  clock tree report (flat skew 0.501 ns, top sinks 0.233 ns from the
-  slices' mean at ss), IR split (top VPWR 0.288%, VGND 0.272%) and `make
-  eco1-handoff` (PLL merge check, read-back at ss and ff), all passed. The
-  abstract, Liberty and IR split read the ECO's SPEF by flat names with no
-  net left unread.
-- CI passed 8 of 8 on commit 053db23 in 1,262 s at eight jobs on the idle
-  replaced machine (clean clone, empty HOME, bare environment), and on
-  d17ed64 in 1,655 s at `CI_JOBS=6` beside the eight-thread layout (run
-  025: 608 s at eight jobs on the earlier machine). The 20-minute aim is
-  missed by 62 s here: the ECO's function checks, the longest lane, took
-  1,126 s.
+- `mbf_slice`: rebuilt to GDS, byte-identical to releases 1.1 and 1.2
+  (`final.odb` MD5 b010a512), since its RTL did not change. `signoff run
+  --record`: SIGNOFF PASS, 28 passed (setup +1.293 ns, hold +0.036 ns,
+  26.56 mW against run 026's 26.57 mW; the cause of that change was not
+  looked into).
+- `gubbio_mbf`, function: `signoff run --only
+  lock,design,bench,coverage,mutants` passed (bench 17 of 17 items, lines and
+  branches 100%, mutants 100% and control mutants 90%, the same two
+  survivors in the unchanged `zone_seq`; run 026's mutant proofs of them
+  were not run again on this RTL).
+  The bench's `test=lock_pulse` passes 108 of 108 losses of lock, and fails
+  on release 1.2's RTL; `make reset-race` passes, and fails on release 1.2's
+  RTL; the reset simulation passes.
+- `gubbio_mbf`, layout: 10,525 cells synthesized (four slices, the PLL and
+  the zone SRAM among them), scan chains of 985 and 985 flops; global route
+  with no overflow; after the tree and its repair ss setup +1.321 ns and ff
+  hold +0.051 ns; detailed route with 0 markers and 8 antenna violations
+  after two antenna rounds. The flow's ECO stage, in its first pass (84 cells, over 100 nets),
+  routed the level afresh and left 0 markers, ss setup +1.133 ns and ff
+  hold +0.003 ns extracted, and slew misses up to 0.68 ns over the 0.75 ns
+  limit on `u_slice3/rst_n` and on the table write-data nets, which carry
+  ten or more antenna diodes each. Its second pass (20 cells, 37 nets) was
+  still routing, at 83 violations after seven iterations, when the landing
+  was made; no final database, top sign-off, own checks on the top's
+  layout or hand-off exist for release 1.3 (record of run 027).
+- A second build of the same commit in a fresh clone matched the first by
+  MD5 through the top's global route and was then stopped.
+- CI passed 8 of 8 on commit e22b61b in 1,120 s at `CI_JOBS=6`, beside two
+  layout runs (clean clone, empty HOME, bare environment).
+
+Release 1.2's status, from run 026: `gubbio_mbf_eco1` SIGNOFF PASS (31
+passed `--record`, 32 `--release`), `mbf_slice --release` SIGNOFF PASS (29),
+and all seven own checks on the ECO's database (record of run 026).
 
 ## Release 1.2
 
@@ -110,11 +115,12 @@ Release 1.2 is the commit that carries run 026's record, tagged `v1.2`
 (annotated; moved from run 025's commit, whose ECO missed the clock tree
 report). It adds the `SATURATION` register (0x0014) and ID version 0x02
 (Gubbio-MBF interface, Registers and table windows) as ECO 1 on release
-1.1's routed top. Release 1.1's RTL and scripts stay as they were, and
-`make` still rebuilds release 1.1: runs 025 and 026 did, with the same
-figures. The RTL and bench changes are patches in `eco/`, applied to
-copies, and the ECO's stages in `eco/` work on the routed top (Gubbio-MBF
-specification, Output saturation flags).
+1.1's routed top. At that commit release 1.1's RTL and scripts were as
+released, `make` rebuilt release 1.1 (runs 025 and 026 did, with the same
+figures), the RTL and bench changes were patches in `eco/`, applied to
+copies, and the ECO's stages in `eco/` worked on the routed top. From
+release 1.3 on, the patches are part of the RTL and bench, and ECO 1 is
+built only at commit 50fe85f.
 
 | item | result |
 |---|---|
@@ -127,7 +133,7 @@ specification, Output saturation flags).
 | pending rows (`signoff/pending`) | none |
 | CI on 053db23 | 8 passed, 0 failed, 1,262 s at eight jobs, idle machine |
 
-The hand-off views come from the ECO's database (`make eco1-handoff`). For
+At that commit the hand-off views come from the ECO's database (`make eco1-handoff`). For
 the integrator nothing changes at the pins, and the slice's views are
 release 1.1's; for the software the new register and ID are in Gubbio-MBF
 integration notes, Host software.
@@ -182,8 +188,13 @@ clocks, the line start's register on `ref_clk` and `sample_start0` to
 and F1 to F9); commit 1f6c259 kept the PLL control handshake over a fabric
 reset, after the bench's reset tests at the minimum reset lengths found that
 a write in flight at `hresetn` handed the reference side the reset value and
-that a stale acknowledge showed PLL_BUSY after the release. Coverage
-(`signoff run --only coverage`, 90% of lines and branches) runs in CI.
+that a stale acknowledge showed PLL_BUSY after the release. Release 1.2 added
+the `SATURATION` register as ECO 1, and release 1.3 (commit cf78332) took it
+into the RTL with two fixes: every core reset now lasts twelve core edges
+after its request ends, so that a short loss of lock is seen by the fabric
+side, and a PLL_CTRL write is captured by one unreset flop, so that `hresetn`
+cannot split it (record of run 027). Coverage (`signoff run --only coverage`,
+90% of lines and branches) runs in CI.
 
 ## Using it
 
@@ -197,39 +208,38 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
-and on the ECO configuration (release 1.2's patched RTL and bench, built by
-`make eco1-function`), the four-state reset simulation, the slice through
-global placement with its gates (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies) and its floorplan check,
-the top through scan stitching, legalized, with its floorplan check, and
-`signoff run --early` on the placed slice and the placed top. The flow runs
-on one thread beside the three function checks, which share the rest. It
-ends with a line `N passed, N failed`; the time of the last measured run is
-under Status.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the four-state reset simulation, the structural check of `hresetn`
+races (`make reset-race`), the slice through global placement with its gates
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies) and its floorplan check, the top through scan
+stitching, legalized, with its floorplan check, and `signoff run --early` on
+the placed slice and the placed top. The flow runs on one thread beside the
+two function checks, which share the rest. It ends with a line `N passed, N
+failed`; the time of the last measured run is under Status.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the slice,
 its routed views one corner a session, then the top on them), runs the whole
-`signoff run` on each level, our own checks on release 1.1's databases, and
-then ECO 1 (release 1.2) on the routed top with its own sign-off, our own
-checks on its database and the hand-off from it (`SIGNOFF_FROM=STEP` starts
-at a step, after a fix, in a build whose earlier steps passed). The checks
-on each database are: the reset simulation,
-the scan shift simulation through all ten chains with the PLL model running
-(`make scan-sim`), the slice's clock report (`make mbf_slice-clock`), flat
-timing of both levels with every slice's parasitics (`make flat-timing`),
-insertion and skew from the PLL pin across both levels (`make clock-tree`),
-the IR split (`make ir-split`) and the hand-off views (`make handoff`: GDS,
-LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC of each level). It takes
-hours and runs outside CI. Only SIGNOFF PASS is signed off; each miss stands
-in `signoff/pending`.
+`signoff run` on each level, our own checks and the hand-off views
+(`SIGNOFF_FROM=STEP` starts at a step, after a fix, in a build whose earlier
+steps passed). The own checks are: the reset simulation, the scan shift
+simulation through all ten chains with the PLL model running (`make
+scan-sim`), the slice's clock report (`make mbf_slice-clock`), flat timing of
+both levels with every slice's parasitics (`make flat-timing`), insertion and
+skew from the PLL pin across both levels (`make clock-tree`), the IR split
+(`make ir-split`), the top's floorplan and chain check on its final database
+(`make top-floorplan`), the `hresetn` race check (`make reset-race`) and the
+hand-off views (`make handoff`: GDS, LEF, Liberty at ss, tt and ff, netlist,
+SPEF and SDC of each level, after the PLL merge check and the integrator's
+read-back at ss and ff). It takes hours and runs outside CI. Only SIGNOFF
+PASS is signed off; each miss stands in `signoff/pending`.
 
-ECO 1 has its own targets: `make eco1-rtl` and `make eco1-function` (the
-patched RTL and bench from `eco/rtl.patch` and `eco/tb.patch`),
-`make eco1-synth`, `make eco1-patch` (`eco/patch.py`), `make eco1-route`,
-`make eco1-final`, `make eco1-gds`, `make eco1-frozen-check`, the own checks
-`make eco1-reset-sim`, `eco1-scan-sim`, `eco1-floorplan`, `eco1-flat-timing`,
-`eco1-clock-tree`, `eco1-ir-split`, and `make eco1-handoff`.
+ECO 1 (release 1.2) is no longer built. Its patches and scripts (`eco/`,
+`flow/gubbio_mbf_eco1/`, `constraints/gubbio_mbf_eco1_flow.sdc`,
+`designs/gubbio_mbf_eco1.json`, `signoff/gubbio_mbf_eco1.toml` and
+`signoff/gubbio_mbf_eco1_frozen.toml`) stay in the tree, outside the build
+and CI, and run at commit 50fe85f (tag `v1.2`), where `make eco1-gds` and the
+other `eco1-` targets build it on release 1.1's top.
 
 Other targets: `make bench` (all bench runs with times), `make reset-sim`,
 `make LEVEL-place`, `make LEVEL-route`, `make LEVEL-final`, `make LEVEL-gds`,
@@ -244,53 +254,59 @@ input changes.
 | `model/`, `tb/` | reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and our own stage scripts, `common/` and one folder per level |
-| `views/gubbio_pll/` | the PLL's LEF, Liberty (ss, tt, ff) and behavioural model |
+| `views/gubbio_pll/` | the PLL's LEF, Liberty (ss, tt, ff) and behavioural model, with a test hook that drops its lock |
 | `designs/`, `signoff/` | design files and sign-off configurations; `signoff/*.limits.toml` are the specification's limits |
-| `scripts/` | own checks (floorplan of each level, reset and scan shift simulations, flat timing, clock tree, IR split), pictures, CI and `make signoff` |
+| `scripts/` | own checks (floorplan of each level, reset and scan shift simulations, `hresetn` races, flat timing, clock tree, IR split), pictures, CI and `make signoff` |
 | `doc/` | specification, interface, integration notes, design review |
-| `eco/` | ECO 1 (release 1.2): the RTL and bench patches, the patched top's synthesis settings and SDC addition, and the ECO's stage scripts |
+| `eco/` | ECO 1 (release 1.2), outside the build: the RTL and bench patches, the patched top's synthesis settings and SDC addition, and the ECO's stage scripts, which run at commit 50fe85f |
 | `runs/` | run table and records |
 
 ## Open items
 
-`signoff/pending` is empty. Run 025's ECO database missed the clock tree
-report at ss (flat skew 0.687 ns against 0.6 ns, the top's sinks 0.454 ns
-from the slices' mean against 0.25 ns): its new clkbuf_8 leaf buffers hung
-on the nets of clkbuf_1 balancing cells, whose extra load slowed the 32
-released flops on `clkbuf_leaf_70` and `69` by 0.42 ns. Since commit
-a32d55d a new core-clock leaf hangs from the nearest tree net driven by a
-drive-8 or stronger buffer, through copies of the weak cells in between;
-on run 026's ECO, rebuilt from empty, the report passed (flat skew 0.501
-ns, top sinks 0.233 ns at ss). Weaknesses that runs 025 and 026 list:
-
-- `make signoff` in one folder was not run through ECO 1 on the replaced
-  machine: run 026 built the ECO in a second clone on a copy of the first
-  one's layout folders, and the ECO's first sign-off there failed levels
-  and lvs until the slice's own sign-off run was copied in (record of run
-  026). Both clones ran the committed scripts of d17ed64.
-- The ECO's thinnest margin is hold +0.002 ns in shift mode at ff, from a
-  new toggle flop into its synchronizer's first stage; the repair acts
-  only on a miss.
+- Release 1.3's layout: run 027's top was in the ECO's second pass at the
+  landing, and has no final database, sign-off, own checks or hand-off.
+  The flow's ECO stage, in its first pass, rerouted the whole level and left slew misses on
+  `u_slice3/rst_n` (1.43 ns against 0.75 ns) and on the table write-data
+  nets into the slices and the zone SRAM, each with ten or more antenna
+  diodes; the second pass's route stalled at 83 violations. `make signoff`
+  from an empty folder is the next run; the cause of the stall was not
+  looked into beyond the pass's own report (record of run 027).
+- `signoff/pending` is empty, because no release 1.3 sign-off has run; the
+  misses above are not sign-off results.
+- Release 1.2's thinnest margin was hold +0.002 ns in shift mode at ff,
+  from a new toggle flop into its synchronizer's first stage (run 026).
 - Flat timing and the clock tree report (release 1.1's and the ECO's) warn
   STA-1650 on six nets inside slices 1 to 3 (`sum_valid`,
   `sum_zone_start`), whose wires are then not read there: flat timing
   through them may be optimistic. The cause was not looked into.
 - The bench expects a clip in the fourth core cycle after `hresetn` rises to
   be flagged, where the interface says it may be; the RTL meets it with no
-  wire delay. A loss of lock shorter than one `hclk` period can set a flag
-  without a clip (design review S2, not tested), and the bench never stops
-  `hclk` (S9).
-- The mutant survivors of the ECO configuration (top 102 and 109, in the
-  unchanged `zone_seq`) were proved again on the patched RTL in run 026
-  (k-induction; `scripts/mutant_proofs/README.txt`), outside CI.
-- Repeats in the ECO's scripts (`duplicates --change --base 1d3e67a`, seven
-  pairs since commit 12d96d5): the antenna rounds and detailed-route blocks
-  of `eco/route.tcl` and `eco/repair_pass.tcl` repeat one another and
-  `flow/common/eco_pass.tcl`, `detail_route.tcl` and `eco_upsize.tcl`, with
-  antenna repair and cell locking in a different order in each.
-- CI takes 1,262 s at eight jobs on the replaced machine (commit 053db23,
-  run 026), over the 20-minute aim; its function checks (slice 919 s, top
-  906 s, ECO 1,126 s) are the long lanes.
+  wire delay. The bench never stops `hclk` (design review S9).
+- `test=lock_pulse` sees a replay only through the pins: a replayed COMMIT
+  shows in STATUS and `sum_valid`, replayed table writes alone do not. Its
+  phase to `ref_clk` is not controlled, and its stopped PLL output is the
+  model's test hook, not a model of the PLL's behaviour out of lock. A runt
+  pulse on `lock` that clears only some stages of the core reset
+  synchronizer is outside the design's derivation (integration notes, PLL).
+- `make reset-race` is structural: it does not know the timing of
+  `hresetn`, assumes that the one capture flop resolves within an `hclk`
+  cycle, traces arithmetic cells to all of their inputs, and holds the
+  command FIFO's words to their listed reason by name only.
+- The mutant survivors (top 102 and 109, in the unchanged `zone_seq`) were
+  proved on release 1.2's patched RTL in run 026 (k-induction;
+  `scripts/mutant_proofs/README.txt`), outside CI, and not again on release
+  1.3's.
+- Repeats in ECO 1's scripts (`duplicates --change --base 1d3e67a`, seven
+  pairs since commit 12d96d5), which no longer run: the antenna rounds and
+  detailed-route blocks of `eco/route.tcl` and `eco/repair_pass.tcl` repeat
+  one another and `flow/common/eco_pass.tcl`, `detail_route.tcl` and
+  `eco_upsize.tcl`. Release 1.3's changes add six pairs (`duplicates
+  --change --base 50fe85f`), among them the clip and event synchronizer
+  loops of `rtl/rsp_sync.sv` and the PLL's port list in the reset race
+  check's black box.
+- CI took 1,120 s at `CI_JOBS=6` on commit e22b61b beside two layout runs
+  (run 027), under the 20-minute aim; its function checks (slice 975 s,
+  top 1,023 s) are the long lanes.
 
 The items below are weaknesses and re-derivations that the run records 023
 and 024 list.
