@@ -123,8 +123,10 @@ Results
        extracted ss setup +1.133 ns, ff hold +0.003 ns
    * - top, ECO stage pass 2
      - 20 new or resized cells, 37 nets; the incremental route read 84 and
-       83 violations at its fifth and sixth iterations and was still
-       running at the landing
+       83 violations at its fifth and sixth iterations (03:06) and 0 at its
+       13th (03:27); the reroute after its first antenna round read 124
+       and 87 violations at its first two iterations (03:42), when the
+       build was left to end with the session
    * - clone against build
      - ``1_synth``, ``4_global_place``, ``9_cts_repair`` and
        ``10_global_route`` of the top byte-identical

@@ -96,9 +96,10 @@ inputs, eight threads, from an empty build folder:
   routed the level afresh and left 0 markers, ss setup +1.133 ns and ff
   hold +0.003 ns extracted, and slew misses up to 0.68 ns over the 0.75 ns
   limit on `u_slice3/rst_n` and on the table write-data nets, which carry
-  ten or more antenna diodes each. Its second pass (20 cells, 37 nets) was
-  still routing, at 83 violations after seven iterations, when the landing
-  was made; no final database, top sign-off, own checks on the top's
+  ten or more antenna diodes each. Its second pass (20 cells, 37 nets)
+  routed to 0 violations in 13 iterations, and the reroute after its first
+  antenna round was at 87 violations when the build was left to end with
+  the session; no final database, top sign-off, own checks on the top's
   layout or hand-off exist for release 1.3 (record of run 027).
 - A second build of the same commit in a fresh clone matched the first by
   MD5 through the top's global route and was then stopped.
