@@ -269,7 +269,7 @@ input changes.
   The flow's ECO stage, in its first pass, rerouted the whole level and left slew misses on
   `u_slice3/rst_n` (1.43 ns against 0.75 ns) and on the table write-data
   nets into the slices and the zone SRAM, each with ten or more antenna
-  diodes; the second pass's route stalled at 83 violations. `make signoff`
+  diodes; the second pass's routes ran slowly (83 violations after six iterations, 87 after its first antenna round). `make signoff`
   from an empty folder is the next run; the cause of the stall was not
   looked into beyond the pass's own report (record of run 027).
 - `signoff/pending` is empty, because no release 1.3 sign-off has run; the
