@@ -20,6 +20,30 @@ read_constraints
 report_corners "routed, extracted"
 report_check_types -max_slew -max_capacitance -violators
 
+# A level whose extraction has no slew, capacitance, setup or hold miss is
+# settled. repair_design still found a cell or two a pass to change there on
+# its own estimates (run 024, passes 7 to 10), and each change costs a
+# detailed route and its antenna rounds, some 45 minutes a pass at the top
+# (run 027).
+proc worst_slack_at {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+set misses [expr {[llength [eco_violators -max_slew]] + [llength [eco_violators -max_capacitance]]}]
+set negative 0
+foreach corner {ss ff} {
+  foreach side {max min} {
+    if {[worst_slack_at $corner $side] < 0.0} {
+      incr negative
+    }
+  }
+}
+if {$misses == 0 && $negative == 0} {
+  puts "eco: no slew, capacitance, setup or hold miss on the extracted level"
+  puts "eco: 0 new or resized cells, nothing to route"
+  exit
+}
+puts "eco: $misses slew or capacitance pins and $negative negative corner slacks on the extracted level"
+
 # A diode placed inside a group's region, on the net of one of its cells,
 # joins that group, so that legalization keeps it beside the pin it protects.
 proc group_diodes {} {
