@@ -281,8 +281,8 @@ abstract and Liberty back at ss and ff. If either fails, nothing is written
 and the target fails. The project overview (Gubbio-MBF) states at its head
 whether the databases are signed off, and its section Targets gives their
 figures. Run 024 ran ``make handoff`` on the signed-off build of commit
-d734fe5 (release 1.1), as run 023 had on that of 6cd4d4c (release 1.0), and
-both checks passed each time. The views are written to the build folder
+d734fe5 (release 1.1), as run 023 had on that of 6cd4d4c (release 1.0) and
+run 028 on release 1.3's, and both checks passed each time. The views are written to the build folder
 and are not committed.
 
 .. list-table::
@@ -352,6 +352,8 @@ its pins. The PLL's LEF is the authority for each pin's position and
 layer, and the labels follow it, each at the centre of its pin. The figures
 below are those of the merge check of run 024 on the hand-off GDS of commit
 d734fe5, which passed 11 of 11 items, with the same figures as run 023's.
+Run 028's check on release 1.3's hand-off GDS passed with the same origin,
+size and 11 labels.
 The label positions follow from the PLL's LEF.
 
 .. list-table::
@@ -475,10 +477,11 @@ chip's clock uncertainty stays in the figures, so an integrator who adds
 their own counts it twice. The arcs are scalars: they hold for the 10 fF
 load and the ``buf_4`` driver of the port budgets, not for other loads.
 
-Run 024, the build of commit d734fe5 from empty on which both levels were
-signed off for release 1.1, made the views with ``make handoff``, and its
-read-back passed every group at ss and ff (table below, worst port of each
-group). Run 023's read-back, on release 1.0, also passed every group.
+Run 028, on release 1.3's signed-off build, made the views with ``make
+handoff``, and its read-back passed every group at ss and ff (table below,
+worst port of each group). The read-backs of runs 023 and 024, on releases
+1.0 and 1.1, also passed every group. The sums' ss setup slack of 0.640 ns
+equals the chip's own sign-off figure for ``sum6_data[11]`` in run 028.
 
 On run 017h's routed top the views were not made by ``make handoff``. The
 timing model was written one corner a session by the flow's abstract script
@@ -493,27 +496,27 @@ no such comparison.
 .. list-table::
    :header-rows: 1
 
-   * - group (run 024, ``make handoff``)
+   * - group (run 028, ``make handoff``, release 1.3)
      - ss setup / hold slack (ns)
      - ff setup / hold slack (ns)
    * - ``adc0_data`` to ``adc3_data``, 80 bits each
-     - 4.254 / 1.907
-     - 6.571 / 0.609
+     - 3.832 / 1.908
+     - 6.370 / 0.609
    * - ``sample_start0`` to ``sample_start3``
-     - 3.465 / 0.908
-     - 5.479 / 0.192
+     - 3.521 / 0.694
+     - 5.498 / 0.121
    * - sums and ``sum_valid``, 129 bits
-     - 1.421 / 1.730
-     - 4.687 / 0.559
+     - 0.640 / 1.829
+     - 4.375 / 0.587
    * - ``line_start``
-     - 42.592 / 1.669
-     - 44.372 / 0.545
+     - 42.437 / 1.833
+     - 44.310 / 0.609
    * - ``ahb_*`` in, 55 bits
-     - 6.410 / 0.807
-     - 10.645 / 0.240
+     - 6.174 / 0.802
+     - 10.596 / 0.224
    * - ``ahb_*`` out, 34 bits
-     - 11.001 / 0.942
-     - 11.984 / 0.305
+     - 10.975 / 0.937
+     - 11.978 / 0.307
 
 .. list-table::
    :header-rows: 1

@@ -291,6 +291,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0
      - slice passes drc; top: 0 markers after ECO pass 1, 4 antenna violations, pass 2 at 83 violations
      - slice SIGNOFF PASS, 28 passed (--record); top not signed off
+   * - 028 release 1.3's top ECO from pass 2, sign-off at both levels
+     - e652209 (layout inputs)
+     - both
+     - 028 top ECO passes 2 to 10, upsize, final, GDS; sign-off, own checks, hand-off
+     - top +0.640 (output budget; +1.133 register to register)
+     - 0
+     - top +0.0025 (shift ff)
+     - 0
+     - top passes drc, lvs and antenna; 0 markers, 0 antenna violations
+     - top SIGNOFF PASS, 30 passed (--record); own checks 8 of 9 (clock tree shares at ss missed)
 
 .. toctree::
    :maxdepth: 1
@@ -322,3 +332,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    025-saturation-eco
    026-clock-leaves-and-release
    027-lock-pulses-and-release-1-3-layout
+   028-release-1-3-eco-and-signoff

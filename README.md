@@ -8,60 +8,51 @@ four cycles of the 80 MHz core clock. The design is one hardened partition,
 `mbf_slice`, placed four times, the top logic `gubbio_mbf` with its AHB-Lite
 slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
 
-The main branch holds release 1.3's RTL: the `SATURATION` register (added in
-release 1.2 as an ECO) is now part of it, every core reset, a loss of lock
-of any length included, lasts long enough for the fabric side to see it, and
-a PLL_CTRL write that `hresetn` meets is made whole or not at all. Release
-1.3 is laid out from its RTL, and its layout has not reached sign-off yet
-(Status). The last signed-off release is 1.2 (tag `v1.2`), whose figures
-follow.
+The main branch holds release 1.3, laid out from its RTL and signed off at
+both levels (run 028): the `SATURATION` register (added in release 1.2 as an
+ECO) is part of the RTL, every core reset, a loss of lock of any length
+included, lasts long enough for the fabric side to see it, and a PLL_CTRL
+write that `hresetn` meets is made whole or not at all. One own check misses
+its budget: the clock tree report's slice-entry and top-register shares at
+ss (Status, and `signoff/pending`).
 
-<img src="doc/img/gubbio_mbf_eco1_routed.png" alt="gubbio_mbf routed, release 1.2" width="640">
+<img src="doc/img/gubbio_mbf_routed.png" alt="gubbio_mbf routed, release 1.3" width="640">
 
-The routed top of release 1.2 (ECO 1 on release 1.1's top, run 026, commit
-d17ed64 on a build of release 1.1 from an empty folder),
-3,232.0 x 1,406.9 um: the PLL (black box) in the north-west corner,
-the zone SRAM in the north-east, the top logic in the north strip, and the
-four slices in a row below it with their channels, where the forwarded
-clocks `sample_clk0` to `sample_clk3` leave on the south edge. Release
-1.3 keeps this floorplan.
+The routed top of release 1.3 (run 028), 3,232.0 x 1,406.9 um: the PLL
+(black box) in the north-west corner, the zone SRAM in the north-east, the
+top logic in the north strip, and the four slices in a row below it with
+their channels, where the forwarded clocks `sample_clk0` to `sample_clk3`
+leave on the south edge.
 
 ## Targets
 
-These are release 1.2's figures: the top's come from run 026's ECO 1 on
-release 1.1's routed top, and the slice's from the same build of release
-1.1, rebuilt from empty with the same figures. Release 1.1's own figures are
-in run 024's record. Release 1.3's figures so far are under Status.
-
-| ECO 1 target (Gubbio-MBF specification, Output saturation flags, ECO) | limit | measured | source |
-|---|---|---|---|
-| cells added | at most 700 (patch's estimate 545, with diodes and repair buffers) | 579 | ECO's `signoff run` frozen figures, run 026 |
-| released cells removed | exactly 295 (the patch's) | 295 | same |
-| released cells resized or moved | 0 | 0 and 0 | same |
-| nets routed again | at most 1,500 (patch's estimate about 800) | 1,429 | same |
-| setup and hold, every mode and corner, against release 1.1's +1.369 ns and +0.034 ns | 0 | setup +1.330 ns (func ss), hold +0.002 ns (shift ff); func ff hold +0.057 ns | same, slack 42 of 42 items |
-| kept: ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions | 7 of 7 items, no unlisted change | same, frozen |
-| equivalence with the patched synthesis | every register | 1,974 of 1,974 registers and 172 of 172 outputs proved | same, equiv |
+Release 1.3's figures, from run 028: both levels built at eight threads from
+run 027's empty folder (the slice byte-identical to releases 1.1 and 1.2,
+since its RTL did not change), the top's ECO stage taken on from its second
+pass (Status).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top (release 1.2) setup +1.330 ns, hold +0.002 ns, slack 42 of 42 items passed | `signoff run --record`, `mbf_slice` and `gubbio_mbf_eco1`, run 026 |
-| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in the ECO's sign-off timing (forwarded clocks generated on their ports, one corner a session; slack 42 of 42) | `signoff run`, run 026 (the integrator's read-back: Status) |
-| flat timing, both levels with every slice's parasitics | met | func ss setup +1.293 ns, hold +0.340 ns; func ff hold +0.050 ns; shift ss setup +14.653 ns, hold +0.323 ns; shift ff hold +0.002 ns | `make eco1-flat-timing`, run 026 |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, ECO's `signoff run` bench, run 026 |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, ECO's `signoff run` bench, run 026 |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run --release`, slice, run 026 |
-| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | ECO's `signoff run` goals, run 026 |
-| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | ss 2.363 ns, 0.355 ns from the clock entry (flat, run 026); release 1.1's own report: ss 2.435 ns, 0.355 ns | `make eco1-clock-tree`, run 026; `make mbf_slice-clock`, run 024 |
-| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | run 026: 4.886 ns at ss, 1.837 ns at ff (func); 5.141 ns and 1.915 ns (shift) | `make eco1-clock-tree`, run 026 |
-| core clock skew, flat | 0.6 ns | run 026: 0.501 ns at ss (both modes), 0.198 ns at ff; run 025 missed it (0.687 ns). Release 1.1: 0.512 ns | `make eco1-clock-tree`, run 026 |
-| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | run 026: top registers 0.233 ns at ss, 0.082 ns at ff; zone SRAM 0.032 ns at ss, 0.021 ns at ff; run 025 missed it (0.454 ns). Release 1.1: 0.244 ns | `make eco1-clock-tree`, run 026 |
-| clock pin slew at tt | 150 ps | both levels pass (the ECO's clocks 16 of 16 items, worst 122.9 ps) | `signoff run` clocks, run 026 |
-| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.288% and 0.272%; VDDA and VSSA 0.186% (`signoff run` ir, which passes) | `make eco1-ir-split` and `signoff run` ir, run 026 |
-| DRC, LVS and antenna | clean | the slice and the ECO's top pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, run 026 |
-| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 982 and 981 flops | `make eco1-scan-sim`, run 026 |
-| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make eco1-scan-sim`, run 026 |
-| coverage, lines and branches | 90% | patched RTL: lines 552 of 552, branches 218 of 218 (the one exclusion matches 2 points) | ECO's `signoff run`, run 026 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top setup +0.640 ns (the sums' output budget; register to register +1.133 ns), hold +0.003 ns (shift ff; func ff +0.055 ns), slack 42 of 42 items | `signoff run --record`, `mbf_slice` run 027, `gubbio_mbf` run 028 |
+| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in sign-off timing; the integrator's read-back passes every group at ss and ff (worst: sums' setup +0.640 ns at ss, `sample_start3` hold +0.121 ns at ff) | `signoff run` and `make handoff`, run 028 |
+| flat timing, both levels with every slice's parasitics | met | func ss setup +0.640 ns, hold +0.275 ns; func ff hold +0.050 ns; shift ss setup +14.533 ns, hold +0.293 ns; shift ff hold +0.003 ns | `make flat-timing`, run 028 |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 028 |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 028 |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice, run 027 |
+| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | `signoff run` goals, run 028 |
+| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | slice alone: ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns. In the top: ss 2.363 to 2.366 ns from the clock entry, 0.355 ns | `make mbf_slice-clock` and `make clock-tree`, run 028 |
+| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 4.957 ns at ss, 1.863 ns at ff (func); 5.211 ns and 1.941 ns (shift) | `make clock-tree`, run 028 |
+| core clock skew, flat | 0.6 ns | 0.578 ns at ss (both modes), 0.224 ns at ff | `make clock-tree`, run 028 |
+| slices' clock entries, own share | 0.15 ns | **missed at ss: 0.164 ns** (west leg 2.428 ns, east leg 2.591 ns); 0.054 ns at ff | `make clock-tree`, run 028 (`signoff/pending`) |
+| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | **top registers missed at ss: 0.277 ns**, 0.102 ns at ff; zone SRAM 0.048 ns at ss, 0.025 ns at ff | `make clock-tree`, run 028 (`signoff/pending`) |
+| clock pin slew at tt | 150 ps | both levels pass (top 117.9 ps worst, slice 118 ps) | `signoff run` clocks, runs 027 and 028 |
+| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.282% and 0.268%; VDDA and VSSA 0.155% (`signoff run` ir passes, 0.186% on VDDA) | `make ir-split` and `signoff run` ir, run 028 |
+| DRC, LVS and antenna | clean | both levels pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, runs 027 and 028 |
+| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 985 and 985 flops | `make scan-sim`, run 028 |
+| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 028 |
+| coverage, lines and branches | 90% | top: lines 557 of 557, branches 219 of 219 (the one exclusion matches 2 points) | `signoff run`, run 028 |
+| a loss of lock of 1 to 200 ns resets the core and the tables (design review F4, S2) | every case | 108 of 108 cases (lengths 1 to 200 ns, six phases to `hclk`, PLL output running and stopped) | bench `test=lock_pulse`, runs 027 and 028 |
+| no unreset `hclk` flops share a signal that `hresetn` clears | none, but the listed command FIFO words | none | `make reset-race`, run 028 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and so
 are top figures that rest on the slice's abstract (the sign-off timing of
@@ -69,46 +60,53 @@ the top reads the slice by its routed Liberty views).
 
 ## Status
 
-**Release 1.3's RTL, bench and documents have landed and pass every check
-that runs without its layout; its layout (run 027) had not finished when
-this landing was made, so release 1.3 is not signed off.** Release 1.2
-(below) stays the signed-off release. Run 027, on commit e22b61b's layout
-inputs, eight threads, from an empty build folder:
+**Release 1.3 is signed off at both levels; one own check misses its
+budget.** Run 028 took run 027's build on from the top's ECO stage, on
+commit e652209's layout inputs, at eight threads:
 
-- `mbf_slice`: rebuilt to GDS, byte-identical to releases 1.1 and 1.2
-  (`final.odb` MD5 b010a512), since its RTL did not change. `signoff run
-  --record`: SIGNOFF PASS, 28 passed (setup +1.293 ns, hold +0.036 ns,
-  26.56 mW against run 026's 26.57 mW; the cause of that change was not
-  looked into).
-- `gubbio_mbf`, function: `signoff run --only
-  lock,design,bench,coverage,mutants` passed (bench 17 of 17 items, lines and
-  branches 100%, mutants 100% and control mutants 90%, the same two
-  survivors in the unchanged `zone_seq`; run 026's mutant proofs of them
-  were not run again on this RTL).
-  The bench's `test=lock_pulse` passes 108 of 108 losses of lock, and fails
-  on release 1.2's RTL; `make reset-race` passes, and fails on release 1.2's
-  RTL; the reset simulation passes.
-- `gubbio_mbf`, layout: 10,525 cells synthesized (four slices, the PLL and
-  the zone SRAM among them), scan chains of 985 and 985 flops; global route
-  with no overflow; after the tree and its repair ss setup +1.321 ns and ff
-  hold +0.051 ns; detailed route with 0 markers and 8 antenna violations
-  after two antenna rounds. The flow's ECO stage, in its first pass (84 cells, over 100 nets),
-  routed the level afresh and left 0 markers, ss setup +1.133 ns and ff
-  hold +0.003 ns extracted, and slew misses up to 0.68 ns over the 0.75 ns
-  limit on `u_slice3/rst_n` and on the table write-data nets, which carry
-  ten or more antenna diodes each. Its second pass (20 cells, 37 nets)
-  routed to 0 violations in 13 iterations, and the reroute after its first
-  antenna round was at 87 violations when the build was left to end with
-  the session; no final database, top sign-off, own checks on the top's
-  layout or hand-off exist for release 1.3 (record of run 027).
-- A second build of the same commit in a fresh clone matched the first by
-  MD5 through the top's global route and was then stopped.
-- CI passed 8 of 8 on commit e22b61b in 1,120 s at `CI_JOBS=6`, beside two
-  layout runs (clean clone, empty HOME, bare environment).
+- `mbf_slice`: byte-identical to releases 1.1 and 1.2 (MD5 b010a512 of
+  `final.odb`), also after its ECO stage ran again on the new settling rule;
+  `signoff run --record` SIGNOFF PASS, 28 passed (run 027).
+- `gubbio_mbf`: the ECO stage's passes 2 to 10 changed 20, 9, 2, 2, 2, 2, 2,
+  2 and 2 cells; passes 4 to 10 each put one buffer on `u_slice3/rst_n`
+  (1.11 ns of slew down to 0.90 ns against 0.75 ns), and the upsize stage's
+  `buf_16` on its driver cleared it. Final extraction: ss setup +1.133 ns,
+  ff hold +0.003 ns, 0 router markers, 0 antenna violations. MD5 of
+  `final.odb` 41395b15. `signoff run --record` SIGNOFF PASS, 30 passed
+  (setup +0.640 ns, hold +0.0025 ns, 136.77 mW, wire 1.269 m).
+- Own checks (`make signoff`'s steps from the reset simulation on): 8 of 9
+  passed. `make clock-tree` failed two shares at ss in both modes (Targets;
+  `signoff/pending`); the flat skew, insertion and every other item passed.
+- `make handoff` passed: PLL merge check (11 of 11 labels) and the
+  integrator's read-back at ss and ff.
+- The mutant proofs of the top's survivors 102 and 109 passed again on
+  release 1.3's RTL (`scripts/mutant_proofs/README.txt`).
+- `signoff run --release` on both levels: run on this record's commit in a
+  clean clone (Release 1.3).
+- CI passed 8 of 8 on commit e9f83ee in about 1,800 s at `CI_JOBS=4`, beside
+  the build (clean clone, empty HOME, bare environment).
 
-Release 1.2's status, from run 026: `gubbio_mbf_eco1` SIGNOFF PASS (31
-passed `--record`, 32 `--release`), `mbf_slice --release` SIGNOFF PASS (29),
-and all seven own checks on the ECO's database (record of run 026).
+## Release 1.3
+
+Release 1.3 is the RTL of commit cf78332 (ID 0x4D42_030E) laid out whole:
+the `SATURATION` register of release 1.2 is part of the RTL and bench, every
+core reset lasts more than 137.5 ns after its request ends (twelve
+synchronizer stages), and `pll_ctrl` captures a PLL_CTRL write in one unreset
+flop (Gubbio-MBF specification, Core reset length; record of run 027). Its
+layout inputs are those of commit e652209: run 027 built both levels from an
+empty folder on commit cf78332's inputs, through the top's first ECO pass,
+and run 028 took the top's ECO on from pass 2 (`ECO_FIRST_PASS`), with the
+settling rule of e652209 from pass 3 on. That rule changes nothing in a pass
+that starts with a miss, so passes 1 and 2 of a build from empty are those
+of run 027 and run 028; no second build from empty was made.
+
+| item | result |
+|---|---|
+| `mbf_slice`, `--record` | SIGNOFF PASS, 28 passed (setup +1.293 ns, hold +0.036 ns, 26.56 mW, 15,182 cells), run 027 |
+| `gubbio_mbf`, `--record` | SIGNOFF PASS, 30 passed (setup +0.640 ns, hold +0.0025 ns, 136.77 mW, wire 1.269 m, 10,519 cells; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power), run 028 |
+| `--release` on both levels | run on this record's commit in a clean clone (next commit) |
+| own checks | 8 of 9 passed: reset simulation, scan shift (ten chains), slice clock report, flat timing, IR split, top floorplan, `hresetn` races, hand-off; the clock tree report missed two shares at ss (`signoff/pending`) |
+| pending rows (`signoff/pending`) | `clock_tree_shares` (own check) |
 
 ## Release 1.2
 
@@ -264,19 +262,24 @@ input changes.
 
 ## Open items
 
-- Release 1.3's layout: run 027's top was in the ECO's second pass at the
-  landing, and has no final database, sign-off, own checks or hand-off.
-  The flow's ECO stage, in its first pass, rerouted the whole level and left slew misses on
-  `u_slice3/rst_n` (1.43 ns against 0.75 ns) and on the table write-data
-  nets into the slices and the zone SRAM, each with ten or more antenna
-  diodes; the second pass's routes ran slowly (83 violations after six iterations, 87 after its first antenna round). `make signoff`
-  from an empty folder is the next run; the cause of the stall was not
-  looked into beyond the pass's own report (record of run 027).
-- `signoff/pending` is empty, because no release 1.3 sign-off has run; the
-  misses above are not sign-off results.
-- Release 1.2's thinnest margin was hold +0.002 ns in shift mode at ff,
-  from a new toggle flop into its synchronizer's first stage (run 026).
-- Flat timing and the clock tree report (release 1.1's and the ECO's) warn
+- The clock tree report's shares at ss (`signoff/pending`): the trunk's east
+  leg reaches slices 2 and 3 0.163 ns after the west leg reaches slices 0
+  and 1, and the top's registers spread 0.277 ns from the slices' mean. The
+  flat skew (0.578 ns) still meets 0.6 ns. No clock ECO was tried; the legs'
+  balance in `flow/gubbio_mbf/cts.tcl` is where to start.
+- Release 1.3's thinnest margins: hold +0.0025 ns in shift mode at ff
+  (`u_rsp_sync/line_gray_core[7]` into its synchronizer's first stage) and
+  +0.003 ns on the ECO's extraction. The sums' output budget at ss has
+  +0.640 ns (`sum6_data[11]`), where run 024's read-back of release 1.1
+  gave +1.421 ns; the cause of the drop was not looked into.
+- The top's ECO stage is slow on this OpenROAD: an antenna round's route
+  spends 10 to 22 minutes an iteration in the router's single-threaded
+  "guides tiles" iterations on 60 to 90 shorts and spacing errors (met1,
+  met2, met5), so pass 2 took 2 h 4 min and pass 3 38 minutes (record of run
+  028). The cause of the stalls was not found.
+- The release was not rebuilt from empty in one run: run 027 built it to the
+  top's first ECO pass, run 028 took it on (Release 1.3).
+- Flat timing and the clock tree report (releases 1.1 to 1.3) warn
   STA-1650 on six nets inside slices 1 to 3 (`sum_valid`,
   `sum_zone_start`), whose wires are then not read there: flat timing
   through them may be optimistic. The cause was not looked into.
@@ -294,9 +297,9 @@ input changes.
   cycle, traces arithmetic cells to all of their inputs, and holds the
   command FIFO's words to their listed reason by name only.
 - The mutant survivors (top 102 and 109, in the unchanged `zone_seq`) were
-  proved on release 1.2's patched RTL in run 026 (k-induction;
-  `scripts/mutant_proofs/README.txt`), outside CI, and not again on release
-  1.3's.
+  proved again on release 1.3's RTL in run 028 (k-induction;
+  `scripts/mutant_proofs/README.txt`), outside CI; the cover of the pfresh
+  lemma was made by hand from its generated harness.
 - Repeats in ECO 1's scripts (`duplicates --change --base 1d3e67a`, seven
   pairs since commit 12d96d5), which no longer run: the antenna rounds and
   detailed-route blocks of `eco/route.tcl` and `eco/repair_pass.tcl` repeat
@@ -305,9 +308,10 @@ input changes.
   --change --base 50fe85f`), among them the clip and event synchronizer
   loops of `rtl/rsp_sync.sv` and the PLL's port list in the reset race
   check's black box.
-- CI took 1,120 s at `CI_JOBS=6` on commit e22b61b beside two layout runs
-  (run 027), under the 20-minute aim; its function checks (slice 975 s,
-  top 1,023 s) are the long lanes.
+- CI took about 1,800 s at `CI_JOBS=4` on commit e9f83ee beside a layout
+  run (run 028), over the 20-minute aim; its function checks (slice
+  1,792 s, top 1,189 s) are the long lanes. Run 027's CI took 1,120 s at
+  `CI_JOBS=6`.
 
 The items below are weaknesses and re-derivations that the run records 023
 and 024 list.
@@ -322,7 +326,9 @@ and 024 list.
   one or two cells for a slew miss that `repair_design` finds on its own
   estimates, with timing unchanged and no electrical miss at sign-off. The
   ECO log also prints a buffer line after a resize by the rule of commit
-  d734fe5, although no buffer goes in.
+  d734fe5, although no buffer goes in. Since commit e652209 a pass whose
+  extraction has no miss settles the stage; in run 028 passes 4 to 10 still
+  each met a slew miss on `u_slice3/rst_n`, which the upsize stage cleared.
 - The ECO's half-way buffers: a first rule that kept them off the macros
   (commit 4d4d1be) chained buffers beside the slice's SRAM and was taken
   out. Since commit d734fe5 an earlier pass's buffer is resized instead,
