@@ -58,8 +58,9 @@ What was run
   (the own checks and ``make handoff``).
 - **Mutant proofs** of the top's survivors on release 1.3's RTL, in a
   scratch folder at four processes (``scripts/mutant_proofs/README.txt``).
-- **CI** on commit e9f83ee: clean clone, empty HOME, ``env -i``,
-  ``CI_JOBS=4``, beside the build.
+- **CI** on commits e9f83ee (``CI_JOBS=4``, beside the build) and 9cb1c00
+  (``CI_JOBS=3``, beside the release runs): clean clone, empty HOME,
+  ``env -i``.
 - **Release runs**: ``signoff run signoff/NAME.toml --release`` on each
   level, in a clean clone of the commit that carries this record, with the
   build's slice and top copied into its build folder, each in its own output
@@ -102,8 +103,11 @@ Results
    * - CI on e9f83ee
      - 8 passed, 0 failed, about 1,800 s at ``CI_JOBS=4`` beside the build
        (slice function 1,792 s, top function 1,189 s, top flow 778 s)
-   * - release runs
-     - (next commit)
+   * - CI on 9cb1c00
+     - 8 passed, 0 failed, 1,974 s at ``CI_JOBS=3`` beside the release runs
+   * - release runs (clean clone of 9cb1c00)
+     - ``mbf_slice`` SIGNOFF PASS, 29 passed (lock included); ``gubbio_mbf``
+       SIGNOFF PASS, 31 passed, record 17 of 17
 
 The ECO's misses before each pass from pass 4 on were the same net:
 
@@ -132,6 +136,7 @@ cause was not looked into, and no clock ECO was tried in this run.
 State at the landing
 --------------------
 
-Release 1.3 is signed off at both levels with ``--record``; one own check,
-the clock tree report, misses two shares at ss and is listed in
-``signoff/pending``.
+Release 1.3 is signed off at both levels, with ``--record`` in the build and
+``--release`` in a clean clone; one own check, the clock tree report, misses
+two shares at ss and is listed in ``signoff/pending``. The commit that
+carries this record is tagged ``v1.3``.

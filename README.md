@@ -81,14 +81,17 @@ commit e652209's layout inputs, at eight threads:
   integrator's read-back at ss and ff.
 - The mutant proofs of the top's survivors 102 and 109 passed again on
   release 1.3's RTL (`scripts/mutant_proofs/README.txt`).
-- `signoff run --release` on both levels: run on this record's commit in a
-  clean clone (Release 1.3).
+- `signoff run --release` in a clean clone of commit 9cb1c00 on copies of
+  the build: `mbf_slice` SIGNOFF PASS, 29 passed; `gubbio_mbf` SIGNOFF PASS,
+  31 passed (its record check against `runs/signoff.csv` 17 of 17).
 - CI passed 8 of 8 on commit e9f83ee in about 1,800 s at `CI_JOBS=4`, beside
-  the build (clean clone, empty HOME, bare environment).
+  the build, and on commit 9cb1c00 in 1,974 s at `CI_JOBS=3`, beside both
+  release runs (clean clone, empty HOME, bare environment).
 
 ## Release 1.3
 
-Release 1.3 is the RTL of commit cf78332 (ID 0x4D42_030E) laid out whole:
+Release 1.3 is the commit that carries run 028's record, tagged `v1.3`
+(annotated). It is the RTL of commit cf78332 (ID 0x4D42_030E) laid out whole:
 the `SATURATION` register of release 1.2 is part of the RTL and bench, every
 core reset lasts more than 137.5 ns after its request ends (twelve
 synchronizer stages), and `pll_ctrl` captures a PLL_CTRL write in one unreset
@@ -97,14 +100,15 @@ layout inputs are those of commit e652209: run 027 built both levels from an
 empty folder on commit cf78332's inputs, through the top's first ECO pass,
 and run 028 took the top's ECO on from pass 2 (`ECO_FIRST_PASS`), with the
 settling rule of e652209 from pass 3 on. That rule changes nothing in a pass
-that starts with a miss, so passes 1 and 2 of a build from empty are those
-of run 027 and run 028; no second build from empty was made.
+that starts with a miss, so a build from empty on e652209 gives run 027's
+pass 1 and run 028's pass 2; no second build from empty was made.
 
 | item | result |
 |---|---|
 | `mbf_slice`, `--record` | SIGNOFF PASS, 28 passed (setup +1.293 ns, hold +0.036 ns, 26.56 mW, 15,182 cells), run 027 |
 | `gubbio_mbf`, `--record` | SIGNOFF PASS, 30 passed (setup +0.640 ns, hold +0.0025 ns, 136.77 mW, wire 1.269 m, 10,519 cells; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power), run 028 |
-| `--release` on both levels | run on this record's commit in a clean clone (next commit) |
+| `mbf_slice`, `--release` | SIGNOFF PASS, 29 passed, run 028 (clean clone of commit 9cb1c00) |
+| `gubbio_mbf`, `--release` | SIGNOFF PASS, 31 passed, run 028 (same clone; record check 17 of 17) |
 | own checks | 8 of 9 passed: reset simulation, scan shift (ten chains), slice clock report, flat timing, IR split, top floorplan, `hresetn` races, hand-off; the clock tree report missed two shares at ss (`signoff/pending`) |
 | pending rows (`signoff/pending`) | `clock_tree_shares` (own check) |
 
@@ -308,9 +312,9 @@ input changes.
   --change --base 50fe85f`), among them the clip and event synchronizer
   loops of `rtl/rsp_sync.sv` and the PLL's port list in the reset race
   check's black box.
-- CI took about 1,800 s at `CI_JOBS=4` on commit e9f83ee beside a layout
-  run (run 028), over the 20-minute aim; its function checks (slice
-  1,792 s, top 1,189 s) are the long lanes. Run 027's CI took 1,120 s at
+- CI took 1,974 s at `CI_JOBS=3` on commit 9cb1c00 beside two sign-off
+  runs (run 028), over the 20-minute aim; its function checks (slice
+  1,606 s, top 1,973 s) are the long lanes. Run 027's CI took 1,120 s at
   `CI_JOBS=6`.
 
 The items below are weaknesses and re-derivations that the run records 023
