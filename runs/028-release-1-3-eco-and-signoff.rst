@@ -133,6 +133,21 @@ Both stand in ``signoff/pending`` as one row. On the routed, extracted top
 the trunk reaches slices 2 and 3 0.163 ns later than slices 0 and 1; the
 cause was not looked into, and no clock ECO was tried in this run.
 
+The top's worst setup is the sums' output budget, from sign-off's report at
+ss (run 024's read-back of release 1.1 gave the group +1.421 ns):
+
+.. code-block:: text
+
+   5.2158 ^ u_out_stage/out_sums[107]$_DFFE_PN0P_/CLK (sky130_fd_sc_hd__sdfrtp_4)
+   6.2864 ^ u_out_stage/out_sums[107]$_DFFE_PN0P_/Q (sky130_fd_sc_hd__sdfrtp_4)
+   6.7194 ^ wire9335/X (sky130_fd_sc_hd__buf_12)
+   ...       (wire9334 to wire9328 and wire8694, eight more buf_12)
+   10.2359 ^ output7358/X (sky130_fd_sc_hd__buf_4)
+   10.2383 data arrival time, 10.8782 data required time, 0.6399 slack (MET)
+
+Why the register lies that far from its port on this build was not looked
+into.
+
 State at the landing
 --------------------
 

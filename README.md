@@ -275,7 +275,10 @@ input changes.
   (`u_rsp_sync/line_gray_core[7]` into its synchronizer's first stage) and
   +0.003 ns on the ECO's extraction. The sums' output budget at ss has
   +0.640 ns (`sum6_data[11]`), where run 024's read-back of release 1.1
-  gave +1.421 ns; the cause of the drop was not looked into.
+  gave +1.421 ns. In sign-off's path the register `u_out_stage/out_sums[107]`
+  reaches its east-edge port through nine `buf_12` repeaters (3.6 ns of
+  the 10.24 ns arrival); why the register sits that far from its port on
+  this build was not looked into.
 - The top's ECO stage is slow on this OpenROAD: an antenna round's route
   spends 10 to 22 minutes an iteration in the router's single-threaded
   "guides tiles" iterations on 60 to 90 shorts and spacing errors (met1,
