@@ -90,8 +90,8 @@ commit e652209's layout inputs, at eight threads:
 
 ## Release 1.3
 
-Release 1.3 is the commit that carries run 028's record, tagged `v1.3`
-(annotated). It is the RTL of commit cf78332 (ID 0x4D42_030E) laid out whole:
+Release 1.3 is commit cf0f9c3, which carries run 028's record, tagged
+`v1.3` (annotated); later commits change documents only. It is the RTL of commit cf78332 (ID 0x4D42_030E) laid out whole:
 the `SATURATION` register of release 1.2 is part of the RTL and bench, every
 core reset lasts more than 137.5 ns after its request ends (twelve
 synchronizer stages), and `pll_ctrl` captures a PLL_CTRL write in one unreset
