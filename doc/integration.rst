@@ -260,7 +260,10 @@ resets). ``hresetn`` must be released synchronously to ``hclk``, as AMBA
 requires. The minimum length of ``core_rst_n`` counts only while the core
 clock runs. A loss of PLL lock of any length is a core reset of at least that
 length. After a core reset the SRAM contents are kept but not trusted, so
-the host loads and commits a full table set again.
+the host loads and commits a full table set again. ``hclk`` must run
+continuously at its 25 ns period. Stopping or gating it is not supported,
+because a loss of lock or core reset while it is stopped is not seen by the
+fabric side.
 
 ``test_mode`` changes only while all three resets are asserted and
 ``ref_rst_n`` has been low for at least its minimum length (150 ns), when the

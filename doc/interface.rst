@@ -44,6 +44,9 @@ groups wait for the next ``sample_startK`` and the serializer for the next
 
 Every reset is active low and may be asserted at any time. The core clock is
 taken from the PLL, so it runs only while the PLL is enabled and locked.
+``hclk`` must run continuously at its 25 ns period. Stopping or gating it is
+not supported, because a loss of lock or core reset while it is stopped is
+not seen by the fabric side.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +78,9 @@ taken from the PLL, so it runs only while the PLL is enabled and locked.
 The core reset is also asserted, asynchronously, while the PLL's ``lock``
 output is low. Whether ``core_rst_n`` or ``lock`` asserts it, it is released
 on the twelfth core clock edge after the request ends, so every core reset
-lasts more than eleven core periods (137.5 ns) of running core clock, the
-minimum length of ``core_rst_n``, however short the request. A loss of lock
-of 1 ns therefore resets the core as a ``core_rst_n`` pulse of the minimum
+lasts more than eleven core periods (137.5 ns) of running core clock, longer
+than the minimum length of ``core_rst_n`` (100 ns), however short the
+request. A loss of lock of 1 ns therefore resets the core as a ``core_rst_n`` pulse of the minimum
 length does, and ``STATUS.CORE_READY`` reads 0 for a while. After ``lock``
 rises, the core leaves reset twelve core clock edges later. A reset of
 ``ref_rst_n`` therefore also resets the core until the PLL has locked again.
@@ -127,9 +130,9 @@ the core is in reset, ``line_start`` and the samples are ignored and
 ``sum_valid`` is 0.
 
 A reset released in one domain only ends after the other domain of each
-crossing unit has also seen it: ``STATUS.CORE_READY`` rises two ``hclk``
-cycles after the core side has left reset, and table accesses are accepted
-from the next transfer on.
+crossing unit has also seen it: ``STATUS.CORE_READY`` rises on the edges
+given in Registers and table windows after the core side has left reset, and
+table accesses are accepted from the next transfer on.
 
 Test mode
 ---------
@@ -496,7 +499,8 @@ line start, TABLES_VALID, UNDERRUN and the use of a held COMMIT change at
 core edge L+1, and LINE_COUNT at L+2. A read returns the register's value
 after the edge that ends its address phase, and a write takes effect at the
 edge that ends its data phase. A transfer answered with ERROR changes no
-register.
+register. A core reset returns LINE_COUNT to 0 on the edges of CORE_READY,
+the third or fourth.
 
 Release 1.2 added SATURATION. In release 1.1 (ID version 0x01) an access to
 0x0014 gets ERROR.

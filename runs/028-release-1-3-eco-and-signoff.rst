@@ -1,5 +1,5 @@
-Run 028: release 1.3's top ECO taken on from its second pass, and release 1.3 signed off
-=========================================================================================
+Run 028: release 1.3's top ECO taken on from its second pass, and release 1.3's sign-off runs
+==============================================================================================
 
 Run 027 laid release 1.3 out from an empty folder and was left in the top's
 ECO stage, in its second pass. This run takes the same build on from there.
@@ -151,7 +151,8 @@ into.
 State at the landing
 --------------------
 
-Release 1.3 is signed off at both levels, with ``--record`` in the build and
-``--release`` in a clean clone; one own check, the clock tree report, misses
-two shares at ss and is listed in ``signoff/pending``. The commit that
+Both levels of release 1.3 pass ``signoff run``, with ``--record`` in the
+build and ``--release`` in a clean clone; one own check, the clock tree
+report, misses two shares at ss and is listed in ``signoff/pending``, so
+release 1.3 is not signed off while that row stands. The commit that
 carries this record is tagged ``v1.3``.

@@ -8,13 +8,14 @@ four cycles of the 80 MHz core clock. The design is one hardened partition,
 `mbf_slice`, placed four times, the top logic `gubbio_mbf` with its AHB-Lite
 slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
 
-The main branch holds release 1.3, laid out from its RTL and signed off at
-both levels (run 028): the `SATURATION` register (added in release 1.2 as an
-ECO) is part of the RTL, every core reset, a loss of lock of any length
-included, lasts long enough for the fabric side to see it, and a PLL_CTRL
-write that `hresetn` meets is made whole or not at all. One own check misses
-its budget: the clock tree report's slice-entry and top-register shares at
-ss (Status, and `signoff/pending`).
+The main branch holds release 1.3, laid out from its RTL: the `SATURATION`
+register (added in release 1.2 as an ECO) is part of the RTL, every core
+reset, a loss of lock of any length included, lasts long enough for the
+fabric side to see it, and a PLL_CTRL write that `hresetn` meets is made
+whole or not at all. Both levels pass `signoff run` (SIGNOFF PASS, run 028),
+but release 1.3 is not yet signed off: one own check, the clock tree
+report, misses its slice-entry and top-register shares at ss, and stands in
+`signoff/pending` (row `clock_tree_shares`) until it passes (Status).
 
 <img src="doc/img/gubbio_mbf_routed.png" alt="gubbio_mbf routed, release 1.3" width="640">
 
@@ -60,8 +61,7 @@ the top reads the slice by its routed Liberty views).
 
 ## Status
 
-**Release 1.3 is signed off at both levels; one own check misses its
-budget.** Run 028 took run 027's build on from the top's ECO stage, on
+Run 028 took run 027's build on from the top's ECO stage, on
 commit e652209's layout inputs, at eight threads:
 
 - `mbf_slice`: byte-identical to releases 1.1 and 1.2 (MD5 b010a512 of
@@ -162,9 +162,10 @@ output folders.
 | pending rows (`signoff/pending`) | none |
 | CI on d734fe5 | 7 passed, 0 failed |
 
-Release 1.0 (commit 6cd4d4c, tag `v1.0`, run 023) was signed off on both
-levels with one own script failing, the zone SRAM's skew share (0.325 ns at
-ss against 0.2 ns), listed then in `signoff/pending`.
+Release 1.0 (commit 6cd4d4c, tag `v1.0`, run 023) passed `signoff run` on
+both levels with one own script failing, the zone SRAM's skew share (0.325 ns
+at ss against 0.2 ns), listed then in `signoff/pending`, so it was not
+signed off.
 
 The hand-off views (GDS with the PLL as a black box, LEF, Liberty at ss, tt
 and ff, netlists, SPEF of each corner, SDC of each mode) are built by `make
@@ -234,8 +235,9 @@ skew from the PLL pin across both levels (`make clock-tree`), the IR split
 (`make top-floorplan`), the `hresetn` race check (`make reset-race`) and the
 hand-off views (`make handoff`: GDS, LEF, Liberty at ss, tt and ff, netlist,
 SPEF and SDC of each level, after the PLL merge check and the integrator's
-read-back at ss and ff). It takes hours and runs outside CI. Only SIGNOFF
-PASS is signed off; each miss stands in `signoff/pending`.
+read-back at ss and ff). It takes hours and runs outside CI. The design is
+signed off when one such run gives SIGNOFF PASS at every level and these own
+checks pass; until then each miss stands in `signoff/pending`.
 
 ECO 1 (release 1.2) is no longer built. Its patches and scripts (`eco/`,
 `flow/gubbio_mbf_eco1/`, `constraints/gubbio_mbf_eco1_flow.sdc`,
