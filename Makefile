@@ -107,7 +107,8 @@ $(call stage,$(1),$(2),10_global_route,global_route,9_cts_repair,flow/common/tim
 $(call stage,$(1),$(2),11_detail_route,detail_route,10_global_route,flow/common/timing.tcl)
 $(call stage,$(1),$(2),12_eco,eco,11_detail_route,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_pass.tcl flow/common/eco_buffers.tcl flow/common/rc.tcl flow/common/net_names.tcl)
 $(if $(filter $(1),$(upsize_levels)),$(call stage,$(1),$(2),12_eco_upsize,eco_upsize,12_eco,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_buffers.tcl flow/common/rc.tcl))
-$(call stage,$(1),$(2),final,final,$(if $(filter $(1),$(upsize_levels)),12_eco_upsize,12_eco),flow/common/timing.tcl flow/common/rc.tcl)
+$(if $(filter $(1),$(clock_eco_levels)),$(call stage,$(1),$(2),12_eco_clock,eco_clock,$(if $(filter $(1),$(upsize_levels)),12_eco_upsize,12_eco),flow/common/timing.tcl flow/common/extract.tcl flow/common/rc.tcl flow/$(1)/clock_eco.tcl))
+$(call stage,$(1),$(2),final,final,$(if $(filter $(1),$(clock_eco_levels)),12_eco_clock,$(if $(filter $(1),$(upsize_levels)),12_eco_upsize,12_eco)),flow/common/timing.tcl flow/common/rc.tcl)
 
 # DEF, netlist and SPEF (typical, slow and fast) come with the final database.
 $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final_ss.spef $(2)/final_ff.spef: $(2)/final.odb
@@ -216,6 +217,9 @@ levels := mbf_slice gubbio_mbf
 # Levels whose last slew and capacitance misses after the ECO get their
 # drivers resized before the final stage (flow/common/eco_upsize.tcl)
 upsize_levels := gubbio_mbf
+# Levels whose clock buffers are resized after that, before the final stage
+# (flow/common/eco_clock.tcl, with flow/LEVEL/clock_eco.tcl)
+clock_eco_levels := gubbio_mbf
 include $(foreach level,$(levels),flow/$(level)/sources.mk)
 $(foreach level,$(levels),$(eval $(call flow_level,$(level),build/$(level))))
 

@@ -1,0 +1,188 @@
+# Clock balance of the routed level: named buffers of the built clock tree
+# resized (a level's stage after its ECO and upsizing, before final)
+#
+# The tree is built on placement estimates, and the routed tree can miss the
+# budgets of the clock tree report (scripts/clock_tree_report.tcl) by a few
+# tens of picoseconds where no repair of the flow looks. Here the routed
+# wires stay: each entry of the level's list (flow/LEVEL/clock_eco.tcl,
+# clock_resize) names a clock pin, how many buffers up the tree from that
+# pin, and the clock buffer that the buffer found there becomes. Only the
+# nets on the resized cells are routed again. The clock tree report judges
+# the result on the final database.
+#
+# A pin that is missing, a buffer that is not a clock buffer or not on a
+# clock net, a route with markers or antenna violations stops the stage.
+source flow/common/util.tcl
+source flow/common/timing.tcl
+
+set eco_in [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "12_eco_upsize"}]
+source flow/$level/clock_eco.tcl
+if {![info exists clock_resize] || ![llength $clock_resize]} {
+  error "clock eco: flow/$level/clock_eco.tcl sets no clock_resize"
+}
+
+# Extraction runs in a session of its own: it drops the router's patches
+# from the database it works on (flow/common/eco.tcl).
+if {[catch {exec env LEVEL=$level BUILD=$build STAGE=$eco_in \
+      openroad -no_init -no_splash -exit flow/common/extract.tcl > $build/logs/${stage}_extract.log 2>@1} message]} {
+  error "clock eco: extraction failed ($message), see $build/logs/${stage}_extract.log"
+}
+
+read_views
+read_db $build/$eco_in.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set ::clock_tree_built 1
+read_spef -corner ss $build/${eco_in}_ss.spef
+read_spef -corner ff $build/${eco_in}_ff.spef
+read_constraints
+report_corners "clock eco input, routed, extracted"
+
+set block [ord::get_db_block]
+
+# The cell that drives the net on a pin
+proc clock_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "clock eco: no pin $pin_name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    error "clock eco: no net on $pin_name"
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "clock eco: [llength $drivers] cells drive [get_full_name $net] ($pin_name)"
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "CLOCK"} {
+    error "clock eco: [get_full_name $net] ($pin_name) is not a clock net"
+  }
+  return [get_cells -of_objects [lindex $drivers 0]]
+}
+
+# Latest rising arrival of the core clock at a pin at a corner, with the
+# SDC's derates: figures for the log only
+proc clock_arrival {pin_name corner} {
+  global clock_name
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[string match "* $clock_name *" $tag] && [string match "*clock prop*" $tag] && [string match "*$corner*" $tag]} {
+      lappend found [$path arrival]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    return "none"
+  }
+  return [format %.3f [expr {[tcl::mathfunc::max {*}$found] * 1e9}]]
+}
+
+proc report_clock_pins {label} {
+  global clock_report_pins
+  sta::worst_slack_cmd max
+  foreach pin $clock_report_pins {
+    puts "clock eco: $label, $pin: ss [clock_arrival $pin ss] ns, ff [clock_arrival $pin ff] ns"
+  }
+}
+
+# Buffers to resize
+set changes {}
+foreach entry $clock_resize {
+  lassign $entry pin_name levels master_name
+  set cell [clock_driver $pin_name]
+  for {set i 0} {$i < $levels} {incr i} {
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      error "clock eco: [get_full_name $cell] has [llength $inputs] inputs, not a buffer"
+    }
+    set cell [clock_driver [get_full_name [lindex $inputs 0]]]
+  }
+  set name [get_full_name $cell]
+  set from [get_property $cell ref_name]
+  if {![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} $from] || ![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} $master_name]} {
+    error "clock eco: $name ($pin_name, $levels up) is a $from; only clock buffers are resized, to $master_name"
+  }
+  if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
+    error "clock eco: no master $master_name"
+  }
+  lappend changes $name $from $master_name $pin_name $levels
+}
+
+report_clock_pins "before"
+
+# The router follows the changes from here.
+global_route -start_incremental
+set resized {}
+foreach {name from master_name pin_name levels} $changes {
+  replace_cell [get_cells $name] $master_name
+  puts "clock eco: $name from $from to $master_name ($levels up from $pin_name)"
+  lappend resized [$block findInst $name]
+}
+
+# New sizes on the extracted wires, before the wires move
+report_clock_pins "resized, on the input's wires"
+report_corners "clock eco, resized, on the input's wires"
+
+# Only the resized cells move; the fill goes and comes back.
+foreach inst [$block getInsts] {
+  if {[string match FILL_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set nets {}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "clock eco: [llength $resized] cells resized, [dict size $nets] nets routed again"
+
+check_placement -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+check_placement
+set drc_report [report_file ${stage}_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set antennas [check_antennas -report_file [report_file ${stage}_antennas.rpt]]
+puts "clock eco: $markers router markers, $antennas antenna violations"
+if {$markers || $antennas} {
+  error "clock eco: the route after resizing has $markers markers and $antennas antenna violations"
+}
+estimate_parasitics -placement
+report_corners "clock eco, placement parasitics"
+write_db $build/$stage.odb
