@@ -14,6 +14,7 @@
 # clock net, a route with markers or antenna violations stops the stage.
 source flow/common/util.tcl
 source flow/common/timing.tcl
+source flow/common/eco_reroute.tcl
 
 set eco_in [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "12_eco_upsize"}]
 source flow/$level/clock_eco.tcl
@@ -130,56 +131,7 @@ report_clock_pins "resized, on the input's wires"
 report_corners "clock eco, resized, on the input's wires"
 
 # Only the resized cells move; the fill goes and comes back.
-foreach inst [$block getInsts] {
-  if {[string match FILL_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set nets {}
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
-    }
-  }
-}
-foreach net [dict keys $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-puts "clock eco: [llength $resized] cells resized, [dict size $nets] nets routed again"
-
-check_placement -verbose
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement -prefix FILL_ $fill_cells
-global_connect
-check_placement
-set drc_report [report_file ${stage}_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-set antennas [check_antennas -report_file [report_file ${stage}_antennas.rpt]]
-puts "clock eco: $markers router markers, $antennas antenna violations"
+lassign [eco_reroute "clock eco" $resized] markers antennas
 if {$markers || $antennas} {
   error "clock eco: the route after resizing has $markers markers and $antennas antenna violations"
 }

@@ -13,6 +13,7 @@
 # mend is named in the log for sign-off to judge.
 source flow/common/util.tcl
 source flow/common/timing.tcl
+source flow/common/eco_reroute.tcl
 source flow/common/eco_buffers.tcl
 
 set eco_in 12_eco
@@ -107,55 +108,7 @@ if {![llength $resized]} {
 report_check_types -max_slew -max_capacitance -violators
 
 # Only the resized cells move; the fill goes and comes back.
-foreach inst [$block getInsts] {
-  if {[string match FILL_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set moved {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend moved $inst
-  }
-}
-detailed_placement
-foreach inst $moved {
-  $inst setPlacementStatus PLACED
-}
-set nets {}
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
-    }
-  }
-}
-foreach net [dict keys $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-puts "upsize: [llength $resized] cells resized, [dict size $nets] nets routed again"
-
-check_placement -verbose
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement -prefix FILL_ $fill_cells
-global_connect
-check_placement
-set drc_report [report_file ${stage}_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "upsize: $markers router markers, [check_antennas -report_file [report_file ${stage}_antennas.rpt]] antenna violations"
+eco_reroute upsize $resized
 estimate_parasitics -placement
 report_corners "upsize, placement parasitics"
 write_db $build/$stage.odb
