@@ -106,8 +106,8 @@ $(call stage,$(1),$(2),9_cts_repair,cts_repair,8_cts,flow/common/timing.tcl)
 $(call stage,$(1),$(2),10_global_route,global_route,9_cts_repair,flow/common/timing.tcl flow/common/eco_buffers.tcl)
 $(call stage,$(1),$(2),11_detail_route,detail_route,10_global_route,flow/common/timing.tcl)
 $(call stage,$(1),$(2),12_eco,eco,11_detail_route,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_pass.tcl flow/common/eco_buffers.tcl flow/common/rc.tcl flow/common/net_names.tcl)
-$(if $(filter $(1),$(upsize_levels)),$(call stage,$(1),$(2),12_eco_upsize,eco_upsize,12_eco,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_buffers.tcl flow/common/rc.tcl flow/common/eco_reroute.tcl))
-$(if $(filter $(1),$(clock_eco_levels)),$(call stage,$(1),$(2),12_eco_clock,eco_clock,$(if $(filter $(1),$(upsize_levels)),12_eco_upsize,12_eco),flow/common/timing.tcl flow/common/extract.tcl flow/common/rc.tcl flow/common/eco_reroute.tcl flow/$(1)/clock_eco.tcl))
+$(if $(filter $(1),$(upsize_levels)),$(call stage,$(1),$(2),12_eco_upsize,eco_upsize,12_eco,flow/common/timing.tcl flow/common/extract.tcl flow/common/eco_buffers.tcl flow/common/rc.tcl flow/common/eco_resize.tcl))
+$(if $(filter $(1),$(clock_eco_levels)),$(call stage,$(1),$(2),12_eco_clock,eco_clock,$(if $(filter $(1),$(upsize_levels)),12_eco_upsize,12_eco),flow/common/timing.tcl flow/common/extract.tcl flow/common/rc.tcl flow/common/eco_resize.tcl flow/$(1)/clock_eco.tcl))
 $(call stage,$(1),$(2),final,final,$(if $(filter $(1),$(clock_eco_levels)),12_eco_clock,$(if $(filter $(1),$(upsize_levels)),12_eco_upsize,12_eco)),flow/common/timing.tcl flow/common/rc.tcl)
 
 # DEF, netlist and SPEF (typical, slow and fast) come with the final database.

@@ -723,7 +723,10 @@ are mirrored about y, so the clock pins of each pair face the channel between th
 at mid-height of the slices' logic, about y = 250 um. The path from the mux to
 each slice clock pin is about 3.1 mm, the same for all four. The top's own
 registers and the zone SRAM hang on the trunk and are balanced to the slices'
-insertion.
+insertion. On the routed top a clock ECO stage resizes the tree's buffers
+that ``flow/gubbio_mbf/clock_eco.tcl`` names, where the extracted arrivals
+miss the budgets below: the west leg's last buffer, which drives slices 0 and
+1, and the buffer ahead of the core reset synchronizer's leaf.
 
 Inside the slice our own tree script balances the gated branches (delay line,
 held sums and tables) to the free ones. Insertion and skew are the spread of

@@ -14,7 +14,7 @@
 # clock net, a route with markers or antenna violations stops the stage.
 source flow/common/util.tcl
 source flow/common/timing.tcl
-source flow/common/eco_reroute.tcl
+source flow/common/eco_resize.tcl
 
 set eco_in [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : "12_eco_upsize"}]
 source flow/$level/clock_eco.tcl
@@ -22,22 +22,7 @@ if {![info exists clock_resize] || ![llength $clock_resize]} {
   error "clock eco: flow/$level/clock_eco.tcl sets no clock_resize"
 }
 
-# Extraction runs in a session of its own: it drops the router's patches
-# from the database it works on (flow/common/eco.tcl).
-if {[catch {exec env LEVEL=$level BUILD=$build STAGE=$eco_in \
-      openroad -no_init -no_splash -exit flow/common/extract.tcl > $build/logs/${stage}_extract.log 2>@1} message]} {
-  error "clock eco: extraction failed ($message), see $build/logs/${stage}_extract.log"
-}
-
-read_views
-read_db $build/$eco_in.odb
-source $platform/setRC.tcl
-set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set ::clock_tree_built 1
-read_spef -corner ss $build/${eco_in}_ss.spef
-read_spef -corner ff $build/${eco_in}_ff.spef
-read_constraints
+eco_read_extracted "clock eco" $eco_in
 report_corners "clock eco input, routed, extracted"
 
 set block [ord::get_db_block]

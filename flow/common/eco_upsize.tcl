@@ -13,7 +13,7 @@
 # mend is named in the log for sign-off to judge.
 source flow/common/util.tcl
 source flow/common/timing.tcl
-source flow/common/eco_reroute.tcl
+source flow/common/eco_resize.tcl
 source flow/common/eco_buffers.tcl
 
 set eco_in 12_eco
@@ -21,22 +21,7 @@ if {![info exists upsize_buffer]} {
   set upsize_buffer sky130_fd_sc_hd__buf_16
 }
 
-# Extraction runs in a session of its own: it drops the router's patches
-# from the database it works on (flow/common/eco.tcl).
-if {[catch {exec env LEVEL=$level BUILD=$build STAGE=$eco_in \
-      openroad -no_init -no_splash -exit flow/common/extract.tcl > $build/logs/${stage}_extract.log 2>@1} message]} {
-  error "upsize: extraction failed ($message), see $build/logs/${stage}_extract.log"
-}
-
-read_views
-read_db $build/$eco_in.odb
-source $platform/setRC.tcl
-set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set ::clock_tree_built 1
-read_spef -corner ss $build/${eco_in}_ss.spef
-read_spef -corner ff $build/${eco_in}_ff.spef
-read_constraints
+eco_read_extracted upsize $eco_in
 report_corners "upsize input, routed, extracted"
 
 set block [ord::get_db_block]

@@ -1,7 +1,28 @@
-# The route after an ECO stage has resized cells on a routed level
+# Steps of the stages that resize cells on a routed level
 # (flow/common/eco_upsize.tcl, flow/common/eco_clock.tcl)
-#
-# Called after global_route -start_incremental and the resizing: only the
+
+# The stage's input database, extracted, read with both corners'
+# parasitics and the constraints. Extraction runs in a session of its own:
+# it drops the router's patches from the database it works on
+# (flow/common/eco.tcl).
+proc eco_read_extracted {prefix eco_in} {
+  global level build stage platform routing_layers clock_routing_layers
+  if {[catch {exec env LEVEL=$level BUILD=$build STAGE=$eco_in \
+        openroad -no_init -no_splash -exit flow/common/extract.tcl > $build/logs/${stage}_extract.log 2>@1} message]} {
+    error "$prefix: extraction failed ($message), see $build/logs/${stage}_extract.log"
+  }
+  read_views
+  read_db $build/$eco_in.odb
+  source $platform/setRC.tcl
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+  set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+  set ::clock_tree_built 1
+  read_spef -corner ss $build/${eco_in}_ss.spef
+  read_spef -corner ff $build/${eco_in}_ff.spef
+  read_constraints
+}
+
+# The route after the resizing. Called after global_route -start_incremental and the resizing: only the
 # resized cells move, the fill goes and comes back, the wires of the nets on
 # the resized cells are destroyed and routed again, and the detailed route
 # runs to its end. Prints "PREFIX: N cells resized, M nets routed again" and
