@@ -275,7 +275,7 @@ on the scan ports. The chip is reset again on leaving test mode.
 Hand-off views
 --------------
 
-Release 1.3 is laid out from its RTL as a whole, so its views are made as
+Release 1.3.1 is laid out from its RTL as a whole, so its views are made as
 below. ``make handoff`` builds the views below from the routed databases of the
 checkout and writes them to ``build/handoff``, one folder for each level and
 one for the PLL, with a SHA256SUMS file over all of them. Before it writes
@@ -283,10 +283,10 @@ anything it runs the PLL merge check on the chip's GDS and reads the chip's
 abstract and Liberty back at ss and ff. If either fails, nothing is written
 and the target fails. The project overview (Gubbio-MBF) states at its head
 whether the databases are signed off, and its section Targets gives their
-figures. Run 024 ran ``make handoff`` on the signed-off build of commit
-d734fe5 (release 1.1), as run 023 had on that of 6cd4d4c (release 1.0) and
-run 028 on release 1.3's, and both checks passed each time. The views are written to the build folder
-and are not committed.
+figures. Run 029 ran ``make handoff`` on release 1.3.1's signed-off build,
+as run 024 had on that of commit d734fe5 (release 1.1), run 023 on that of
+6cd4d4c (release 1.0) and run 028 on release 1.3's, and both checks passed
+each time. The views are written to the build folder and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +355,8 @@ its pins. The PLL's LEF is the authority for each pin's position and
 layer, and the labels follow it, each at the centre of its pin. The figures
 below are those of the merge check of run 024 on the hand-off GDS of commit
 d734fe5, which passed 11 of 11 items, with the same figures as run 023's.
-Run 028's check on release 1.3's hand-off GDS passed with the same origin,
-size and 11 labels.
+Run 028's check on release 1.3's hand-off GDS and run 029's on release
+1.3.1's passed with the same origin, size and 11 labels.
 The label positions follow from the PLL's LEF.
 
 .. list-table::
@@ -480,11 +480,12 @@ chip's clock uncertainty stays in the figures, so an integrator who adds
 their own counts it twice. The arcs are scalars: they hold for the 10 fF
 load and the ``buf_4`` driver of the port budgets, not for other loads.
 
-Run 028, on release 1.3's signed-off build, made the views with ``make
+Run 029, on release 1.3.1's signed-off build, made the views with ``make
 handoff``, and its read-back passed every group at ss and ff (table below,
-worst port of each group). The read-backs of runs 023 and 024, on releases
-1.0 and 1.1, also passed every group. The sums' ss setup slack of 0.640 ns
-equals the chip's own sign-off figure for ``sum6_data[11]`` in run 028.
+worst port of each group). The read-backs of runs 023, 024 and 028, on
+releases 1.0, 1.1 and 1.3, also passed every group. The sums' ss setup slack
+of 0.640 ns equals the chip's own sign-off figure for ``sum6_data[11]`` in
+run 029.
 
 On run 017h's routed top the views were not made by ``make handoff``. The
 timing model was written one corner a session by the flow's abstract script
@@ -499,15 +500,15 @@ no such comparison.
 .. list-table::
    :header-rows: 1
 
-   * - group (run 028, ``make handoff``, release 1.3)
+   * - group (run 029, ``make handoff``, release 1.3.1)
      - ss setup / hold slack (ns)
      - ff setup / hold slack (ns)
    * - ``adc0_data`` to ``adc3_data``, 80 bits each
-     - 3.832 / 1.908
-     - 6.370 / 0.609
+     - 3.832 / 1.926
+     - 6.370 / 0.613
    * - ``sample_start0`` to ``sample_start3``
-     - 3.521 / 0.694
-     - 5.498 / 0.121
+     - 3.565 / 0.694
+     - 5.510 / 0.121
    * - sums and ``sum_valid``, 129 bits
      - 0.640 / 1.829
      - 4.375 / 0.587

@@ -301,6 +301,16 @@ named. Hold before the clock tree is not meaningful and is left out.
      - 0
      - top passes drc, lvs and antenna; 0 markers, 0 antenna violations
      - top SIGNOFF PASS, 30 passed (--record); own checks 8 of 9 (clock tree shares at ss missed)
+   * - 029 clock ECO stage on the routed top; release 1.3.1 signed off
+     - 56d7a52 (layout inputs), 54fd499 (same databases)
+     - both
+     - 029 top clock ECO stage, final, GDS; make signoff whole (sign-off of both levels, own checks, hand-off)
+     - slice +1.293, top +0.640 (output budget; +1.133 register to register)
+     - 0
+     - slice +0.036, top +0.0025 (shift ff)
+     - 0
+     - drc, lvs and antenna pass at both levels; 0 markers, 0 antenna violations
+     - slice SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed (--record); own checks all passed (clock tree: entries 0.138 ns, top registers 0.241 ns at ss)
 
 .. toctree::
    :maxdepth: 1
@@ -333,3 +343,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    026-clock-leaves-and-release
    027-lock-pulses-and-release-1-3-layout
    028-release-1-3-eco-and-signoff
+   029-clock-eco-and-release-1-3-1

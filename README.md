@@ -8,18 +8,20 @@ four cycles of the 80 MHz core clock. The design is one hardened partition,
 `mbf_slice`, placed four times, the top logic `gubbio_mbf` with its AHB-Lite
 slave, five sky130 SRAMs and the analog team's PLL, in sky130hd.
 
-The main branch holds release 1.3, laid out from its RTL: the `SATURATION`
-register (added in release 1.2 as an ECO) is part of the RTL, every core
-reset, a loss of lock of any length included, lasts long enough for the
-fabric side to see it, and a PLL_CTRL write that `hresetn` meets is made
-whole or not at all. Both levels pass `signoff run` (SIGNOFF PASS, run 028),
-but release 1.3 is not yet signed off: one own check, the clock tree
-report, misses its slice-entry and top-register shares at ss, and stands in
-`signoff/pending` (row `clock_tree_shares`) until it passes (Status).
+The main branch holds release 1.3.1, signed off (run 029): one run of
+`make signoff` gave SIGNOFF PASS at both levels and every own check passed,
+with `signoff/pending` empty. It is release 1.3's RTL, laid out from it: the
+`SATURATION` register (added in release 1.2 as an ECO) is part of the RTL,
+every core reset, a loss of lock of any length included, lasts long enough
+for the fabric side to see it, and a PLL_CTRL write that `hresetn` meets is
+made whole or not at all. Release 1.3.1 adds a clock ECO stage to the top's
+flow, which resizes two buffers of the routed clock tree so that the clock
+tree report meets the shares that release 1.3's layout missed (Release
+1.3.1).
 
-<img src="doc/img/gubbio_mbf_routed.png" alt="gubbio_mbf routed, release 1.3" width="640">
+<img src="doc/img/gubbio_mbf_routed.png" alt="gubbio_mbf routed, release 1.3.1" width="640">
 
-The routed top of release 1.3 (run 028), 3,232.0 x 1,406.9 um: the PLL
+The routed top of release 1.3.1 (run 029), 3,232.0 x 1,406.9 um: the PLL
 (black box) in the north-west corner, the zone SRAM in the north-east, the
 top logic in the north strip, and the four slices in a row below it with
 their channels, where the forwarded clocks `sample_clk0` to `sample_clk3`
@@ -27,33 +29,34 @@ leave on the south edge.
 
 ## Targets
 
-Release 1.3's figures, from run 028: both levels built at eight threads from
-run 027's empty folder (the slice byte-identical to releases 1.1 and 1.2,
-since its RTL did not change), the top's ECO stage taken on from its second
-pass (Status).
+Release 1.3.1's figures, from run 029's `make signoff`: both levels built at
+eight threads from run 027's empty folder (the slice byte-identical to
+releases 1.1 to 1.3, since its RTL did not change), the top's ECO stage taken
+on from its second pass in run 028 and its clock ECO stage run in run 029
+(Status).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top setup +0.640 ns (the sums' output budget; register to register +1.133 ns), hold +0.003 ns (shift ff; func ff +0.055 ns), slack 42 of 42 items | `signoff run --record`, `mbf_slice` run 027, `gubbio_mbf` run 028 |
-| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in sign-off timing; the integrator's read-back passes every group at ss and ff (worst: sums' setup +0.640 ns at ss, `sample_start3` hold +0.121 ns at ff) | `signoff run` and `make handoff`, run 028 |
-| flat timing, both levels with every slice's parasitics | met | func ss setup +0.640 ns, hold +0.275 ns; func ff hold +0.050 ns; shift ss setup +14.533 ns, hold +0.293 ns; shift ff hold +0.003 ns | `make flat-timing`, run 028 |
-| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 028 |
-| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 028 |
-| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice, run 027 |
-| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | `signoff run` goals, run 028 |
-| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | slice alone: ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns. In the top: ss 2.363 to 2.366 ns from the clock entry, 0.355 ns | `make mbf_slice-clock` and `make clock-tree`, run 028 |
-| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 4.957 ns at ss, 1.863 ns at ff (func); 5.211 ns and 1.941 ns (shift) | `make clock-tree`, run 028 |
-| core clock skew, flat | 0.6 ns | 0.578 ns at ss (both modes), 0.224 ns at ff | `make clock-tree`, run 028 |
-| slices' clock entries, own share | 0.15 ns | **missed at ss: 0.164 ns** (west leg 2.428 ns, east leg 2.591 ns); 0.054 ns at ff | `make clock-tree`, run 028 (`signoff/pending`) |
-| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | **top registers missed at ss: 0.277 ns**, 0.102 ns at ff; zone SRAM 0.048 ns at ss, 0.025 ns at ff | `make clock-tree`, run 028 (`signoff/pending`) |
-| clock pin slew at tt | 150 ps | both levels pass (top 117.9 ps worst, slice 118 ps) | `signoff run` clocks, runs 027 and 028 |
-| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.282% and 0.268%; VDDA and VSSA 0.155% (`signoff run` ir passes, 0.186% on VDDA) | `make ir-split` and `signoff run` ir, run 028 |
-| DRC, LVS and antenna | clean | both levels pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, runs 027 and 028 |
-| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 985 and 985 flops | `make scan-sim`, run 028 |
-| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 028 |
-| coverage, lines and branches | 90% | top: lines 557 of 557, branches 219 of 219 (the one exclusion matches 2 points) | `signoff run`, run 028 |
-| a loss of lock of 1 to 200 ns resets the core and the tables (design review F4, S2) | every case | 108 of 108 cases (lengths 1 to 200 ns, six phases to `hclk`, PLL output running and stopped) | bench `test=lock_pulse`, runs 027 and 028 |
-| no unreset `hclk` flops share a signal that `hresetn` clears | none, but the listed command FIFO words | none | `make reset-race`, run 028 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty, extracted | 12.5 ns | slice setup +1.293 ns, hold +0.036 ns (estimates on the table SRAM's typical-only Liberty); top setup +0.640 ns (the sums' output budget; register to register +1.133 ns), hold +0.003 ns (shift ff; func ff +0.055 ns), slack 42 of 42 items | `signoff run --record` in `make signoff`, run 029 |
+| south and east ports against the forwarded clocks, `line_start` against `ref_clk` (review case C3) | 4.4 ns in, 5.6 ns out, 5.0 ns in | met in sign-off timing; the integrator's read-back passes every group at ss and ff (worst: sums' setup +0.640 ns at ss, `sample_start3` hold +0.121 ns at ff) | `signoff run` and `make handoff`, run 029 |
+| flat timing, both levels with every slice's parasitics | met | func ss setup +0.640 ns, hold +0.332 ns; func ff hold +0.050 ns; shift ss setup +14.533 ns, hold +0.293 ns; shift ff hold +0.003 ns | `make flat-timing`, run 029 |
+| latency, south pins to east pins | 16 cycles | 14 | bench `test=workload`, `signoff run` bench, run 029 |
+| throughput per element | 20,000 kS/s | 20,000 | bench `test=workload`, `signoff run` bench, run 029 |
+| slice size | 15,000 cells planned, 30,000 at most | 15,182 synthesized | `signoff run`, slice, run 029 |
+| die, derived from the placed slice of the frozen RTL (run 011) | at most 4,547,100 um2 (goal of the limits) | 3,232.00 x 1,406.87 um = 4,547,004 um2 | `signoff run` goals, run 029 |
+| slice insertion and skew, own share | 2.5 ns, 0.40 ns (re-derived in run 017 from 0.25) | slice alone: ss 2.435 ns, 0.355 ns; ff 0.925 ns, 0.164 ns. In the top: ss 2.366 to 2.383 ns from the clock entry, 0.355 ns | `make mbf_slice-clock` and `make clock-tree`, run 029 |
+| core clock insertion, PLL pin to every flop and SRAM | 6.0 ns | 4.957 ns at ss, 1.863 ns at ff (func); 5.211 ns and 1.941 ns (shift) | `make clock-tree`, run 029 |
+| core clock skew, flat | 0.6 ns | 0.518 ns at ss (both modes), 0.212 ns at ff | `make clock-tree`, run 029 |
+| slices' clock entries, own share | 0.15 ns | 0.138 ns at ss (west leg 2.454 ns, east leg 2.591 ns), 0.045 ns at ff | `make clock-tree`, run 029 |
+| top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | top registers 0.241 ns at ss (the core reset synchronizer), 0.097 ns at ff; zone SRAM 0.061 ns at ss, 0.032 ns at ff | `make clock-tree`, run 029 |
+| clock pin slew at tt | 150 ps | both levels pass (top 117.9 ps worst, slice 118 ps) | `signoff run` clocks, run 029 |
+| static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.282% and 0.268%; VDDA and VSSA 0.155% (`signoff run` ir passes, 0.186% on VDDA) | `make ir-split` and `signoff run` ir, run 029 |
+| DRC, LVS and antenna | clean | both levels pass drc, lvs and antenna (the slice and the SRAMs as black boxes at the top) | `signoff run`, run 029 |
+| scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 985 and 985 flops | `make scan-sim`, run 029 |
+| forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 029 |
+| coverage, lines and branches | 90% | top: lines 557 of 557, branches 219 of 219 (the one exclusion matches 2 points) | `signoff run`, run 029 |
+| a loss of lock of 1 to 200 ns resets the core and the tables (design review F4, S2) | every case | 108 of 108 cases (lengths 1 to 200 ns, six phases to `hclk`, PLL output running and stopped) | bench `test=lock_pulse`, runs 027 to 029 |
+| no unreset `hclk` flops share a signal that `hresetn` clears | none, but the listed command FIFO words | none | `make reset-race`, run 029 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and so
 are top figures that rest on the slice's abstract (the sign-off timing of
@@ -61,37 +64,51 @@ the top reads the slice by its routed Liberty views).
 
 ## Status
 
-Run 028 took run 027's build on from the top's ECO stage, on
-commit e652209's layout inputs, at eight threads:
+Run 029 took run 028's build on from the top's new clock ECO stage, on
+commit 56d7a52's layout inputs (the scripts of 54fd499 give the same
+databases), at eight threads, and ran the whole of `make signoff` on it
+(13 of 13 steps passed):
 
-- `mbf_slice`: byte-identical to releases 1.1 and 1.2 (MD5 b010a512 of
-  `final.odb`), also after its ECO stage ran again on the new settling rule;
-  `signoff run --record` SIGNOFF PASS, 28 passed (run 027).
-- `gubbio_mbf`: the ECO stage's passes 2 to 10 changed 20, 9, 2, 2, 2, 2, 2,
-  2 and 2 cells; passes 4 to 10 each put one buffer on `u_slice3/rst_n`
-  (1.11 ns of slew down to 0.90 ns against 0.75 ns), and the upsize stage's
-  `buf_16` on its driver cleared it. Final extraction: ss setup +1.133 ns,
-  ff hold +0.003 ns, 0 router markers, 0 antenna violations. MD5 of
-  `final.odb` 41395b15. `signoff run --record` SIGNOFF PASS, 30 passed
-  (setup +0.640 ns, hold +0.0025 ns, 136.77 mW, wire 1.269 m).
-- Own checks (`make signoff`'s steps from the reset simulation on): 8 of 9
-  passed. `make clock-tree` failed two shares at ss in both modes (Targets;
-  `signoff/pending`); the flat skew, insertion and every other item passed.
+- `mbf_slice`: byte-identical to releases 1.1 to 1.3 (MD5 b010a512 of
+  `final.odb`); `signoff run --record` SIGNOFF PASS, 28 passed.
+- `gubbio_mbf`: the clock ECO stage resized `clock_leg0_2` (the west leg's
+  last buffer, which drives slices 0 and 1) from `clkbuf_16` to `clkbuf_8`
+  and `clock_branch8888` (ahead of the core reset synchronizer's leaf
+  buffer) from `clkbuf_16` to `clkbuf_1`; 4 nets routed again, 0 router
+  markers, 0 antenna violations. Final extraction: ss setup +1.133 ns, ff
+  hold +0.003 ns. MD5 of `final.odb` 0fd4eeb6. `signoff run --record`
+  SIGNOFF PASS, 30 passed (setup +0.640 ns, hold +0.0025 ns, 136.75 mW,
+  wire 1.269 m).
+- Own checks: all passed, the clock tree report included (slices' clock
+  entries within 0.138 ns, top registers within 0.241 ns of the slices'
+  mean, flat skew 0.518 ns at ss).
 - `make handoff` passed: PLL merge check (11 of 11 labels) and the
   integrator's read-back at ss and ff.
-- The mutant proofs of the top's survivors 102 and 109 passed again on
-  release 1.3's RTL (`scripts/mutant_proofs/README.txt`).
-- `signoff run --release` in a clean clone of commit 9cb1c00 on copies of
-  the build: `mbf_slice` SIGNOFF PASS, 29 passed; `gubbio_mbf` SIGNOFF PASS,
-  31 passed (its record check against `runs/signoff.csv` 17 of 17).
-- CI passed 8 of 8 on commit e9f83ee in about 1,800 s at `CI_JOBS=4`, beside
-  the build, and on commit 9cb1c00 in 1,974 s at `CI_JOBS=3`, beside both
-  release runs (clean clone, empty HOME, bare environment).
+- `signoff/pending` is empty.
+
+## Release 1.3.1
+
+Release 1.3.1 is release 1.3's RTL (commit cf78332, ID 0x4D42_030E) with the
+top's clock ECO stage (`flow/common/eco_clock.tcl`, with the list
+`flow/gubbio_mbf/clock_eco.tcl`; record of run 029). Its layout is release
+1.3's up to the upsize stage: run 027 built both levels from an empty folder
+through the top's first ECO pass, run 028 took the top's ECO on from pass 2,
+and run 029 ran the clock ECO stage, final and GDS. No build from empty was
+made in one run.
+
+| item | result |
+|---|---|
+| `mbf_slice`, `--record` | SIGNOFF PASS, 28 passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, 15,182 cells), run 029 |
+| `gubbio_mbf`, `--record` | SIGNOFF PASS, 30 passed (setup +0.640 ns, hold +0.0025 ns, 136.75 mW, wire 1.269 m, 10,519 cells; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power), run 029 |
+| own checks | all passed: reset simulation, scan shift (ten chains), slice clock report, flat timing, clock tree report, IR split, top floorplan, `hresetn` races, hand-off (run 029) |
+| pending rows (`signoff/pending`) | none |
 
 ## Release 1.3
 
 Release 1.3 is commit cf0f9c3, which carries run 028's record, tagged
-`v1.3` (annotated); later commits change documents only. It is the RTL of commit cf78332 (ID 0x4D42_030E) laid out whole:
+`v1.3` (annotated). Both its levels passed `signoff run`, but the clock tree
+report missed two shares at ss, so it was not signed off; release 1.3.1
+replaces it. It is the RTL of commit cf78332 (ID 0x4D42_030E) laid out whole:
 the `SATURATION` register of release 1.2 is part of the RTL and bench, every
 core reset lasts more than 137.5 ns after its request ends (twelve
 synchronizer stages), and `pll_ctrl` captures a PLL_CTRL write in one unreset
@@ -268,12 +285,16 @@ input changes.
 
 ## Open items
 
-- The clock tree report's shares at ss (`signoff/pending`): the trunk's east
-  leg reaches slices 2 and 3 0.163 ns after the west leg reaches slices 0
-  and 1, and the top's registers spread 0.277 ns from the slices' mean. The
-  flat skew (0.578 ns) still meets 0.6 ns. No clock ECO was tried; the legs'
-  balance in `flow/gubbio_mbf/cts.tcl` is where to start.
-- Release 1.3's thinnest margins: hold +0.0025 ns in shift mode at ff
+- The clock tree report's shares are met by thin margins at ss (run 029):
+  the slices' clock entries by 0.012 ns (0.138 ns against 0.15) and the top
+  registers by 0.009 ns (0.241 ns against 0.25, the core reset
+  synchronizer). They are met by the clock ECO stage's resized buffers on
+  release 1.3's tree; the tree script (`flow/gubbio_mbf/cts.tcl`) itself
+  still builds the east leg 0.163 ns later than the west and puts the
+  synchronizer's leaf early, so a build whose tree changes needs the list in
+  `flow/gubbio_mbf/clock_eco.tcl` looked at again (the stage stops if a
+  listed buffer is not a clock buffer, but not if the sizes no longer fit).
+- Release 1.3.1's thinnest margins: hold +0.0025 ns in shift mode at ff
   (`u_rsp_sync/line_gray_core[7]` into its synchronizer's first stage) and
   +0.003 ns on the ECO's extraction. The sums' output budget at ss has
   +0.640 ns (`sum6_data[11]`), where run 024's read-back of release 1.1
@@ -287,11 +308,18 @@ input changes.
   met2, met5), so pass 2 took 2 h 4 min and pass 3 38 minutes (record of run
   028). The cause of the stalls was not found.
 - The release was not rebuilt from empty in one run: run 027 built it to the
-  top's first ECO pass, run 028 took it on (Release 1.3).
-- Flat timing and the clock tree report (releases 1.1 to 1.3) warn
-  STA-1650 on six nets inside slices 1 to 3 (`sum_valid`,
-  `sum_zone_start`), whose wires are then not read there: flat timing
-  through them may be optimistic. The cause was not looked into.
+  top's first ECO pass, run 028 took it on, run 029 ran the clock ECO stage
+  (Release 1.3.1).
+- Flat timing and the clock tree report (releases 1.1 to 1.3.1) warn
+  STA-1650 on six nets: the `sum_valid` and `sum_zone_start` outputs of
+  slices 1 to 3, which no top net reads (only slice 0's are used). The
+  stitched parasitics keep their wires under the instance
+  (`scripts/stitch_spef.py`), but the flat netlist has no net of that name,
+  so their own wires (0.0018 and 0.0026 pF, ending at an unread port) and
+  their coupling to a few neighbouring nets inside the slice (each below
+  0.0003 pF) are not read. Those neighbours' loads are therefore slightly
+  light in flat timing; no path ends on the six nets themselves. Read from
+  run 029's stitched SPEF and logs; no fix was made.
 - The bench expects a clip in the fourth core cycle after `hresetn` rises to
   be flagged, where the interface says it may be; the RTL meets it with no
   wire delay. The bench never stops `hclk` (design review S9).
@@ -316,9 +344,13 @@ input changes.
   `eco_upsize.tcl`. Release 1.3's changes add six pairs (`duplicates
   --change --base 50fe85f`), among them the clip and event synchronizer
   loops of `rtl/rsp_sync.sv` and the PLL's port list in the reset race
-  check's black box.
+  check's black box. Release 1.3.1's clock ECO stage repeats the reading of
+  an extracted level of `flow/common/eco_pass.tcl`, whose change would rerun
+  every top ECO pass; the upsize and clock stages share
+  `flow/common/eco_resize.tcl`.
 - CI took 1,974 s at `CI_JOBS=3` on commit 9cb1c00 beside two sign-off
-  runs (run 028), over the 20-minute aim; its function checks (slice
+  runs (run 028), over the 20-minute aim (run 029's figure is under Release
+  1.3.1); its function checks (slice
   1,606 s, top 1,973 s) are the long lanes. Run 027's CI took 1,120 s at
   `CI_JOBS=6`.
 
