@@ -75,7 +75,11 @@ upsize stage, before final) reads its level's list,
 buffers up the tree from it, and the clock buffer that the buffer found there
 becomes, so the list names no instance that a tree build numbers. It stops on
 a pin it cannot find, a cell that is not a clock buffer on a clock net, and
-router markers or antenna violations after the route. The route after the
+router markers or antenna violations after the route. On two bad lists, in a
+scratch copy of the build, it stopped as it should: ``u_slice9/clk`` ("no
+pin") and ``u_slice0/sum_valid`` ("slice_valid[0] (u_slice0/sum_valid) is
+not a clock net"). The guard on markers and antenna violations was not
+tried on a bad route. The route after the
 resizing and the read of the extracted input are procs of
 ``flow/common/eco_resize.tcl``, shared with the upsize stage; the upsize
 stage rerun on them in a scratch folder at eight threads gave its database
@@ -101,6 +105,13 @@ What was run
   databases (MD5 41395b15 and 0fd4eeb6), so the final stage's stamp matched
   and ``final.odb`` was not rewritten: every step read the same final
   database.
+- **Release runs**: ``signoff run signoff/NAME.toml --release`` on each
+  level in a clean clone of commit 525312c (this record's first commit),
+  with the build's slice and top copied into its build folder, each in its
+  own output folder; the slice at four jobs beside the top at six, then the
+  top again at eight.
+- **CI** on commit 525312c: clean clone, empty HOME, ``env -i``,
+  ``CI_JOBS=3``, beside the release runs.
 
 Results
 -------
@@ -138,6 +149,18 @@ Results
        group; integration notes, Hand-off views)
    * - ``make signoff``
      - 13 passed, 0 failed
+   * - release runs (clean clone of 525312c)
+     - ``mbf_slice`` SIGNOFF PASS, 29 passed. ``gubbio_mbf``, first try:
+       SIGNOFF FAIL, 28 passed; lvs ("nothing shows that this macro is
+       clean"), levels ("no run of its own has judged this GDS") and record
+       (power 30.49 mW against 136.75 mW) failed, since the clone's build
+       folder held no sign-off run of the slice under ``build/signoff``,
+       where the top's levels check looks for it. With ``make signoff``'s
+       slice folder (SIGNOFF PASS on the same GDS) copied in, as in run 028:
+       SIGNOFF PASS, 31 passed, record 17 of 17
+   * - CI on 525312c
+     - 8 passed, 0 failed, 1,961 s at ``CI_JOBS=3`` (slice function 1,585 s,
+       top function 1,961 s, top flow 657 s)
 
 The clock tree report, at ss in both modes (func shown; shift gives the same
 shares, with insertion 5.211 ns):
@@ -173,5 +196,5 @@ State at the landing
 
 Release 1.3.1 is signed off: one run of ``make signoff`` gave SIGNOFF PASS
 at both levels and every own check passed, and ``signoff/pending`` is empty.
-The release runs (``signoff run --release`` in a clean clone) and CI on the
-commit that carries this record are in the README's section Release 1.3.1.
+Both release runs pass in a clean clone, and CI passes. The commit that
+carries these release results is tagged ``v1.3.1``.

@@ -85,6 +85,9 @@ databases), at eight threads, and ran the whole of `make signoff` on it
 - `make handoff` passed: PLL merge check (11 of 11 labels) and the
   integrator's read-back at ss and ff.
 - `signoff/pending` is empty.
+- `signoff run --release` in a clean clone of commit 525312c: `mbf_slice`
+  SIGNOFF PASS, 29 passed; `gubbio_mbf` SIGNOFF PASS, 31 passed (record 17
+  of 17). CI passed 8 of 8 on 525312c in 1,961 s at `CI_JOBS=3`.
 
 ## Release 1.3.1
 
@@ -94,13 +97,18 @@ top's clock ECO stage (`flow/common/eco_clock.tcl`, with the list
 1.3's up to the upsize stage: run 027 built both levels from an empty folder
 through the top's first ECO pass, run 028 took the top's ECO on from pass 2,
 and run 029 ran the clock ECO stage, final and GDS. No build from empty was
-made in one run.
+made in one run. Release 1.3.1 is the commit that carries run 029's release
+results, tagged `v1.3.1` (annotated); the release runs and CI ran on commit
+525312c, whose layout inputs and checks it shares.
 
 | item | result |
 |---|---|
 | `mbf_slice`, `--record` | SIGNOFF PASS, 28 passed (setup +1.293 ns, hold +0.036 ns, 26.57 mW, 15,182 cells), run 029 |
 | `gubbio_mbf`, `--record` | SIGNOFF PASS, 30 passed (setup +0.640 ns, hold +0.0025 ns, 136.75 mW, wire 1.269 m, 10,519 cells; estimates where they rest on the zone SRAM's typical-only Liberty and the macros' stated power), run 029 |
 | own checks | all passed: reset simulation, scan shift (ten chains), slice clock report, flat timing, clock tree report, IR split, top floorplan, `hresetn` races, hand-off (run 029) |
+| `mbf_slice`, `--release` | SIGNOFF PASS, 29 passed, run 029 (clean clone of commit 525312c, copies of the build) |
+| `gubbio_mbf`, `--release` | SIGNOFF PASS, 31 passed, run 029 (same clone, with the slice's sign-off folder of `make signoff` copied in; record check 17 of 17). A first try without that folder failed lvs, levels and record (record of run 029) |
+| CI on 525312c | 8 passed, 0 failed, 1,961 s at `CI_JOBS=3` beside the release runs (clean clone, empty HOME, bare environment) |
 | pending rows (`signoff/pending`) | none |
 
 ## Release 1.3
@@ -300,8 +308,13 @@ input changes.
   +0.640 ns (`sum6_data[11]`), where run 024's read-back of release 1.1
   gave +1.421 ns. In sign-off's path the register `u_out_stage/out_sums[107]`
   reaches its east-edge port through nine `buf_12` repeaters (3.6 ns of
-  the 10.24 ns arrival); why the register sits that far from its port on
-  this build was not looked into.
+  the 10.24 ns arrival). Read from run 029's final database: the 128
+  `out_sums` registers lie west of the zone SRAM (x 2,051 to 2,433 um),
+  which spans the rows of the sums' east-edge ports (SRAM y 983 to
+  1,381 um, ports at x 3,231 um, y 945 to 1,365 um), so each sum runs 0.8
+  to 1.2 mm to its port; holding `u_out_stage` east of the SRAM overflowed
+  global route in trial 022C (`flow/gubbio_mbf/settings.tcl`). Why this
+  build has 0.78 ns less than release 1.1's was not looked into.
 - The top's ECO stage is slow on this OpenROAD: an antenna round's route
   spends 10 to 22 minutes an iteration in the router's single-threaded
   "guides tiles" iterations on 60 to 90 shorts and spacing errors (met1,
@@ -348,9 +361,8 @@ input changes.
   an extracted level of `flow/common/eco_pass.tcl`, whose change would rerun
   every top ECO pass; the upsize and clock stages share
   `flow/common/eco_resize.tcl`.
-- CI took 1,974 s at `CI_JOBS=3` on commit 9cb1c00 beside two sign-off
-  runs (run 028), over the 20-minute aim (run 029's figure is under Release
-  1.3.1); its function checks (slice
+- CI took 1,961 s at `CI_JOBS=3` on commit 525312c beside the release runs
+  (run 029), as 1,974 s on 9cb1c00 in run 028, over the 20-minute aim; its function checks (slice
   1,606 s, top 1,973 s) are the long lanes. Run 027's CI took 1,120 s at
   `CI_JOBS=6`.
 
