@@ -97,9 +97,10 @@ top's clock ECO stage (`flow/common/eco_clock.tcl`, with the list
 1.3's up to the upsize stage: run 027 built both levels from an empty folder
 through the top's first ECO pass, run 028 took the top's ECO on from pass 2,
 and run 029 ran the clock ECO stage, final and GDS. No build from empty was
-made in one run. Release 1.3.1 is the commit that carries run 029's release
-results, tagged `v1.3.1` (annotated); the release runs and CI ran on commit
-525312c, whose layout inputs and checks it shares.
+made in one run. Release 1.3.1 is commit 5b81250, which carries run 029's
+release results, tagged `v1.3.1` (annotated); later commits change documents
+only. The release runs and CI ran on commit 525312c, whose layout inputs and
+checks it shares.
 
 | item | result |
 |---|---|
