@@ -363,9 +363,9 @@ input changes.
   every top ECO pass; the upsize and clock stages share
   `flow/common/eco_resize.tcl`.
 - CI took 1,961 s at `CI_JOBS=3` on commit 525312c beside the release runs
-  (run 029), as 1,974 s on 9cb1c00 in run 028, over the 20-minute aim; its function checks (slice
-  1,606 s, top 1,973 s) are the long lanes. Run 027's CI took 1,120 s at
-  `CI_JOBS=6`.
+  (run 029), and 1,974 s on 9cb1c00 in run 028, over the 20-minute aim; its
+  function checks (slice 1,585 s, top 1,961 s in run 029) are the long
+  lanes. Run 027's CI took 1,120 s at `CI_JOBS=6`.
 
 The items below are weaknesses and re-derivations that the run records 023
 and 024 list.
