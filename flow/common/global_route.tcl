@@ -27,11 +27,32 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_corners "global route"
 global_route -start_incremental
+# A level's antenna step (flow/LEVEL/antenna_buffers.tcl) may buffer macro
+# pins here, ahead of the repair, which then times the buffers; they are
+# held as placed (dont_touch) through it.
+if {[file exists flow/$level/antenna_buffers.tcl]} {
+  source flow/$level/antenna_buffers.tcl
+}
+set pin_buffers {}
+if {[info procs pin_antenna_buffers] ne {}} {
+  # insert_buffer legalizes each buffer's place and needs the legalizer set
+  # up: without this first pass it stopped with signal 8 in pointOffMacro
+  detailed_placement
+  set pin_buffers [pin_antenna_buffers sky130_fd_sc_hd__buf_4]
+  detailed_placement
+  antenna_buffers_report $pin_buffers
+  foreach entry $pin_buffers {
+    [[ord::get_db_block] findInst [lindex $entry 0]] setDoNotTouch 1
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
   -max_buffer_percent $max_hold_buffer_percent
 detailed_placement
+foreach entry $pin_buffers {
+  [[ord::get_db_block] findInst [lindex $entry 0]] setDoNotTouch 0
+}
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
 
 # Antennas
@@ -84,8 +105,7 @@ if {[info exists route_buffer_rounds]} {
 }
 # A level's own step on the pins that the antenna repair leaves over its
 # margin, from flow/LEVEL/antenna_buffers.tcl
-if {[file exists flow/$level/antenna_buffers.tcl]} {
-  source flow/$level/antenna_buffers.tcl
+if {[info procs antenna_buffer_step] ne {}} {
   antenna_buffer_step sky130_fd_sc_hd__buf_4
 }
 check_placement -verbose

@@ -1,18 +1,126 @@
 # Antenna buffers (gubbio_mbf), sourced by flow/common/global_route.tcl
-# after the antenna repair and the slew buffer rounds
+# at its start and by flow/common/eco_pass.tcl
 #
 # The slice's abstract gives each input pin an antenna gate area of
-# 0.06 um2 (flow/common/abstract.tcl), and a long top net that ends on such
-# a pin may carry only some 100 um of one metal even with diodes. The
-# antenna repair's jumpers and diodes leave some of them over the limit (15
-# nets in trial 031A, such as u_slice3/test_mode at 48,980 on met5 against
-# 9,764 with its diodes), and others over the repair's own margin, which
-# the detailed route's wiring may take past the limit. Here each pin over
-# the margin gets a buffer of its own beside it, outside a macro's nearest
-# edge or at a cell's place: the long net then ends on the buffer's gate,
-# four times a slice pin's area, and the pin keeps a short net driven by
-# the buffer's diffusion. The antenna repair then runs again, and the step
-# repeats while pins remain over the margin, three rounds at most.
+# 0.06 um2 (flow/common/abstract.tcl) and no output pin a diffusion area, so
+# that a long top net that ends on a slice input may carry only some 15 um
+# of one metal without a diode and some 100 um with one, and a net that a
+# slice output drives has no diffusion of its own. The router's jumpers and
+# diodes and buffers only at pins found over the limit left 15 nets over it
+# after the detailed route and each ECO pass's route put others over it
+# again (run 031).
+#
+# Two steps here. First, before the repair on the global routes
+# (pin_antenna_buffers), every signal pin of each slice, bar the clock and
+# the ADC inputs, gets a buffer of its own beside it, outside the slice's
+# nearest edge: the long top net then ends on the buffer's gate (0.2475 um2,
+# four times the pin's) or starts at its diffusion, and the slice pin keeps
+# a net of a few um. The ADC inputs' nets run straight up from the south
+# ports' buffers to the pins above them. Second, after the antenna repair
+# and the slew buffer rounds (antenna_buffer_step), each pin still over the
+# repair's margin gets a buffer beside it, outside a macro's nearest edge or
+# at a cell's place, and the antenna repair runs again, three rounds at
+# most.
+
+# masters whose pins get buffers before the repair, and pins left out
+set pin_buffer_masters {mbf_slice}
+set pin_buffer_skip {clk adc_data*}
+
+# A point outside the nearest edge of a macro, past its halo, for a pin at
+# x y (dbu): {x y}
+proc outside_macro {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro_box [$inst getBBox]
+  set out [expr {8 * $dbu}]
+  set gaps [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}] \
+    [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$macro_box xMin] - $out}] }
+    1 { set x [expr {[$macro_box xMax] + $out}] }
+    2 { set y [expr {[$macro_box yMin] - $out}] }
+    3 { set y [expr {[$macro_box yMax] + $out}] }
+  }
+  return [list $x $y]
+}
+
+# The timing pin of a database pin
+proc timing_pin {iterm} {
+  set name [$iterm getName /]
+  foreach candidate [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+    if {[get_full_name $candidate] eq $name} {
+      return $candidate
+    }
+  }
+  error "antenna buffers: no timing pin $name"
+}
+
+# A buffer beside each signal pin of the pin_buffer_masters' instances, bar
+# pin_buffer_skip, on nets with a driver and a load besides the pin; returns
+# {buffer pin x y} for each, x and y where it was put (um)
+proc pin_antenna_buffers {buffer_cell} {
+  global pin_buffer_masters pin_buffer_skip
+  set block [ord::get_db_block]
+  set buffers {}
+  set inputs 0
+  set outputs 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $pin_buffer_masters} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+      set pin [[$iterm getMTerm] getName]
+      set skip 0
+      foreach pattern $pin_buffer_skip {
+        if {[string match $pattern $pin]} {
+          set skip 1
+        }
+      }
+      if {$skip} continue
+      set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      if {$others < 1} continue
+      set box [$iterm getBBox]
+      lassign [outside_macro $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set name [$iterm getName /]
+      if {[$iterm isInputSignal]} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [timing_pin $iterm] -location $location \
+          -buffer_name pin_antenna_buffer -net_name pin_antenna_net
+        set new {}
+        foreach net_iterm [[$iterm getNet] getITerms] {
+          if {[$net_iterm isOutputSignal]} {
+            lappend new [$net_iterm getInst]
+          }
+        }
+        incr inputs
+      } elseif {[$iterm isOutputSignal]} {
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [timing_pin $iterm]] \
+          -location $location -buffer_name pin_antenna_buffer -net_name pin_antenna_net
+        set new {}
+        foreach net_iterm [[$iterm getNet] getITerms] {
+          if {[$net_iterm getInst] ne $inst} {
+            lappend new [$net_iterm getInst]
+          }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+          set new {}
+        }
+        incr outputs
+      } else {
+        continue
+      }
+      if {[llength $new] != 1 || [[[lindex $new 0] getMaster] getName] ne $buffer_cell} {
+        error "antenna buffers: $name is not joined to one new $buffer_cell alone"
+      }
+      lappend buffers [list [[lindex $new 0] getName] $name {*}$location]
+    }
+  }
+  if {![llength $buffers]} {
+    error "antenna buffers: no pin of $pin_buffer_masters buffered"
+  }
+  puts "antenna buffers: [llength $buffers] buffers at the pins of $pin_buffer_masters, $inputs at inputs and $outputs at outputs"
+  return $buffers
+}
 
 # Pins of a verbose check_antennas report with a ratio over the given
 # fraction of its limit on some layer: {pin ...}, each once
@@ -84,17 +192,7 @@ proc antenna_buffers {buffer_cell fraction round} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[[$inst getMaster] isBlock]} {
-      # out of the macro's nearest edge, past its halo
-      set macro_box [$inst getBBox]
-      set out [expr {8 * $dbu}]
-      set gaps [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $x}] \
-        [expr {$y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $y}]]
-      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-        0 { set x [expr {[$macro_box xMin] - $out}] }
-        1 { set x [expr {[$macro_box xMax] + $out}] }
-        2 { set y [expr {[$macro_box yMin] - $out}] }
-        3 { set y [expr {[$macro_box yMax] + $out}] }
-      }
+      lassign [outside_macro $inst $x $y] x y
     }
     set load_pin {}
     foreach form [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
