@@ -6,7 +6,8 @@
 # tens of picoseconds where no repair of the flow looks. Here the routed
 # wires stay: each entry of the level's list (flow/LEVEL/clock_eco.tcl,
 # clock_resize) names a clock pin, how many buffers up the tree from that
-# pin, and the clock buffer that the buffer found there becomes. Only the
+# pin, and the clock buffer or delay cell that the cell found there
+# becomes. Only the
 # nets on the resized cells are routed again. The clock tree report judges
 # the result on the final database.
 #
@@ -91,8 +92,17 @@ foreach entry $clock_resize {
   }
   set name [get_full_name $cell]
   set from [get_property $cell ref_name]
-  if {![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} $from] || ![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} $master_name]} {
-    error "clock eco: $name ($pin_name, $levels up) is a $from; only clock buffers are resized, to $master_name"
+  # a clock buffer becomes another clock buffer, a delay cell another delay
+  # cell
+  set families {{^sky130_fd_sc_hd__clkbuf_\d+$} {^sky130_fd_sc_hd__clkdlybuf4s\d+_1$}}
+  set same 0
+  foreach family $families {
+    if {[regexp $family $from] && [regexp $family $master_name]} {
+      set same 1
+    }
+  }
+  if {!$same} {
+    error "clock eco: $name ($pin_name, $levels up) is a $from; only clock buffers and delay cells are resized, to one of their own kind, not to $master_name"
   }
   if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
     error "clock eco: no master $master_name"
@@ -109,6 +119,75 @@ foreach {name from master_name pin_name levels} $changes {
   replace_cell [get_cells $name] $master_name
   puts "clock eco: $name from $from to $master_name ($levels up from $pin_name)"
   lappend resized [$block findInst $name]
+}
+
+# A level may also split named clock nets (clock_split: net, clock buffer,
+# x and y in um): the buffer goes in at that point, after the net's driver,
+# so that the router takes each half on its own, and both halves are routed
+# again. insert_buffer legalizes the buffer and needs the legalizer set up,
+# so the fill goes first and a legalization with every cell locked runs
+# ahead of it.
+set split {}
+if {[info exists clock_split] && [llength $clock_split]} {
+  foreach inst [$block getInsts] {
+    if {[string match FILL_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach entry $clock_split {
+    lassign $entry net_name master_name x y
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      error "clock eco: $net_name is not a clock net"
+    }
+    if {![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} $master_name]} {
+      error "clock eco: $net_name would be split by a $master_name; only clock buffers split clock nets"
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend driver $iterm
+      }
+    }
+    if {[llength $driver] != 1} {
+      error "clock eco: $net_name has [llength $driver] cell drivers"
+    }
+    set driver [lindex $driver 0]
+    insert_buffer -buffer_cell $master_name -net [get_nets $net_name] -location [list $x $y] \
+      -buffer_name clock_split -net_name clock_split_net
+    # the new buffer drives what the net drove, and the driver's net now
+    # reaches the new buffer alone
+    set inner [$driver getNet]
+    set new {}
+    foreach iterm [$inner getITerms] {
+      if {[$iterm getInst] ne [$driver getInst]} {
+        lappend new [$iterm getInst]
+      }
+    }
+    if {[llength $new] != 1 || [[[lindex $new 0] getMaster] getName] ne $master_name} {
+      error "clock eco: $net_name was not split by one new $master_name"
+    }
+    set buffer [lindex $new 0]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts "clock eco: $net_name split by [$buffer getName] ($master_name) at $x $y"
+    lappend resized $buffer
+    lappend split $buffer
+  }
 }
 
 # New sizes on the extracted wires, before the wires move
