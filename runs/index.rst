@@ -366,3 +366,4 @@ named. Hold before the clock tree is not meaningful and is left out.
    029-clock-eco-and-release-1-3-1
    030-clean-rebuild-and-route-margin-trial
    031-antenna-at-macro-pins
+   032-slice-pin-buffers

@@ -1,19 +1,19 @@
 name,figure,value
 gubbio_mbf,bench_element_ksps,20000
 gubbio_mbf,bench_latency_cycles,14
-gubbio_mbf,cell_area_um2,182415
+gubbio_mbf,cell_area_um2,185723
 gubbio_mbf,core_area_um2,4.5196e+06
 gubbio_mbf,die_area_um2,4.547e+06
 gubbio_mbf,excepted_endpoints,533
 gubbio_mbf,exceptions,48
-gubbio_mbf,hold_slack_ns,0.002537
+gubbio_mbf,hold_slack_ns,0.000887
 gubbio_mbf,max_delays_ns,77.5
 gubbio_mbf,period_ns,50
-gubbio_mbf,power_mw,136.751
-gubbio_mbf,setup_slack_ns,0.639926
+gubbio_mbf,power_mw,136.789
+gubbio_mbf,setup_slack_ns,0.657617
 gubbio_mbf,synth_cells,10519
 gubbio_mbf,timed_endpoints,10422
-gubbio_mbf,wire_length_um,1.26926e+06
+gubbio_mbf,wire_length_um,1.22568e+06
 gubbio_mbf_eco1,bench_element_ksps,20000
 gubbio_mbf_eco1,bench_latency_cycles,14
 gubbio_mbf_eco1,cell_area_um2,182266

@@ -16,11 +16,11 @@ the gates inside the macros: OpenROAD's abstract of the slice states no
 antenna data, so neither the flow's `check_antennas` nor `signoff run` saw
 a gate on those nets. Release 1.3.1 is therefore not a clean hand-off. Main
 gives every input pin of the slice's abstract and of the PLL's LEF an
-antenna gate area, buffers the top's pins that the router's jumpers and
-diodes leave over the limit, and checks each level's GDS with the macros'
-metal and gates (`make gds-antenna`). Run 031's
-`make signoff` of this flow was still in the top's ECO at the landing, so
-main's layout is not signed off (Status, `signoff/pending`).
+antenna gate area, puts a buffer beside every slice pin at the top,
+buffers the other pins that the router's jumpers and diodes leave near or
+over the limit, and checks each level's GDS with the macros' metal and
+gates (`make gds-antenna`). Run 032's `make signoff` of this flow is in
+Status.
 
 <img src="doc/img/gubbio_mbf_routed.png" alt="gubbio_mbf routed, release 1.3.1" width="640">
 
@@ -54,7 +54,7 @@ on from its second pass in run 028 and its clock ECO stage run in run 029
 | top registers and zone SRAM from the slices' mean, own share | 0.25 ns (re-derived in run 024 from 0.2) | top registers 0.241 ns at ss (the core reset synchronizer), 0.097 ns at ff; zone SRAM 0.061 ns at ss, 0.032 ns at ff | `make clock-tree`, run 029 |
 | clock pin slew at tt | 150 ps | both levels pass (top 117.9 ps worst, slice 118 ps) | `signoff run` clocks, run 029 |
 | static IR drop, VPWR/VGND | 3% (slice 1.0%, top 2.0%) | slice 0.103% and 0.097%, top 0.282% and 0.268%; VDDA and VSSA 0.155% (`signoff run` ir passes, 0.186% on VDDA) | `make ir-split` and `signoff run` ir, run 029 |
-| DRC, LVS and antenna | clean | both levels pass drc, lvs and antenna in `signoff run` (the slice and the SRAMs as black boxes at the top), but the top's GDS breaks the antenna rule on 26 nets into the slices' pins when the macros' metal and gates are counted (reported on a clean build of commit 5a18d86); not met | `signoff run`, run 029; Status |
+| DRC, LVS and antenna | clean | both levels pass drc, lvs and antenna in `signoff run` (the slice and the SRAMs as black boxes at the top), but the top's GDS breaks the antenna rule on 26 nets into the slices' pins when the macros' metal and gates are counted (reported on a clean build of commit 5a18d86); main: GDS antenna check PASS at both levels and `signoff run` antenna, drc and lvs pass (run 032) | `signoff run` and `make gds-antenna`, run 032; Status |
 | scan shift through all ten chains | every chain | all ten chains on the final databases, with the PLL model running; the top's chains 985 and 985 flops | `make scan-sim`, run 029 |
 | forwarded clocks low in test mode | always | low in all 3,142 samples while the chains shift | `make scan-sim`, run 029 |
 | coverage, lines and branches | 90% | top: lines 557 of 557, branches 219 of 219 (the one exclusion matches 2 points) | `signoff run`, run 029 |
@@ -66,6 +66,24 @@ are top figures that rest on the slice's abstract (the sign-off timing of
 the top reads the slice by its routed Liberty views).
 
 ## Status
+
+Run 032 (record of run 032): `make signoff` in a clean clone, second
+start from the top's clock ECO stage on commit 7e64a72, passed 14 of 14
+steps (finished 14:38 on the session clock):
+
+- `mbf_slice`: unchanged (equal to release 1.3.1's); SIGNOFF PASS.
+- `gubbio_mbf`: 534 slice pin buffers at the global route, 7 nets over
+  the antenna limit after the detailed route, 0 after the ECO's 5 passes;
+  the clock ECO stage splits the zone SRAM's clock branch. `signoff run
+  --record` SIGNOFF PASS, 30 passed (setup +0.658 ns, hold +0.0009 ns,
+  136.79 mW).
+- GDS antenna check: PASS at both levels (0 markers on li1 to met5).
+- Clock tree report: passed (zone SRAM 0.175 ns, top registers 0.230 ns
+  from the slices' mean at ss, flat skew 0.468 ns); flat timing, scan and
+  reset simulations, IR split and `make handoff` passed.
+- The first start failed sign-off's slew check on the SRAM's clock net and
+  the clock tree report (record of run 032). Its figures supersede release
+  1.3.1's in the table below only where the record gives them.
 
 Run 031 (record of run 031) answers the antenna faults in release 1.3.1's
 GDS. The slice's abstract and the PLL's LEF now give every input pin an
@@ -347,9 +365,14 @@ Every input pin of a level's abstract and of the PLL's LEF carries an
 `ANTENNAGATEAREA` of 0.06 um2 (the abstract has no antenna data of its own,
 `flow/common/abstract.tcl`), as the SRAMs' run-time LEF copies do, so the
 top's antenna repair and `signoff run` see the nets into the slices, the
-SRAMs and the PLL. At the top's global route, pins that the antenna
-repair's jumpers and diodes leave over the limit get a `buf_4` of their own
-beside them, and the repair runs again (`flow/gubbio_mbf/antenna_buffers.tcl`).
+SRAMs and the PLL. At the top's global route, before the repair on the
+routes' parasitics, every signal pin of the four slices but `clk` and
+`adc_data` gets a `buf_4` of its own outside the slice's edge, so that no
+long top net ends on a slice input or starts at a slice output; after the
+antenna repair, pins that its jumpers and diodes leave over 70% of their
+limit get one too, and the repair runs again
+(`flow/gubbio_mbf/antenna_buffers.tcl`). The ECO buffers the pins over the
+limit on the routed top the same way.
 
 ECO 1 (release 1.2) is no longer built. Its patches and scripts (`eco/`,
 `flow/gubbio_mbf_eco1/`, `constraints/gubbio_mbf_eco1_flow.sdc`,
@@ -476,19 +499,36 @@ input changes.
 - The GDS antenna check holds a net whose diffusion shapes are each under
   0.0225 um2 to the limit without diffusion, and does not check the cut
   layers' area ratios (`ANTENNADIFFAREARATIO` of mcon and via to via4),
-  which `signoff run`'s antenna check does check on the database. It was
-  seen to fail on its drawn bad nets only; the layouts that the customer's
-  check measured (release 1.3.1's) were not rebuilt here to compare with.
-- The top's ECO does not settle on the antenna rule quickly: each pass's
-  route puts a few other nets into the slices' pins over the limit (run
-  031: 15, 5 and 4 before passes 1, 2 and 3), and the diodes load the nets
-  (242 slew or capacitance pins before pass 2, against release 1.3.1's
-  107). Buffering more pins at the global route (a lower fraction than the
-  repair's 70%) is the next change to try.
-- The antenna buffer step and the ECO leave pins on clock nets to the
-  diodes (`clock_delay8904/A` in run 031), and buffers put in by the step
-  move the timing of the nets they split; the step runs after the global
-  route's timing repair, so only the ECO and sign-off see their delay.
+  which `signoff run`'s antenna check does check on the database. Besides
+  its drawn bad nets, it was seen to fail on a layout of release 1.3.1's
+  flow (trial 032C: the detailed route's database, streamed to GDS): 23
+  markers on met2 and met3, 19 of them on three nets into the slices'
+  pins. Release 1.3.1's final GDS, which the customer's check measured,
+  was not rebuilt, so the customer's 26 nets were not compared one by one,
+  and its met5 entries were not seen here.
+- The top's detailed route still leaves nets over the antenna limit (run
+  032: 7, among them two clock pins and the inputs of the pin buffers of
+  one net into two slices), and its ECO took 5 passes that changed cells
+  to clear them, in 69 minutes (release 1.3.1's ECO took 2 h 39 min in
+  run 030). The
+  ECO leaves the inputs of the slice pin buffers and pins on clock nets to
+  the diodes, since a buffer there would end the same long net on the
+  same gate area; in run 032 the diodes cleared them by pass 3.
+- The slice pin buffers (534 `buf_4`) are timed by the global route's
+  repair; the later antenna buffers at pins over 70% of their limit (5 in
+  run 032) go in after it, so only the ECO and sign-off see their delay.
+  The flow's check on the nets into the slices is stricter than the GDS's:
+  on run 031's ECO pass 2, `check_antennas` found 4 nets over the limit
+  and the GDS check none, since the slice's port buffers have 0.2475 um2
+  of gate where the abstract states 0.06 um2 (trial 032B).
+- In run 032 the router took two nets of the zone SRAM's clock branch
+  round the SRAM, largely on met1 and met2 although the clock's layers are
+  met3 to met5 (`clock_long_net8891`, 1,929 um; `clknet_0_clock_tap` to
+  `clk0`, 1,263 um): 0.905 ns of slew and `clk0` 0.960 ns late at ss. The
+  clock ECO stage now splits the first net at the SRAM's north-west corner
+  and shortens `clk0`'s first delay cell (`flow/gubbio_mbf/clock_eco.tcl`).
+  Those entries fit this build's tree and routes only; why the router left
+  the clock layers there was not found.
 - CI took 924 s at `CI_JOBS=6` on commit 114fce7 beside run 031's top
   ECO, and 1,961 s at `CI_JOBS=3` on commit 525312c beside the release runs
   (run 029), and 1,974 s on 9cb1c00 in run 028, over the 20-minute aim; its
